@@ -1,0 +1,541 @@
+.. ----------------------------------------------------------------------------
+.. spec.rst  Vouzela-FW block specification
+.. ----------------------------------------------------------------------------
+
+=========================================
+Vouzela-FW Stateful Frame Firewall
+=========================================
+
+1 Design
+========
+
+Vouzela-FW sits on the 256-bit AXI4-Stream that the gateway's switch core
+aggregates from all its ports. Every frame is held in a delay line for a fixed
+number of cycles while a lookup decides it. A permitted frame leaves on the
+egress stream with its verdict in TUSER, and every other frame is removed.
+
+A header extractor takes the first ``PARSE_WINDOW_BYTES`` of each frame,
+chooses one of eight profiles by EtherType and selects 16 key bytes and 4
+freshness bytes through a byte crossbar. A perfect-hash lookup turns the
+128-bit key into an entry index and compares the stored key. A flow-state unit
+polices the entry's frame count per time window, checks the frame's freshness
+value against the last accepted one, opens and closes connection entries and
+writes the state back. An aging sweep closes idle connections in spare state
+reads. Software loads the tables and reads the drop counters over APB.
+
+The block is one flat level, ``vouzela_fw``, in ASAP7 with the metal stack cut
+to M7. The core clock ``clk`` runs at 850 MHz and the APB clock ``pclk`` at
+100 MHz, asynchronous to it.
+
+1.1 Units
+---------
+
+The RTL has one module per file. The units are listed below.
+
+=================== ===========================================================
+Unit                Function
+=================== ===========================================================
+``fw_ingress``      capture register at the pins, frame start and end, one-beat
+                    frames, ``s_axis_tready``
+``fw_parse_window`` parse window, EtherType and VLAN tag, profile number
+``fw_byte_xbar``    20 selected bytes in two stages (within and across groups
+                    of eight lanes)
+``fw_hash``         bucket and base index
+``fw_lookup``       displacement read, entry index, key and policy banks, key
+                    compare
+``fw_flow_state``   state pipeline with two-deep bypass, policing, freshness,
+                    connections, verdict
+``fw_aging``        sweep pointer, aging operations in free state slots
+``fw_delay_line``   32-beat line, release timing, verdict FIFO, frame removal,
+                    egress slice
+``fw_apb_if``       APB slave and request side of the clock-domain handshake
+``fw_csr``          registers, time base, table access engine, counters
+``fw_sram_sp``      wrapper of the single-port macros
+``fw_sram_1r1w``    wrapper of the register-file macros
+``fw_clock_gate``   wrapper of the clock gate cell
+``fw_sync``         two-flop synchronizer
+``fw_reset_sync``   reset synchronizer with test bypass
+=================== ===========================================================
+
+1.2 Parameter
+-------------
+
+``PARSE_WINDOW_BYTES`` sets the parse window. It is a multiple of 32 from 96 to
+160, and the planned value is 128. The window holds ``W = PARSE_WINDOW_BYTES /
+32`` beats, and the fixed delay is ``L = 14 + W`` cycles (18 at 128 bytes, 19 at
+160 bytes).
+
+2 Frame Stream
+==============
+
+2.1 Beats and lanes
+-------------------
+
+A beat carries 32 bytes. Byte ``k`` of a frame is in beat ``k / 32`` on lane
+``k mod 32``, which is ``tdata[8*lane+7 : 8*lane]``. ``tkeep[lane]`` marks a valid
+byte. Every beat but the last of a frame has all 32 keep bits set, and the last
+beat's valid bytes start at lane 0 and are contiguous. ``tlast`` marks the last
+beat. ``s_axis_tuser[10:0]`` carries the switch core's source port and class
+and must be equal on every beat of a frame. The block passes TDATA, TKEEP,
+TLAST and ``s_axis_tuser`` through unchanged.
+
+A frame starts with the first beat after reset or after a beat with ``tlast``.
+A frame that ``rst_n`` cut on the ingress side is not resumed: the next beat
+after reset starts a new frame.
+
+2.2 Egress TUSER
+----------------
+
+``m_axis_tuser`` holds the same value on every beat of a frame, as below.
+
+=============== ========= ====================================================
+Bits            Field     Value
+=============== ========= ====================================================
+``[10:0]``      source    ``s_axis_tuser[10:0]`` of the same beat
+``[20:11]``     index     entry index of the lookup, 0 when no profile matched
+``[28:21]``     tag       policy tag of the entry on a hit, else 0
+``[31:29]``     code      verdict code (section 7)
+=============== ========= ====================================================
+
+3 Header Extraction
+===================
+
+3.1 Parse window
+----------------
+
+The parse window holds bytes 0 to ``PARSE_WINDOW_BYTES - 1`` of a frame. A byte
+beyond the frame's end, or with its keep bit clear, reads as zero. The window
+is complete when beat ``W - 1`` has arrived, or at the frame's last beat if the
+frame is shorter.
+
+3.2 Profile choice
+------------------
+
+Bytes 12 and 13 form the outer EtherType, byte 12 first. When it is 0x8100 the
+frame is tagged, and the EtherType that chooses the profile is bytes 16 and 17.
+Otherwise the outer EtherType chooses. The frame takes the lowest-numbered
+profile ``p`` whose ``MATCH.VALID`` is set and whose ``MATCH.ETHERTYPE`` equals
+that EtherType. A frame that matches no profile is dropped with code 1.
+
+3.3 Selected bytes
+------------------
+
+Each profile has 20 selectors. Selector ``s`` gives an offset, a mask and a tag
+shift bit. The byte it selects is
+
+    ``byte(s) = window[OFFSET + 4 * (TAG_SHIFT and tagged)] and MASK``
+
+and reads as zero when that position lies at or beyond ``PARSE_WINDOW_BYTES``.
+The tag shift lets one profile serve tagged and untagged frames, whose fields
+behind the EtherType lie four bytes apart.
+
+Selectors 0 to 15 form the key, with selector ``s`` at ``key[8s+7 : 8s]``.
+Selectors 16 to 19 form the 32-bit freshness value ``F``, with selector 16 as the
+most significant byte, as a counter is sent in network order.
+
+A frame uses the profile registers as they are when its first beat enters the
+window. A register write performed while a frame is in its window gives that
+frame either the old or the new value of each written register.
+
+4 Lookup
+========
+
+4.1 Hash
+--------
+
+The key is extended with two zero bits to 130 bits and cut into 13 chunks
+``c[i] = key[10i+9 : 10i]``. With the 32-bit ``HASH_SEED`` ``S``, chunk sums are
+taken modulo 1024 and folded with rotations:
+
+    ``a[i] = (c[i] + S[9:0]) mod 1024``
+
+    ``b[i] = (c[i] + S[19:10]) mod 1024``
+
+    ``bucket = XOR over i of rotl10(a[i], i mod 10)``
+
+    ``base = XOR over i of rotl10(b[i], (3i + 5) mod 10)``
+
+``rotl10(x, n)`` rotates a 10-bit value left by ``n``. ``S[31:20]`` is reserved
+and ignored. The additions make the hash depend on the seed in a way that an
+XOR would not, so the table compiler can try another seed when a bucket cannot
+be placed.
+
+4.2 Entry index
+---------------
+
+The displacement ``d`` of the bucket is read from the displacement table, and
+the entry index is ``index = base XOR d[9:0]``. Bits ``d[15:10]`` are reserved and
+written as zero. The offline compiler assigns the flows of each bucket, largest
+bucket first, the smallest displacement that sends every key of the bucket to
+a free entry. An unused bucket keeps displacement 0.
+
+4.3 Hit
+-------
+
+A frame hits when the stored key of its entry equals its key, the entry's
+policy has ``VALID`` set, and the policy's ``PROFILE`` equals the frame's
+profile number. Otherwise it misses and is dropped with code 2. The profile
+check keeps a frame of one EtherType from matching an entry written for
+another with the same selected bytes.
+
+5 Tables
+========
+
+5.1 Organization
+----------------
+
+The tables are held in 24 macros, as below. The contents are not reset.
+
+============ ================= ======================== ====== ================
+Table        Entries x bits    Macro                    Count  Bank select
+============ ================= ======================== ====== ================
+displacement 1,024 x 16        ``fakeram_256x64``       1      four per word
+key          1,024 x 128       ``fakeram_256x128``      4      ``index[9:8]``
+policy       1,024 x 64        ``fakeram_256x64``       4      ``index[9:8]``
+flow state   1,024 x 64        ``fakeregfile_128x64``   8      ``index[9:7]``
+delay line   32 x 300          ``fakeregfile_32x46``    7      by lane
+============ ================= ======================== ====== ================
+
+Displacement word ``w`` holds the displacements of buckets ``4w`` to ``4w+3``,
+bucket ``4w+j`` in bits ``[16j+15 : 16j]``.
+
+5.2 Policy word
+---------------
+
+=========== ============== ====================================================
+Bits        Field          Meaning
+=========== ============== ====================================================
+``[2:0]``   ``PROFILE``    profile number that the entry serves
+``[3]``     ``VALID``      entry in use
+``[4]``     ``POLICE``     frame count limited per window
+``[5]``     ``FRESH``      freshness check on
+``[6]``     ``CONN``       connection entry, closed by aging
+``[7]``     ``OPENER``     a frame may open the closed connection
+``[15:8]``  ``TAG``        policy tag, copied to TUSER
+``[23:16]`` ``RATE``       frames allowed per window
+``[33:24]`` ``WINDOW``     window length in ticks
+``[63:34]`` reserved       written as zero
+=========== ============== ====================================================
+
+5.3 Flow-state word
+-------------------
+
+=========== ================ ==================================================
+Bits        Field            Meaning
+=========== ================ ==================================================
+``[31:0]``  ``LAST``         last accepted freshness value
+``[39:32]`` ``COUNT``        frames passed in the current window, saturating
+``[50:40]`` ``WSTART``       tick at which the window started
+``[61:51]`` ``SEEN``         tick of the last passed frame
+``[62]``    ``LAST_VALID``   ``LAST`` holds an accepted value
+``[63]``    ``OPEN``         connection open
+=========== ================ ==================================================
+
+Software writes a state word before it enables the entry. All zeros is a
+closed, unused state.
+
+6 Flow State
+============
+
+6.1 Time base
+-------------
+
+A prescaler counts ``clk`` cycles from 0 to ``TIME_PRESCALE`` and then gives a
+tick. ``NOW`` is an 11-bit tick count that wraps. Differences of ticks are
+taken modulo 2048, so windows and timeouts up to 1023 ticks are exact. The reset
+value of ``TIME_PRESCALE`` gives a tick of 1 us at 850 MHz.
+
+6.2 Frame update
+----------------
+
+A frame that hits while the block is enabled is judged against the policy
+``P`` and the state ``T`` of its entry in the order below. The state written back
+is ``T`` with the changes named.
+
+1. ``closed = P.CONN and not T.OPEN``. When ``closed`` and not ``P.OPENER``, the
+   frame is dropped with code 5 and the state is unchanged.
+2. The window rolls when ``closed``, or when ``(NOW - T.WSTART) mod 2048`` is at
+   least ``P.WINDOW``. A rolled window has ``COUNT = 0`` and ``WSTART = NOW``.
+3. When ``P.POLICE`` and ``COUNT >= P.RATE``, the frame is dropped with code 3. The
+   rolled window is written back.
+4. When ``P.FRESH``, ``T.LAST_VALID``, not ``closed``, and ``(F - T.LAST) mod 2^32``
+   is not in 1 to 2^31 - 1, the frame is dropped with code 4. The rolled window
+   is written back. A repeated or older value is a replay.
+5. Otherwise the frame passes with code 0. ``COUNT`` is incremented (it stays
+   at 255), ``SEEN = NOW``, and ``OPEN`` is set when ``P.CONN``. When ``P.FRESH``,
+   ``LAST = F`` and ``LAST_VALID`` is set.
+
+Policing counts passed frames only. Opening a closed connection discards its
+old freshness value, so a peer that restarted its counter is accepted again.
+A miss, a frame without a profile and a frame while the block is disabled leave
+the state unchanged.
+
+6.3 Aging
+---------
+
+When ``CTRL.AGE_ENABLE`` is set, the sweep visits entries 0 to 1,023 in turn,
+one in each aging operation. An entry with ``OPEN`` set whose ``(NOW - SEEN)
+mod 2048`` is at least ``AGE_TIMEOUT`` gets ``OPEN`` cleared, and the ``AGED``
+counter is incremented. Other entries are unchanged. ``AGE_POINTER`` shows the
+next entry. The sweep visits each entry within 2,048 cycles plus the cycles
+taken by APB state operations, so with ``TIME_PRESCALE`` of 3 or more each entry
+is visited at least once per 1,023 ticks.
+
+6.4 State pipeline
+------------------
+
+The flow-state table is updated through one pipeline that carries four kinds
+of operation: frame, aging, APB read and APB write. Each operation reads its
+entry at its slot edge R and writes it back at R + 2, unchanged if nothing
+changes. A frame's R is fixed by its lookup (edge 10). Frames use at most every
+other slot. A slot without a frame goes to a pending APB operation, else to an
+aging operation when aging is enabled, else stays idle.
+
+Two operations on one entry can therefore be one or two cycles apart. The
+register file has not yet been written for either of them, so the state is
+taken from a bypass that holds the last two written states with their
+indices, newest first. An operation whose index matches the newest takes it,
+else one matching the second takes that, else the read data. The update runs
+from the registered read data through the bypass to the write data and the
+bypass register in one cycle.
+
+Every operation sees the result of every operation with an earlier slot and of
+none with a later one. The outcome on one entry therefore follows the slot
+order. An APB read returns the state after every earlier operation. An APB
+write replaces the whole word. A frame that meets an APB write on its entry is
+judged on the state either before or after the write, as the slots fall, and
+never on a mix. A frame that meets an aging operation is judged before or
+after it. If it is judged after, a closed entry has been opened or refused as
+in 6.2. If before, the passed frame has renewed ``SEEN``, so the aging
+operation finds the entry active and leaves it open.
+
+7 Verdict and Counters
+======================
+
+7.1 Verdict codes
+-----------------
+
+=== ============== ===========================================================
+Code Name          Cause
+=== ============== ===========================================================
+0   ``PASS``       passed every check
+1   ``NO_PROFILE`` no profile matched the EtherType
+2   ``MISS``       key, ``VALID`` or ``PROFILE`` did not match
+3   ``RATE``       frame count of the window exhausted
+4   ``REPLAY``     freshness value not newer than the last accepted
+5   ``CLOSED``     connection closed and the entry may not open it
+6   ``SHORT``      frame of one beat
+7   ``DISABLED``   ``CTRL.ENABLE`` clear
+=== ============== ===========================================================
+
+A frame with code 0 leaves on egress. With ``CTRL.MONITOR`` set, frames with
+codes 1 to 5 leave as well, carrying their code, and update state exactly as
+when they are dropped. Frames with codes 6 and 7 are always removed.
+``CTRL.ENABLE`` and ``CTRL.MONITOR`` are sampled when the verdict is formed.
+
+7.2 One-beat frames
+-------------------
+
+A frame of one beat cannot hold an Ethernet header and would break the lookup
+rate, since such frames can arrive in every cycle. It takes no lookup slot and
+no verdict FIFO entry. The ingress counts it in ``COUNT6`` when it arrives,
+whatever ``CTRL.ENABLE`` is, and the delay line removes it at its release time,
+because a first beat that also carries ``tlast`` is recognized at the head.
+
+7.3 Counters
+------------
+
+``COUNT0`` to ``COUNT7`` count frames by verdict code and ``AGED`` counts aging
+closures. They are 32 bits wide and wrap. A write clears a counter. An
+increment in the cycle of the clear is kept, so the counter then reads 1. A
+read returns the value in the cycle in which the core performs it, and an
+increment in that cycle shows at the next read.
+
+8 Delay Line
+============
+
+8.1 Release
+-----------
+
+Each accepted beat is written into a 32-beat line. A beat that transfers on
+``s_axis`` at edge ``t`` is due on ``m_axis`` at edge ``t + L``. A frame's first
+beat leaves at the later of its due edge and the arrival of its own verdict at
+the head of the verdict FIFO, and every beat leaves in order. A beat of a
+removed frame leaves the line at the same time without a transfer.
+
+While ``m_axis_tready`` stays high from a beat's acceptance to its departure,
+and the window beats of its frame arrived without a ``s_axis_tvalid`` gap, the
+beat transfers exactly ``L`` cycles after it was accepted. A gap of ``g``
+cycles inside the window delays that frame's verdict, and the frame and the
+beats behind it, by up to ``g`` cycles.
+
+8.2 Ingress ready
+-----------------
+
+``s_axis_tready`` is low only when a beat accepted in that cycle would leave
+later than its due edge with egress ready from then on, or the line is full,
+or the core is in reset. Its rule counts the beats that are held in the line
+and in the egress slice. A beat held past its due edge by an egress stall or
+a late verdict keeps one more beat ahead of every new beat, and each such
+beat removes one cycle of ingress ready. A stall of ``k`` cycles of
+``m_axis_tready`` in a full stream therefore costs ``k`` cycles of
+``s_axis_tready``, and with ``m_axis_tready`` always high the stream is accepted
+in every cycle. A frame whose window is still incomplete never holds
+``s_axis_tready`` low by itself, because the beats that complete it fit in the
+line.
+
+8.3 Bit map
+-----------
+
+A lane is 9 bits, ``{tkeep[i], tdata[8i+7:8i]}``. The seven macros hold a beat
+as below. Bits not listed are written as zero.
+
+===== ======== ===============================================================
+Macro Position Bits
+===== ======== ===============================================================
+DL0   west     lanes 0 to 4 at ``[9j+8:9j]``, j = lane
+DL1   west     lanes 5 to 9 at ``[9j+8:9j]``, j = lane - 5
+DL2   west     lanes 10 to 14 at ``[9j+8:9j]``, j = lane - 10
+DL3   centre   lanes 15 to 17 at ``[26:0]``, ``tlast`` at ``[27]``, ``tuser`` at
+               ``[38:28]``
+DL4   east     lanes 18 to 22 at ``[9j+8:9j]``, j = lane - 18
+DL5   east     lanes 23 to 27 at ``[9j+8:9j]``, j = lane - 23
+DL6   east     lanes 28 to 31 at ``[9j+8:9j]``, j = lane - 28
+===== ======== ===============================================================
+
+8.4 Egress slice
+----------------
+
+The line's read data is registered in the register file's own output stage
+and then in the egress register that drives ``m_axis``. ``m_axis_tready`` enables
+the egress register and the advance of the read stage directly. The read data
+of a register file holds while its read enable is low.
+
+9 Pipeline
+==========
+
+The edges of a frame are counted from the edge at which its first beat
+transfers on ``s_axis`` (edge 0), for a 128-byte window and a frame of four beats
+or more without gaps.
+
+===== ========================================================================
+Edge  Event
+===== ========================================================================
+0-3   beats 0 to 3 in the capture register
+1     beat 0 in the window, profile number registered
+4     window complete
+5     crossbar stage 1 registered
+6     crossbar stage 2 registered, key and freshness value
+7     bucket and base registered
+8     displacement macro takes its address
+9     entry index registered
+10    key, policy and state macros take their address (slot R)
+11    key compare result, policy and state read data registered
+12    state write-back, bypass register, verdict registered (R + 2)
+13    verdict in the verdict FIFO
+14-15 reserve
+16    delay line takes the read address of beat 0, whose data then stands in
+      the register file's output stage
+17    beat 0 in the egress register
+18    first transfer on ``m_axis``
+===== ========================================================================
+
+A frame of ``n < W`` beats completes its window at edge ``n`` and runs each later
+step ``W - n`` edges early. A 160-byte window adds one edge from edge 4 on. The
+lookup takes one key every two cycles, which is the rate of 64-byte frames,
+and frames of two beats or more can never bring keys closer than that.
+
+10 Register Access
+==================
+
+10.1 APB
+--------
+
+The APB slave runs on ``pclk``. Each access crosses to ``clk`` through a
+four-phase request and acknowledge handshake with two-flop synchronizers. The
+address, write data and direction are held in ``pclk`` registers while the
+request is up, and the read data and error flag are held in ``clk`` registers
+while the acknowledge is up. ``apb_pready`` rises once the acknowledge is seen,
+so every access has wait states, and a new request is raised only after the
+previous acknowledge has fallen. The register map is in the interface
+description.
+
+10.2 Table access
+-----------------
+
+Tables are reached through four staging registers and a command register. A
+write to ``TABLE_CMD`` with ``WRITE`` set copies the staging registers into the
+table word. With ``WRITE`` clear it copies the table word into the staging
+registers. The APB write to ``TABLE_CMD`` completes only when the table
+operation is done, so a following read of the staging registers returns the
+table word.
+
+The key, policy and displacement macros are single-port. The table engine
+uses a cycle in which no lookup reads that table. A lookup that reads the
+word in a later cycle sees the new contents and one that read it earlier the
+old. Key and policy are separate tables, so an entry is changed safely by
+writing its policy with ``VALID`` clear, then its key, then its policy with
+``VALID`` set. State operations go through the state pipeline (6.4).
+
+11 Clocks, Resets and Modes
+===========================
+
+11.1 Clocks
+-----------
+
+=========== ========== ========== ============================================
+Clock       Mode       Period     Relation
+=========== ========== ========== ============================================
+``clk``     ``func``   1.176 ns   asynchronous to ``pclk``
+``pclk``    ``func``   10 ns      asynchronous to ``clk``
+both        ``shift``  10 ns      from their own ports, timed together
+=========== ========== ========== ============================================
+
+11.2 Resets
+-----------
+
+Both resets are active low. Each passes through two plain flip-flops of its
+own clock before it drives any register, so that its assertion and its release
+are both timed and all registers of a domain enter and leave reset on the same
+edge. Registers then use a synchronous reset. The raw reset port also closes
+the domain's handshake outputs at once: ``s_axis_tready`` and ``m_axis_tvalid``
+fall with ``rst_n``, and ``apb_pready`` with ``presetn``. They reopen only after
+the internal reset has ended. Both clocks run during either reset.
+
+=========== ============ =====================================================
+Reset       Minimum      Effect alone
+=========== ============ =====================================================
+``rst_n``   4 ``clk``    The core returns to its reset state. Registers,
+            cycles       counters, the time base and the sweep pointer clear,
+                         and the delay line and verdict FIFO empty, so frames
+                         inside are lost. An egress frame in progress ends with
+                         ``m_axis_tvalid`` low and no ``tlast``, and the receiver
+                         discards it. The table macros keep their contents.
+                         APB accesses that reach the core while it is in reset
+                         end with ``apb_pslverr`` and have no effect. An access
+                         already performed completes normally.
+``presetn`` 4 ``pclk``   The APB slave returns to idle and an access in progress
+            cycles       is abandoned. If the core had already performed it,
+                         its effect stays. The core and the streams run on.
+=========== ============ =====================================================
+
+The acknowledge side of the handshake is cleared by the handshake and not by
+``rst_n``, so an access that the core performed just before ``rst_n`` asserts
+still completes without error. The response of the core to a request carries
+whether the access was performed.
+
+11.3 Modes
+----------
+
+In ``func`` mode ``test_mode`` and ``scan_en`` are low. In ``shift`` mode both are
+high. ``test_mode`` bypasses the reset synchronizers so the reset ports reach
+the registers directly, and ``scan_en`` opens every clock gate.
+
+12 Test
+=======
+
+Every flop but the reset and synchronizer stages is replaced by a scan flop
+after the floorplan. Sixteen chains run from ``scan_in[i]`` to ``scan_out[i]``,
+stitched by location within 10% of their mean length. A hop between ``clk`` and
+``pclk`` flops passes through a lockup latch of the launching clock. No chain
+ends on a synchronizer's first stage. In the RTL the scan outputs are tied low.
