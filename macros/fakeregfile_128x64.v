@@ -1,0 +1,34 @@
+// ----------------------------------------------------------------------------
+// fakeregfile_128x64.v  behavioral model of the 128x64 register file macro
+// ----------------------------------------------------------------------------
+`default_nettype none
+
+module fakeregfile_128x64 (
+    input  wire           rclk,
+    input  wire           ren_in,
+    input  wire [6:0]     raddr_in,
+    output reg  [63:0]    rdata_out,
+    input  wire           wclk,
+    input  wire           wen_in,
+    input  wire [6:0]     waddr_in,
+    input  wire [63:0]    wdata_in,
+    input  wire [63:0]    wmask_in
+);
+
+    reg [63:0] memory [0:127];
+
+    // Write port, masked per bit
+    always @(posedge wclk) begin
+        if (wen_in)
+            memory[waddr_in] <= (wdata_in & wmask_in) | (memory[waddr_in] & ~wmask_in);
+    end
+
+    // Read port, holds without ren_in
+    always @(posedge rclk) begin
+        if (ren_in)
+            rdata_out <= memory[raddr_in];
+    end
+
+endmodule
+
+`default_nettype wire
