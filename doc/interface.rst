@@ -61,28 +61,26 @@ reset values apply after ``rst_n``.
 2.1 Register map
 ----------------
 
-============== ================ ===== ========== ===============================
-Address        Name             Type  Reset      Description
-============== ================ ===== ========== ===============================
-0x0000         ``ID``           RO    0x56465701 block identifier
-0x0004         ``CTRL``         RW    0          enables
-0x000C         ``HASH_SEED``    RW    0          hash seed
-0x0010         ``TIME_PRESCALE`` RW   849        cycles per tick, minus one
-0x0014         ``AGE_TIMEOUT``  RW    1023       idle ticks before closing
-0x0018         ``TIME_NOW``     RO    0          current tick
-0x001C         ``AGE_POINTER``  RO    0          next entry of the sweep
-0x0020         ``TABLE_CMD``    RW    0          table operation
-0x0030         ``STAGE0``       RW    0          staging bits 31:0
-0x0034         ``STAGE1``       RW    0          staging bits 63:32
-0x0038         ``STAGE2``       RW    0          staging bits 95:64
-0x003C         ``STAGE3``       RW    0          staging bits 127:96
-0x0100+0x80p   ``MATCH[p]``     RW    0          profile p EtherType, p = 0..7
-0x0104+0x80p   ``SEL[p][s]``    RW    0          selector s of profile p,
-+4s                                              s = 0..19
-0x0200+4c      ``COUNT[c]``     RC    0          frames with verdict code c,
-                                                 c = 0..7
-0x0220         ``AGED``         RC    0          connections closed by aging
-============== ================ ===== ========== ===============================
+=============== ================= ==== ========== ====================================
+Address         Name              Type Reset      Description
+=============== ================= ==== ========== ====================================
+0x0000          ``ID``            RO   0x56465701 block identifier
+0x0004          ``CTRL``          RW   0          enables
+0x000C          ``HASH_SEED``     RW   0          hash seed
+0x0010          ``TIME_PRESCALE`` RW   849        cycles per tick, minus one
+0x0014          ``AGE_TIMEOUT``   RW   1023       idle ticks before closing
+0x0018          ``TIME_NOW``      RO   0          current tick
+0x001C          ``AGE_POINTER``   RO   0          next entry of the sweep
+0x0020          ``TABLE_CMD``     RW   0          table operation
+0x0030          ``STAGE0``        RW   0          staging bits 31:0
+0x0034          ``STAGE1``        RW   0          staging bits 63:32
+0x0038          ``STAGE2``        RW   0          staging bits 95:64
+0x003C          ``STAGE3``        RW   0          staging bits 127:96
+0x0100+0x80p    ``MATCH[p]``      RW   0          profile p EtherType, p = 0..7
+0x0104+0x80p+4s ``SEL[p][s]``     RW   0          selector s of profile p, s = 0..19
+0x0500+4c       ``COUNT[c]``      RC   0          frames with verdict code c, c = 0..7
+0x0520          ``AGED``          RC   0          connections closed by aging
+=============== ================= ==== ========== ====================================
 
 RC registers read their value and clear on any write.
 
@@ -91,31 +89,26 @@ RC registers read their value and clear on any write.
 
 The fields of the registers that hold more than one value are given below.
 
-============== ========= ================= ===================================
-Register       Bits      Field             Description
-============== ========= ================= ===================================
-``CTRL``       0         ``ENABLE``        judge frames; when clear every
-                                           frame of two beats or more is
-                                           dropped with code 7
-``CTRL``       1         ``MONITOR``       forward frames with codes 1 to 5
-``CTRL``       2         ``AGE_ENABLE``    run the aging sweep
-``HASH_SEED``  19:0      ``SEED``          seed of the hash
-``TIME_PRESCALE`` 15:0   ``PRESCALE``      a tick every PRESCALE + 1 cycles
-``AGE_TIMEOUT`` 9:0      ``TIMEOUT``       idle ticks before an open
-                                           connection is closed
-``TIME_NOW``   10:0      ``NOW``           tick count
-``AGE_POINTER`` 9:0      ``ENTRY``         next entry of the sweep
-``TABLE_CMD``  9:0       ``INDEX``         entry, or displacement word (7:0)
-``TABLE_CMD``  17:16     ``TABLE``         0 displacement, 1 key, 2 policy,
-                                           3 flow state
-``TABLE_CMD``  31        ``WRITE``         1 staging to table, 0 table to
-                                           staging
-``MATCH[p]``   15:0      ``ETHERTYPE``     EtherType that selects p
-``MATCH[p]``   16        ``VALID``         profile in use
-``SEL[p][s]``  7:0       ``OFFSET``        byte offset in the window
-``SEL[p][s]``  8         ``TAG_SHIFT``     add 4 to the offset when tagged
-``SEL[p][s]``  23:16     ``MASK``          mask of the selected byte
-============== ========= ================= ===================================
+================= ===== ============== ================================================================================
+Register          Bits  Field          Description
+================= ===== ============== ================================================================================
+``CTRL``          0     ``ENABLE``     judge frames, else drop every frame of two beats or more with code 7
+``CTRL``          1     ``MONITOR``    forward frames with codes 1 to 5
+``CTRL``          2     ``AGE_ENABLE`` run the aging sweep
+``HASH_SEED``     19:0  ``SEED``       seed of the hash
+``TIME_PRESCALE`` 15:0  ``PRESCALE``   a tick every PRESCALE + 1 cycles
+``AGE_TIMEOUT``   9:0   ``TIMEOUT``    idle ticks before an open connection is closed
+``TIME_NOW``      10:0  ``NOW``        tick count
+``AGE_POINTER``   9:0   ``ENTRY``      next entry of the sweep
+``TABLE_CMD``     9:0   ``INDEX``      entry, or displacement word in bits 7:0
+``TABLE_CMD``     17:16 ``TABLE``      0 displacement, 1 key, 2 policy, 3 flow state
+``TABLE_CMD``     31    ``WRITE``      1 staging to table, 0 table to staging
+``MATCH[p]``      15:0  ``ETHERTYPE``  EtherType that selects p
+``MATCH[p]``      16    ``VALID``      profile in use
+``SEL[p][s]``     7:0   ``OFFSET``     byte offset in the window
+``SEL[p][s]``     8     ``TAG_SHIFT``  add 4 to the offset when tagged
+``SEL[p][s]``     23:16 ``MASK``       mask of the selected byte
+================= ===== ============== ================================================================================
 
 A key uses all 128 staging bits, a policy or state word ``STAGE0`` and
 ``STAGE1``, and a displacement word ``STAGE0`` and ``STAGE1`` (four 16-bit
@@ -128,59 +121,50 @@ Requests can meet on one register, table word or resource. The outcome of
 each case is given below. "Order free" means either order may occur and the
 result is that of one order or the other, never a mix.
 
-================================ ==============================================
-Case                             Outcome
-================================ ==============================================
-Frame and frame on one state     One to a slot, at least two cycles apart. The
-entry                            second sees the first's result through the
-                                 bypass.
-Frame and aging on one state     Order free, by slot. Either result follows the
-entry, one or two cycles apart   rules of a single operation on the state that
-                                 the earlier one left.
-Frame and APB write on one       Order free, by slot. The frame is judged on the
-state entry                      state before or after the write. A write after
-                                 the frame replaces the frame's result.
-Frame and APB read on one state  Order free, by slot. The read returns the state
-entry                            before or after the frame's update.
-Aging and APB operation on one   Order free, by slot.
-state entry
-APB write to a key, policy or    The table engine writes in a cycle in which no
-displacement word that a lookup  lookup reads that table. A lookup that reads
-is reading                       later sees the new word, and one that read
-                                 earlier the old.
-Key and policy of one entry      Written separately. Clear ``VALID`` first, so
-changed during traffic           that no frame hits on a half-changed entry.
-Counter read and increment in    The read returns the value before the
-one cycle                        increment. The increment is kept.
-Counter clear and increment in   The counter reads 1 afterwards.
-one cycle
-Profile or seed write during a   Each written register is seen old or new by a
-frame's window                   frame in its window.
-``CTRL`` write during traffic    Applies to each frame whose verdict is formed
-                                 after the write.
-``rst_n`` during an APB access   Performed before ``rst_n``: completes without
-                                 error. Reaching the core in reset: ends with
-                                 ``apb_pslverr``, no effect.
-``rst_n`` during stream traffic  ``s_axis_tready`` and ``m_axis_tvalid`` fall at
-                                 once and no transfer completes while ``rst_n``
-                                 is low. The egress frame in progress ends
-                                 without ``tlast``. Frames inside are lost.
-``presetn`` during an APB access ``apb_pready`` falls at once. The access is
-                                 abandoned and its effect in the core, if it
-                                 was performed, stays.
-``presetn`` during stream traffic No effect on the streams.
-One-beat frame                   Counted in ``COUNT[6]`` and removed. It takes no
-                                 lookup slot, and the frames around it keep
-                                 their verdicts.
-``s_axis_tvalid`` gap of g cycles The frame's verdict is late by up to g
-inside the window                cycles. Its first beat waits for it, and the
-                                 frame and those behind it leave late.
-``s_axis_tvalid`` gap outside the No effect on the verdict or the due edge.
-window
-Egress stall of k cycles         Beats behind the stall leave late. Ingress
-                                 ready falls for k cycles in a full stream, and
-                                 frames accepted after that leave on time.
-================================ ==============================================
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Case
+     - Outcome
+   * - Frame and frame on one state entry
+     - One to a slot, at least two cycles apart. The second sees the first's result through the bypass.
+   * - Frame and aging on one state entry, one or two cycles apart
+     - Order free, by slot. Either result follows the rules of a single operation on the state that the earlier one left.
+   * - Frame and APB write on one state entry
+     - Order free, by slot. The frame is judged on the state before or after the write. A write after the frame replaces the frame's result.
+   * - Frame and APB read on one state entry
+     - Order free, by slot. The read returns the state before or after the frame's update.
+   * - Aging and APB operation on one state entry
+     - Order free, by slot.
+   * - APB write to a key, policy or displacement word that a lookup is reading
+     - The table engine writes in a cycle in which no lookup reads that table. A lookup that reads later sees the new word, and one that read earlier the old.
+   * - Key and policy of one entry changed during traffic
+     - Written separately. Clear ``VALID`` first, so that no frame hits on a half-changed entry.
+   * - Counter read and increment in one cycle
+     - The read returns the value before the increment. The increment is kept.
+   * - Counter clear and increment in one cycle
+     - The counter reads 1 afterwards.
+   * - Profile or seed write during a frame's window
+     - Each written register is seen old or new by a frame in its window.
+   * - ``CTRL`` write during traffic
+     - Applies to each frame whose verdict is formed after the write.
+   * - ``rst_n`` during an APB access
+     - Performed before ``rst_n``: completes without error. Reaching the core in reset: ends with ``apb_pslverr``, no effect.
+   * - ``rst_n`` during stream traffic
+     - ``s_axis_tready`` and ``m_axis_tvalid`` fall at once and no transfer completes while ``rst_n`` is low. The egress frame in progress ends without ``tlast``. Frames inside are lost.
+   * - ``presetn`` during an APB access
+     - ``apb_pready`` falls at once. The access is abandoned and its effect in the core, if it was performed, stays.
+   * - ``presetn`` during stream traffic
+     - No effect on the streams.
+   * - One-beat frame
+     - Counted in ``COUNT[6]`` and removed. It takes no lookup slot, and the frames around it keep their verdicts.
+   * - ``s_axis_tvalid`` gap of g cycles inside the window
+     - The frame's verdict is late by up to g cycles. Its first beat waits for it, and the frame and those behind it leave late.
+   * - ``s_axis_tvalid`` gap outside the window
+     - No effect on the verdict or the due edge.
+   * - Egress stall of k cycles
+     - Beats behind the stall leave late. Ingress ready falls for k cycles in a full stream, and frames accepted after that leave on time.
 
 4 Reset Timing
 ==============
@@ -191,9 +175,9 @@ handshake outputs stay low until the domain's internal reset has ended, two
 cycles after the port rises, so such an access waits and then completes
 normally.
 
-=========== ================ =================================================
-Reset       Minimum length   Ports closed at once
-=========== ================ =================================================
+=========== ================= ================================================
+Reset       Minimum length    Ports closed at once
+=========== ================= ================================================
 ``rst_n``   4 ``clk`` cycles  ``s_axis_tready``, ``m_axis_tvalid``
 ``presetn`` 4 ``pclk`` cycles ``apb_pready``
-=========== ================ =================================================
+=========== ================= ================================================

@@ -242,7 +242,9 @@ closed, unused state.
 
 A prescaler counts ``clk`` cycles from 0 to ``TIME_PRESCALE`` and then gives a
 tick. ``NOW`` is an 11-bit tick count that wraps. Differences of ticks are
-taken modulo 2048, so windows and timeouts up to 1023 ticks are exact. The reset
+taken modulo 2048, so windows and timeouts up to 1023 ticks are exact. An
+operation uses the ``NOW`` of the cycle in which it computes its new state,
+which ends at its write-back edge R + 2 (6.4). The reset
 value of ``TIME_PRESCALE`` gives a tick of 1 us at 850 MHz.
 
 6.2 Frame update
@@ -315,18 +317,18 @@ operation finds the entry active and leaves it open.
 7.1 Verdict codes
 -----------------
 
-=== ============== ===========================================================
-Code Name          Cause
-=== ============== ===========================================================
-0   ``PASS``       passed every check
-1   ``NO_PROFILE`` no profile matched the EtherType
-2   ``MISS``       key, ``VALID`` or ``PROFILE`` did not match
-3   ``RATE``       frame count of the window exhausted
-4   ``REPLAY``     freshness value not newer than the last accepted
-5   ``CLOSED``     connection closed and the entry may not open it
-6   ``SHORT``      frame of one beat
-7   ``DISABLED``   ``CTRL.ENABLE`` clear
-=== ============== ===========================================================
+==== ============== ==========================================================
+Code Name           Cause
+==== ============== ==========================================================
+0    ``PASS``       passed every check
+1    ``NO_PROFILE`` no profile matched the EtherType
+2    ``MISS``       key, ``VALID`` or ``PROFILE`` did not match
+3    ``RATE``       frame count of the window exhausted
+4    ``REPLAY``     freshness value not newer than the last accepted
+5    ``CLOSED``     connection closed and the entry may not open it
+6    ``SHORT``      frame of one beat
+7    ``DISABLED``   ``CTRL.ENABLE`` clear
+==== ============== ==========================================================
 
 A frame with code 0 leaves on egress. With ``CTRL.MONITOR`` set, frames with
 codes 1 to 5 leave as well, carrying their code, and update state exactly as
