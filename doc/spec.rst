@@ -375,16 +375,16 @@ beats behind it, by up to ``g`` cycles.
 -----------------
 
 ``s_axis_tready`` is low only when a beat accepted in that cycle would leave
-later than its due edge with egress ready from then on, or the line is full,
-or the core is in reset. Its rule counts the beats that are held in the line
-and in the egress slice. A beat held past its due edge by an egress stall or
-a late verdict keeps one more beat ahead of every new beat, and each such
-beat removes one cycle of ingress ready. A stall of ``k`` cycles of
-``m_axis_tready`` in a full stream therefore costs ``k`` cycles of
-``s_axis_tready``, and with ``m_axis_tready`` always high the stream is accepted
-in every cycle. A frame whose window is still incomplete never holds
-``s_axis_tready`` low by itself, because the beats that complete it fit in the
-line.
+later than its due edge with egress ready from then on, or the core is in
+reset. Its rule counts the beats in the line that have not yet been read. A
+beat held past its due edge by an egress stall or a late verdict keeps one
+more beat ahead of every new beat, and each such beat removes one cycle of
+ingress ready. A stall of ``k`` cycles of ``m_axis_tready`` in a full stream
+therefore costs ``k`` cycles of ``s_axis_tready``, and with ``m_axis_tready``
+always high the stream is accepted in every cycle. The rule keeps at most
+``L - 1`` unread beats in the line, so its 32 entries never fill. A frame whose
+window is still incomplete never holds ``s_axis_tready`` low by itself,
+because the beats that complete it fit within that count.
 
 8.3 Bit map
 -----------
@@ -409,8 +409,9 @@ DL6   east     lanes 28 to 31 at ``[9j+8:9j]``, j = lane - 28
 ----------------
 
 The line's read data is registered in the register file's own output stage
-and then in the egress register that drives ``m_axis``. ``m_axis_tready`` enables
-the egress register and the advance of the read stage directly. The read data
+and then in the egress register that drives ``m_axis``. ``m_axis_tready``, or an
+empty egress register, enables the egress register and the advance of the
+read stage directly. The read data
 of a register file holds while its read enable is low.
 
 9 Pipeline
