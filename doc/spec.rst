@@ -61,7 +61,11 @@ Unit                Function
 -------------
 
 ``PARSE_WINDOW_BYTES`` sets the parse window. It is a multiple of 32 from 96 to
-160, and the planned value is 128. The window holds ``W = PARSE_WINDOW_BYTES /
+160. It was planned at 128 and is set to 160, the value that comes nearest the
+planned 50,000 cells: the first synthesis gave 32,281 cells at 128 bytes and
+35,319 at 160 (records in the run table). The count stays short of the plan at
+the end of the range, while the standard-cell area (5,347 um2) matches the
+planned 5,500 um2. The window holds ``W = PARSE_WINDOW_BYTES /
 32`` beats, and the fixed delay is ``L = 14 + W`` cycles (18 at 128 bytes, 19 at
 160 bytes).
 

@@ -4,7 +4,7 @@
 `default_nettype none
 
 module vouzela_fw #(
-    parameter PARSE_WINDOW_BYTES = 128
+    parameter PARSE_WINDOW_BYTES = 160
 ) (
     input  wire         clk,
     input  wire         rst_n,
