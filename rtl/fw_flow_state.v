@@ -32,7 +32,7 @@ module fw_flow_state (
     input  wire        tbl_write,
     input  wire [9:0]  tbl_index,
     input  wire [63:0] tbl_wdata,
-    output reg         tbl_state_done,
+    output wire        tbl_state_done,
     output reg  [63:0] tbl_state_rdata,
 
     // Control
@@ -140,7 +140,7 @@ module fw_flow_state (
                 .read_enable   (op_go & (op_index[9:7] == s)),
                 .read_address  (op_index[6:0]),
                 .read_data     (bank_read[s]),
-                .write_enable  (op_update & (index_update[9:7] == s)),
+                .write_enable  (op_update & ~core_reset & (index_update[9:7] == s)),
                 .write_address (index_update[6:0]),
                 .write_data    (state_new)
             );
@@ -326,6 +326,7 @@ module fw_flow_state (
     // ========================================================================
 
     reg [2:0] code;
+    reg       read_done;
 
     always @(*) begin
         if (~ctrl_enable)
@@ -348,13 +349,17 @@ module fw_flow_state (
         if (core_reset) begin
             verdict_valid  <= 1'b0;
             aged           <= 1'b0;
-            tbl_state_done <= 1'b0;
+            read_done      <= 1'b0;
         end else begin
             verdict_valid  <= res_valid;
             aged           <= age_close;
-            tbl_state_done <= apb_read_update | apb_write_update;
+            read_done      <= apb_read_update;
         end
     end
+
+    // A write is done in the cycle whose closing edge writes the register
+    // file, which core_reset blocks, and a read once its word is registered
+    assign tbl_state_done = (apb_write_update & ~core_reset) | read_done;
 
     // Loaded every cycle; verdict_valid and tbl_state_done qualify them
     always @(posedge clk) begin

@@ -22,7 +22,7 @@ module fw_lookup (
     input  wire         tbl_write,
     input  wire [9:0]   tbl_index,
     input  wire [127:0] tbl_wdata,
-    output reg          tbl_lookup_done,
+    output wire         tbl_lookup_done,
     output reg  [127:0] tbl_lookup_rdata,
 
     // Slot and result to the flow state
@@ -59,6 +59,10 @@ module fw_lookup (
     wire table_policy       = table_open & (tbl_table == TABLE_POLICY) & ~index_valid;
     wire table_go           = table_displacement | table_key | table_policy;
 
+    // Nothing is written while the core is in reset, so that the done below
+    // and the macro write always agree for the APB response.
+    wire table_write        = tbl_write & ~core_reset;
+
     // One operation per request; the request falls before the next one
     always @(posedge clk) begin
         if (core_reset) begin
@@ -66,7 +70,7 @@ module fw_lookup (
             table_issued <= 1'b0;
         end else begin
             table_served <= tbl_req & (table_served | table_go);
-            table_issued <= table_go;
+            table_issued <= table_go & ~tbl_write;
         end
     end
 
@@ -84,7 +88,7 @@ module fw_lookup (
     ) u_disp_ram (
         .clk        (clk),
         .enable     (hash_valid | table_displacement),
-        .write      (table_displacement & tbl_write),
+        .write      (table_displacement & table_write),
         .address    (displacement_address),
         .write_data (tbl_wdata[63:0]),
         .read_data  (displacement_word)
@@ -157,7 +161,7 @@ module fw_lookup (
             ) u_key_ram (
                 .clk        (clk),
                 .enable     (lookup_here | table_here),
-                .write      (table_here & tbl_write),
+                .write      (table_here & table_write),
                 .address    (bank_address),
                 .write_data (tbl_wdata),
                 .read_data  (key_word[b])
@@ -178,7 +182,7 @@ module fw_lookup (
             ) u_policy_ram (
                 .clk        (clk),
                 .enable     (lookup_here | table_here),
-                .write      (table_here & tbl_write),
+                .write      (table_here & table_write),
                 .address    (bank_address),
                 .write_data (tbl_wdata[63:0]),
                 .read_data  (policy_word[b])
@@ -231,14 +235,20 @@ module fw_lookup (
         endcase
     end
 
+    reg read_done;
+
     always @(posedge clk) begin
         if (core_reset)
-            tbl_lookup_done <= 1'b0;
+            read_done <= 1'b0;
         else
-            tbl_lookup_done <= table_issued;
+            read_done <= table_issued;
     end
 
-    // Valid in the cycle of tbl_lookup_done
+    // A write is done in the cycle whose closing edge writes the macro, a read
+    // once its word is registered
+    assign tbl_lookup_done = (table_go & table_write) | read_done;
+
+    // Valid in the cycle of a read's tbl_lookup_done
     always @(posedge clk) begin
         tbl_lookup_rdata <= table_read;
     end
