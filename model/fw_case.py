@@ -1,0 +1,401 @@
+# ----------------------------------------------------------------------------
+# fw_case.py  test case programs for the top-level testbench
+# ----------------------------------------------------------------------------
+
+import os
+
+from fw_model import (CODE_NAMES, REG_AGED, REG_COUNT_BASE, REG_STAGE, REG_TABLE_CMD,
+                      TABLE_KEY, TABLE_STATE, WINDOW_BEATS, Model, State,
+                      reg_count, table_cmd)
+
+# ============================================================================
+# Record codes shared with the testbench
+# ============================================================================
+
+# Ingress program: data[343:88] keep[87:56] tuser[55:44] flags[43:40]
+# arg[39:8] op[7:0]
+S_END          = 0x00
+S_BEAT         = 0x01
+S_IDLE         = 0x02
+S_MARK         = 0x03
+S_WAIT_APB     = 0x04
+S_DRAIN        = 0x05
+S_STALL        = 0x06
+S_CORE_RESET   = 0x07
+S_TICK_BASE    = 0x08
+S_AT_TICK      = 0x09
+S_RANDOM_RESET = 0x0A
+S_RESYNC       = 0x0B
+S_MEASURE      = 0x0C
+S_READY_RANDOM = 0x0D
+S_STRICT_READY = 0x0E
+S_WINDOW       = 0x0F
+
+# APB program: extra[159:128] mask[127:96] data[95:64] aux[63:48]
+# addr[47:32] group[31:16] flags[15:8] op[7:0]
+A_END          = 0x00
+A_WRITE        = 0x01
+A_READ         = 0x02
+A_ALT          = 0x03
+A_MARK         = 0x04
+A_WAIT_STREAM  = 0x05
+A_IDLE         = 0x06
+A_AT_TICK      = 0x07
+A_TALLY        = 0x08
+A_CAPTURE      = 0x09
+A_COMPARE      = 0x0A
+A_ARM          = 0x0B
+A_RESYNC       = 0x0C
+A_GROUP_CLEAR  = 0x0D
+A_WAIT_RESET   = 0x0E
+
+F_ERROR        = 0x01
+F_TICK_SEEN    = 0x02
+F_TICK_WSTART  = 0x04
+F_TICK_LOW     = 0x08
+F_ANY_ERROR    = 0x10
+F_PHASE_B      = 0x20
+F_DIFFER       = 0x40
+F_CLEAR        = 0x80
+F_DELTA        = 0x02
+
+INJECT_CORE    = 1
+INJECT_APB     = 2
+
+# Egress expectations: tuserB[119:88] tuserA[87:56] flags[55:48]
+# group[47:32] frame[31:0]
+E_PRESENT_A    = 0x01
+E_PRESENT_B    = 0x02
+E_SWITCH       = 0x04
+E_END_FRAME    = 0xFFFFFFFF
+
+ALL_ONES       = 0xFFFFFFFF
+
+
+def state_tick_flags(state):
+    """APB flags for the upper half of a state word with relative ticks."""
+    flags = 0
+    if state.seen_rel and state.seen is not None:
+        flags |= F_TICK_SEEN
+    if state.wstart_rel and state.wstart is not None:
+        flags |= F_TICK_WSTART
+    return flags
+
+
+class Alternative:
+    def __init__(self, value, mask=ALL_ONES, flags=0, group=0, phase_b=False):
+        self.value = value & ALL_ONES
+        self.mask = mask & ALL_ONES
+        self.flags = flags | (F_PHASE_B if phase_b else 0)
+        self.group = group
+
+
+class Case:
+    """One run: the APB program, the ingress program and the expected egress
+    frames, built in program order against the model."""
+
+    def __init__(self, name, model=None):
+        self.name = name
+        self.model = model or Model()
+        self.ingress = []
+        self.apb = []
+        self.egress = []
+        self.frames = 0
+        self.marks = 0
+        self.groups = 0
+        self.now = None
+        self.staging = [(0, 0)] * 4
+        self.stream_ahead = False
+        self.apb_ahead = False
+        self.timed = False
+        self.stream_op(S_WINDOW, WINDOW_BEATS, "parse window of %d beats" % WINDOW_BEATS)
+
+    def ordered(self, race):
+        """APB accesses follow the frames sent before them unless a race is
+        intended or the run orders them by tick."""
+        if race:
+            return
+        if self.stream_ahead and not self.timed:
+            raise RuntimeError("APB access not ordered after the frames before it")
+        self.apb_ahead = True
+
+    # ------------------------------------------------------------------------
+    # Records
+    # ------------------------------------------------------------------------
+
+    def stream_op(self, op, arg=0, comment=None):
+        line = "%08x_%02x" % (arg & ALL_ONES, op)
+        if comment:
+            line += "  // " + comment
+        self.ingress.append(line)
+
+    def apb_op(self, op, flags=0, group=0, addr=0, aux=0, data=0,
+               mask=0, extra=0, comment=None):
+        line = "%08x_%08x_%08x_%04x_%04x_%04x_%02x_%02x" % (
+            extra & ALL_ONES, mask & ALL_ONES, data & ALL_ONES, aux & 0xFFFF,
+            addr & 0xFFFF, group & 0xFFFF, flags & 0xFF, op)
+        if comment:
+            line += "  // " + comment
+        self.apb.append(line)
+
+    def new_group(self):
+        self.groups += 1
+        return self.groups
+
+    # ------------------------------------------------------------------------
+    # APB accesses
+    # ------------------------------------------------------------------------
+
+    def write(self, address, data, expect_error=None, flags=0, inject=None,
+              resolve=0, update=True, race=False, comment=None):
+        """Register write. update applies it to the model; expect_error
+        defaults to what the register map says."""
+        self.ordered(race)
+        performed = True
+        if update:
+            performed = self.model.write_register(address, data)
+            if address in REG_STAGE:
+                self.staging[REG_STAGE.index(address)] = (data, flags)
+            if address == REG_TABLE_CMD and not data >> 31:
+                self.note_staging_from_model()
+        if expect_error is None:
+            expect_error = not performed
+        aux = 0
+        if inject:
+            kind, delay = inject
+            aux = (kind << 12) | delay
+        extra = resolve
+        if address in [reg_count(code) for code in range(8)]:
+            flags |= F_CLEAR
+            extra |= ((address - REG_COUNT_BASE) // 4) << 24
+        self.apb_op(A_WRITE, flags | (F_ERROR if expect_error else 0),
+                    addr=address, aux=aux, data=data, extra=extra,
+                    comment=comment)
+
+    def read(self, address, value=None, mask=ALL_ONES, alternatives=None,
+             expect_error=False, flags=0, inject=None, resolve=0, group=0,
+             phase_b=False, race=False, comment=None):
+        """Register read with its expected value, or a list of Alternative
+        where the outcome is order free."""
+        self.ordered(race)
+        if alternatives is None:
+            if value is None:
+                value = self.model.read_register(address)
+                assert value is not None, "no model value for 0x%04x" % address
+            alternatives = [Alternative(value, mask, flags, group, phase_b)]
+        aux = 0
+        if inject:
+            kind, delay = inject
+            aux = (kind << 12) | delay
+        first = alternatives[0]
+        self.apb_op(A_READ, first.flags | (F_ERROR if expect_error else 0),
+                    group=first.group, addr=address, aux=aux,
+                    data=first.value, mask=first.mask, extra=resolve,
+                    comment=comment)
+        for other in alternatives[1:]:
+            self.apb_op(A_ALT, other.flags, group=other.group, addr=address,
+                        data=other.value, mask=other.mask)
+
+    def note_staging_from_model(self):
+        self.staging = [(value, 0) if value is not None else (None, 0)
+                        for value in self.model.staging]
+
+    def stage(self, words, flags=None, race=False):
+        flags = flags or [0] * len(words)
+        for number, (word, flag) in enumerate(zip(words, flags)):
+            if self.staging[number] != (word, flag):
+                self.write(REG_STAGE[number], word, flags=flag, race=race)
+
+    def table_write(self, table, index, word, race=False, comment=None):
+        """Table word through the staging registers. A State keeps its
+        relative tick fields."""
+        flags = [0, 0, 0, 0]
+        if isinstance(word, State):
+            flags[1] = state_tick_flags(word)
+            state = word
+            word = word.word()[0]
+        count = 4 if table == TABLE_KEY else 2
+        words = [(word >> (32 * i)) & ALL_ONES for i in range(count)]
+        self.stage(words, flags[:count])
+        self.write(REG_TABLE_CMD, table_cmd(table, index, True), race=race, comment=comment)
+        if table == TABLE_STATE:
+            self.model.state[index] = state.copy()
+
+    def table_check(self, table, index, alternatives=None, race=False, comment=None):
+        """Table word read back through the staging registers. Alternatives
+        are (State or int, group, phase_b) for order-free outcomes."""
+        self.write(REG_TABLE_CMD, table_cmd(table, index, False), race=race, comment=comment)
+        if alternatives is None:
+            word = self.model.table_word(table, index)
+            assert word is not None, "table %d entry %d unknown" % (table, index)
+            alternatives = [(word, 0, False)]
+        count = 4 if table == TABLE_KEY else 2
+        for half in range(count):
+            options = []
+            for word, group, phase_b in alternatives:
+                flags = 0
+                mask = ALL_ONES
+                if isinstance(word, State):
+                    value, known, rel = word.word()
+                    if half == 1:
+                        flags = state_tick_flags(word)
+                    mask = (known >> (32 * half)) & ALL_ONES
+                else:
+                    value = word
+                options.append(Alternative((value >> (32 * half)) & ALL_ONES,
+                                           mask, flags, group, phase_b))
+            self.read(REG_STAGE[half], alternatives=options, race=race)
+        self.staging = [(None, 0)] * 4
+
+    def check_counters(self, codes=range(8), aged=True):
+        for code in codes:
+            self.read(reg_count(code), comment="COUNT%d" % code)
+        if aged:
+            self.read(REG_AGED, comment="AGED")
+
+    def clear_counters(self, codes=range(8), aged=True):
+        for code in codes:
+            self.write(reg_count(code), 0)
+        if aged:
+            self.write(REG_AGED, 0)
+
+    def reset_core_model(self):
+        self.model.reset_core()
+        self.staging = [(0, 0)] * 4
+
+    # ------------------------------------------------------------------------
+    # Ordering between the two programs
+    # ------------------------------------------------------------------------
+
+    def apb_after_stream(self, drain=True):
+        """The APB program waits until the stream has reached this point and,
+        with drain, every frame sent so far has left or been removed."""
+        if drain:
+            self.stream_op(S_DRAIN)
+            self.stream_ahead = False
+        self.marks += 1
+        self.stream_op(S_MARK, self.marks, "mark %d" % self.marks)
+        self.apb_op(A_WAIT_STREAM, data=self.marks, comment="mark %d" % self.marks)
+
+    def core_reset(self, length=4, phase=64, apb_length=0, note=""):
+        """rst_n from the stream's position, with presetn as well when
+        apb_length is given. Registers and counters return to reset."""
+        self.stream_op(S_CORE_RESET, length | (phase << 16) | (apb_length << 24),
+                       "reset of %d cycles %s" % (length, note))
+        self.reset_core_model()
+
+    def race_mark(self):
+        """The APB program goes on when the stream reaches this point, with
+        frames still in flight."""
+        self.marks += 1
+        self.stream_op(S_MARK, self.marks, "mark %d" % self.marks)
+        self.apb_op(A_WAIT_STREAM, data=self.marks, comment="mark %d" % self.marks)
+
+    def tally(self, code):
+        """Counter read checked against the verdicts seen on egress."""
+        self.apb_op(A_TALLY, addr=reg_count(code), data=code, comment="COUNT%d by egress" % code)
+
+    def stream_after_apb(self):
+        self.apb_ahead = False
+        self.marks += 1
+        self.apb_op(A_MARK, data=self.marks, comment="mark %d" % self.marks)
+        self.stream_op(S_WAIT_APB, self.marks, "mark %d" % self.marks)
+
+    def tick_base(self, lead):
+        """Start of tick counting, lead ticks ahead of the stream."""
+        self.timed = True
+        self.stream_op(S_TICK_BASE, lead, "tick base %d ahead" % lead)
+
+    def stream_at(self, tick, offset):
+        """Frames sent after this see NOW = tick."""
+        self.stream_op(S_AT_TICK, (tick << 16) | offset, "tick %d + %d" % (tick, offset))
+        self.now = tick
+
+    def apb_at(self, tick, offset):
+        self.apb_op(A_AT_TICK, data=tick, extra=offset, comment="tick %d + %d" % (tick, offset))
+
+    # ------------------------------------------------------------------------
+    # Frames
+    # ------------------------------------------------------------------------
+
+    def beats(self, frame, gaps=None, comment=None):
+        gaps = gaps or {}
+        number = self.frames
+        self.frames += 1
+        for position, (data, keep) in enumerate(frame.beats):
+            last = position == len(frame.beats) - 1
+            line = "%064x_%08x_%03x_%x_%08x_%02x" % (
+                data, keep, frame.tuser, int(last), gaps.get(position, 0),
+                S_BEAT)
+            if position == 0:
+                line += "  // frame %d" % number
+                if comment:
+                    line += " " + comment
+            self.ingress.append(line)
+        return number
+
+    def send(self, frame, gaps=None, now=None, note="", race=False):
+        """Frame judged by the model now. Returns the verdict."""
+        if self.apb_ahead and not race and not self.timed:
+            raise RuntimeError("frame not ordered after the APB accesses before it")
+        self.stream_ahead = True
+        now = self.now if now is None else now
+        verdict = self.model.judge(frame, now, now_rel=now is not None)
+        comment = "%s index %d tag %d%s%s" % (
+            CODE_NAMES[verdict.code], verdict.index, verdict.tag,
+            " forwarded" if verdict.forward else "", (" " + note) if note else "")
+        number = self.beats(frame, gaps, comment)
+        if verdict.forward:
+            self.expect(number, verdict.tuser)
+        return verdict
+
+    def cut(self, frame, count, note=""):
+        """The first beats of a frame that a reset will cut."""
+        self.stream_ahead = True
+        partial = type(frame)(frame.beats[:count], frame.tuser)
+        return self.beats(partial, None, "cut after %d beats %s" % (count, note)) if count < len(frame.beats) \
+            else self.beats(frame, None, note)
+
+    def send_either(self, frame, first, second, group, switch=False, note=""):
+        """Frame whose verdict is order free: first or second, each a
+        Verdict or None where it would be removed."""
+        self.stream_ahead = True
+        number = self.beats(frame, None, "either %s or %s %s" % (
+            CODE_NAMES[first.code] if first else "removed",
+            CODE_NAMES[second.code] if second else "removed", note))
+        flags = E_SWITCH if switch else 0
+        tuser_a = tuser_b = 0
+        if first is not None and first.forward:
+            flags |= E_PRESENT_A
+            tuser_a = first.tuser
+        if second is not None and second.forward:
+            flags |= E_PRESENT_B
+            tuser_b = second.tuser
+        if flags & (E_PRESENT_A | E_PRESENT_B):
+            self.egress.append("%08x_%08x_%02x_%04x_%08x" % (
+                tuser_b, tuser_a, flags, group, number))
+        return number
+
+    def expect(self, number, tuser):
+        self.egress.append("%08x_%08x_%02x_%04x_%08x" % (
+            0, tuser, E_PRESENT_A, 0, number))
+
+    # ------------------------------------------------------------------------
+    # Files
+    # ------------------------------------------------------------------------
+
+    def finish(self):
+        self.stream_op(S_DRAIN)
+        self.stream_op(S_END)
+        self.apb_op(A_END)
+        self.egress.append("%08x_%08x_%02x_%04x_%08x" % (0, 0, 0, 0, E_END_FRAME))
+
+    def write_files(self, folder):
+        os.makedirs(folder, exist_ok=True)
+        header = "// generated by model/gen_cases.py for run %s, do not edit\n" % self.name
+        for name, lines in (("ingress.hex", self.ingress), ("apb.hex", self.apb),
+                            ("egress.hex", self.egress)):
+            with open(os.path.join(folder, name), "w") as handle:
+                handle.write(header)
+                handle.write("\n".join(lines))
+                handle.write("\n")

@@ -1,0 +1,1174 @@
+#!/usr/bin/env python3
+# ----------------------------------------------------------------------------
+# gen_cases.py  test inputs and expected results of every run
+# ----------------------------------------------------------------------------
+
+import argparse
+import filecmp
+import os
+import random
+import sys
+import tempfile
+
+sys.dont_write_bytecode = True
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+from fw_case import (A_ARM, A_CAPTURE, A_COMPARE, A_IDLE, A_RESYNC, A_WAIT_RESET,
+                     ALL_ONES, F_ANY_ERROR, F_DELTA, F_DIFFER, F_TICK_LOW, INJECT_APB, INJECT_CORE,
+                     S_IDLE, S_MEASURE, S_RANDOM_RESET, S_READY_RANDOM, S_RESYNC,
+                     S_STALL, S_STRICT_READY, Alternative, Case)
+from fw_compiler import compile_tables
+from fw_model import (CTRL_AGE_ENABLE, CTRL_ENABLE, CTRL_MONITOR, ID_VALUE, REG_AGED,
+                      REG_AGE_POINTER, REG_AGE_TIMEOUT, REG_CTRL, REG_TIME_NOW,
+                      REG_HASH_SEED, REG_ID, REG_STAGE, REG_TABLE_CMD,
+                      REG_TIME_PRESCALE, TABLE_DISP, TABLE_KEY, TABLE_POLICY, TABLE_STATE,
+                      CLOSED, MISS, PASS, PARSE_WINDOW_BYTES, WINDOW_BEATS, Frame, Policy, Profile, State, hash_key,
+                      parse, reg_count, reg_match, reg_sel, table_cmd)
+from fw_traffic import (Traffic, flow_from_frame, ipv4_fields, load_states,
+                        load_tables, plain_policy, program_profiles,
+                        standard_profiles, standard_setup)
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+CASES = os.path.join(ROOT, "tests", "cases")
+
+
+def only(profiles, *numbers):
+    """The given profiles, the others left at their reset value."""
+    return [profile if number in numbers else Profile() for number, profile in enumerate(profiles)]
+
+
+# ============================================================================
+# workload
+# ============================================================================
+
+def workload():
+    """64-byte frames at one every two cycles, all passing."""
+    case = Case("workload")
+    rng = random.Random(101)
+    traffic = Traffic(rng)
+    profiles = only(standard_profiles(), 0)
+
+    plain = [ipv4_fields(rng) for _ in range(16)]
+    fresh = [ipv4_fields(rng) for _ in range(4)]
+    opener = [ipv4_fields(rng) for _ in range(4)]
+    flows = []
+    for number, fields in enumerate(plain):
+        flows.append(flow_from_frame("plain%d" % number, traffic.ipv4(fields), profiles,
+                                     plain_policy(number + 1)))
+    for number, fields in enumerate(fresh):
+        flows.append(flow_from_frame("fresh%d" % number, traffic.ipv4(fields), profiles,
+                                     plain_policy(0x40 + number, fresh=1)))
+    for number, fields in enumerate(opener):
+        flows.append(flow_from_frame("opener%d" % number, traffic.ipv4(fields), profiles,
+                                     plain_policy(0x80 + number, conn=1, opener=1)))
+
+    # Flow 0 takes every sixth frame and saturates its COUNT
+    sequences = [rng.getrandbits(30) for _ in fresh]
+    frames = []
+    for number in range(2000):
+        if number % 6 == 0:
+            choice = 0
+        else:
+            choice = rng.randrange(1, len(flows))
+        vlan = rng.getrandbits(12) if rng.random() < 0.3 else None
+        if choice < 16:
+            frame = traffic.ipv4(plain[choice], vlan=vlan)
+        elif choice < 20:
+            sequences[choice - 16] += rng.randrange(1, 5000)
+            frame = traffic.ipv4(fresh[choice - 16], vlan=vlan, sequence=sequences[choice - 16])
+        else:
+            frame = traffic.ipv4(opener[choice - 20], vlan=vlan)
+        frames.append(frame)
+
+    tables = standard_setup(case, profiles, flows, frames)
+    case.stream_op(S_MEASURE, 1)
+    for frame in frames:
+        verdict = case.send(frame)
+        assert verdict.code == 0, verdict
+    case.stream_op(S_MEASURE, 0)
+
+    case.apb_after_stream()
+    case.check_counters()
+    for flow in (tables.flows[0], tables.flows[16], tables.flows[20]):
+        case.table_check(TABLE_STATE, flow.index, comment="state of " + flow.name)
+    return case
+
+
+# ============================================================================
+# mixed
+# ============================================================================
+
+def frame_length(rng):
+    """Lengths from 2 to 48 beats, most of them short."""
+    draw = rng.random()
+    if draw < 0.4:
+        return rng.randrange(42, 65)
+    if draw < 0.7:
+        return rng.randrange(65, 257)
+    if draw < 0.9:
+        return rng.randrange(257, 1025)
+    return rng.randrange(1025, 1537)
+
+
+class Mix:
+    """Flows of every kind on the standard profiles, and a generator of
+    frames that reach each verdict."""
+
+    def __init__(self, rng, traffic, profiles):
+        self.rng = rng
+        self.traffic = traffic
+        self.profiles = profiles
+        self.flows = []
+        self.kinds = {}
+        self.sequence = {}
+
+        def add(name, kind, frame_maker, policy, state=None, profile=None):
+            frame = frame_maker()
+            flow = flow_from_frame(name, frame, profiles, policy, state, profile)
+            self.flows.append(flow)
+            self.kinds.setdefault(kind, []).append((name, frame_maker))
+
+        for number in range(6):
+            fields = ipv4_fields(rng)
+            add("ipv4_%d" % number, "pass",
+                lambda fields=fields, **k: traffic.ipv4(fields, **k), plain_policy(10 + number))
+        for number, rate in enumerate((3, 5, 0)):
+            fields = ipv4_fields(rng)
+            add("police_%d" % number, "rate",
+                lambda fields=fields, **k: traffic.ipv4(fields, **k),
+                plain_policy(20 + number, police=1, rate=rate))
+        for number in range(2):
+            fields = ipv4_fields(rng)
+            self.sequence["fresh_%d" % number] = rng.getrandbits(32)
+            add("fresh_%d" % number, "fresh",
+                lambda fields=fields, **k: traffic.ipv4(fields, **k), plain_policy(30 + number, fresh=1))
+        fields = ipv4_fields(rng)
+        add("closed", "closed", lambda fields=fields, **k: traffic.ipv4(fields, **k),
+            plain_policy(40, conn=1))
+        fields = ipv4_fields(rng)
+        add("held_open", "pass", lambda fields=fields, **k: traffic.ipv4(fields, **k),
+            plain_policy(41, conn=1), State(open=1))
+        fields = ipv4_fields(rng)
+        add("opener", "pass", lambda fields=fields, **k: traffic.ipv4(fields, **k),
+            plain_policy(42, conn=1, opener=1))
+        fields = ipv4_fields(rng)
+        add("invalid", "miss", lambda fields=fields, **k: traffic.ipv4(fields, **k),
+            Policy(valid=0, tag=43, window=1023))
+        fields = ipv4_fields(rng)
+        add("shadow", "miss", lambda fields=fields, **k: traffic.ipv4(fields, **k),
+            plain_policy(44), profile=6)
+        fields = ipv4_fields(rng)
+        self.sequence["fresh_police"] = 100
+        add("fresh_police", "fresh", lambda fields=fields, **k: traffic.ipv4(fields, **k),
+            plain_policy(45, fresh=1, police=1, rate=6))
+        for number in range(3):
+            stream = rng.getrandbits(8)
+            add("avtp_%d" % number, "pass",
+                lambda stream=stream, **k: traffic.avtp(stream, **k), plain_policy(50 + number))
+        stream = rng.getrandbits(8)
+        self.sequence["avtp_fresh"] = 5000
+        add("avtp_fresh", "fresh", lambda stream=stream, **k: traffic.avtp(stream, **k),
+            plain_policy(54, fresh=1))
+        for number in range(2):
+            tail = rng.randbytes(16)
+            add("tail_%d" % number, "pass",
+                lambda tail=tail, **k: traffic.local(tail, **k), plain_policy(60 + number))
+        tail = rng.randbytes(16)
+        add("mismatch", "miss", lambda tail=tail, **k: traffic.local(tail, **k),
+            plain_policy(62), profile=4)
+        self.kinds["pass"].append(
+            ("other_type", lambda tail=tail, **k: traffic.local(tail, ethertype=0x88B6, **k)))
+        for number in range(2):
+            source = rng.getrandbits(128)
+            add("ipv6_%d" % number, "pass",
+                lambda source=source, **k: traffic.ipv6(source, **k), plain_policy(70 + number))
+        outer, inner = rng.getrandbits(12), rng.getrandbits(12)
+        add("qinq", "pass", lambda outer=outer, inner=inner, **k: traffic.double_tagged(outer, inner, **k),
+            plain_policy(80))
+
+    def frame(self, kind=None, length=None):
+        """A frame of one kind: pass, rate, fresh, replay, closed, miss,
+        unknown, no_profile or short."""
+        rng = self.rng
+        traffic = self.traffic
+        kind = kind or rng.choice(("pass", "pass", "pass", "rate", "fresh", "replay",
+                                   "closed", "miss", "miss", "unknown", "no_profile", "short"))
+        length = length or frame_length(rng)
+        vlan = rng.getrandbits(12) if rng.random() < 0.4 else None
+        if kind == "short":
+            return traffic.one_beat()
+        if kind == "unknown":
+            return traffic.ipv4(ipv4_fields(rng), length=length, vlan=vlan)
+        if kind == "no_profile":
+            ethertype = rng.choice((0x9000, 0x1234, 0x88F7))
+            return traffic.other(ethertype, length=length, vlan=vlan)
+        if kind in ("fresh", "replay"):
+            name, maker = rng.choice(self.kinds["fresh"])
+            if kind == "fresh":
+                self.sequence[name] = (self.sequence[name] + rng.randrange(1, 1 << 20)) & 0xFFFFFFFF
+                value = self.sequence[name]
+            else:
+                value = (self.sequence[name] - rng.choice((0, 1, 1 << 31, 12345))) & 0xFFFFFFFF
+            return self.make(name, maker, length, vlan, value)
+        name, maker = rng.choice(self.kinds[kind])
+        return self.make(name, maker, length, vlan, 0)
+
+    def make(self, name, maker, length, vlan, value):
+        if name.startswith("tail") or name in ("mismatch", "other_type"):
+            return maker(length=max(length, PARSE_WINDOW_BYTES), vlan=vlan, counter=value)
+        if name.startswith("avtp"):
+            return maker(length=max(length, 64), vlan=vlan, timestamp=value)
+        if name.startswith("ipv6"):
+            return maker(length=max(length, 64), vlan=vlan)
+        if name == "qinq":
+            return maker(length=max(length, 64))
+        return maker(length=length, vlan=vlan, sequence=value)
+
+
+def mixed_run(name, seed, phase_frames):
+    """Every verdict, with and without monitor, then with the block
+    disabled, and the register fields."""
+    case = Case(name)
+    rng = random.Random(seed)
+    traffic = Traffic(rng)
+    profiles = standard_profiles()
+    mix = Mix(rng, traffic, profiles)
+
+    # Every kind in every phase, the rest drawn
+    kinds = ("pass", "rate", "fresh", "replay", "closed", "miss", "unknown", "no_profile", "short")
+    phases = []
+    for phase in range(2):
+        frames = [mix.frame(kind) for kind in kinds]
+        frames += [mix.frame() for _ in range(phase_frames)]
+        rng.shuffle(frames)
+        phases.append(frames)
+    phases.append([mix.frame() for _ in range(16)])
+
+    everything = [frame for phase in phases for frame in phase]
+    standard_setup(case, profiles, mix.flows, everything)
+
+    for number, ctrl in enumerate((CTRL_ENABLE, CTRL_ENABLE | CTRL_MONITOR, CTRL_MONITOR)):
+        if number:
+            case.write(REG_CTRL, ctrl)
+            case.stream_after_apb()
+        for frame in phases[number]:
+            case.send(frame)
+        case.apb_after_stream()
+        case.check_counters()
+        case.clear_counters()
+        case.check_counters()
+
+    # Flow state read back
+    by_name = {flow.name: flow for flow in mix.flows}
+    for name in ("police_0", "fresh_0", "fresh_police", "opener", "closed", "avtp_fresh"):
+        case.table_check(TABLE_STATE, by_name[name].index, comment="state of " + name)
+    case.table_check(TABLE_POLICY, by_name["shadow"].index, comment="policy of shadow")
+    case.table_check(TABLE_KEY, by_name["qinq"].index, comment="key of qinq")
+
+    register_fields(case)
+    return case
+
+
+def register_fields(case):
+    """Writable fields, read-only registers and unmapped addresses."""
+    for address, restore in ((REG_AGE_TIMEOUT, case.model.age_timeout),
+                             (REG_HASH_SEED, case.model.seed),
+                             (REG_TIME_PRESCALE, case.model.prescale),
+                             (reg_match(5), case.model.profiles[5].match_word()),
+                             (reg_sel(5, 19), 0)):
+        case.write(address, 0xFFFFFFFF)
+        case.read(address)
+        case.write(address, 0x5A5A5A5A)
+        case.read(address)
+        case.write(address, restore)
+    ctrl = case.model.ctrl
+    case.write(REG_CTRL, 0xFFFFFFF8)
+    case.read(REG_CTRL)
+    case.write(REG_CTRL, ctrl)
+    case.read(REG_CTRL)
+    for word in range(4):
+        case.write(REG_STAGE[word], 0xA5A5A5A5 ^ (word << 8))
+    for word in range(4):
+        case.read(REG_STAGE[word])
+    case.write(REG_ID, 0)
+    case.read(REG_ID)
+    case.read(REG_TABLE_CMD)
+    for address in (0x0008, 0x0024, 0x002C, 0x0040, 0x0154, 0x04FC, reg_count(0) + 0x24, 0x0FFC,
+                    0x8000, 0x0106):
+        case.write(address, 0xFFFFFFFF, expect_error=True)
+        case.read(address, 0, expect_error=True)
+
+
+def mixed():
+    return mixed_run("mixed", 202, 120)
+
+
+def mixed_b():
+    return mixed_run("mixed_b", 909, 60)
+
+
+# ============================================================================
+# stalls
+# ============================================================================
+
+def stalls():
+    """A full stream against egress stalls of 1 to 20 cycles, then random
+    stalls."""
+    case = Case("stalls")
+    rng = random.Random(303)
+    traffic = Traffic(rng)
+    profiles = standard_profiles()
+    fields = [ipv4_fields(rng) for _ in range(8)]
+    flows = [flow_from_frame("ipv4_%d" % number, traffic.ipv4(value), profiles,
+                             plain_policy(number + 1)) for number, value in enumerate(fields)]
+
+    def frame():
+        if rng.random() < 0.1:
+            return traffic.ipv4(ipv4_fields(rng), length=rng.randrange(42, 200))
+        return traffic.ipv4(rng.choice(fields), length=rng.randrange(42, 200),
+                            vlan=rng.getrandbits(12) if rng.random() < 0.3 else None)
+
+    lengths = list(range(1, 21)) + [rng.randrange(1, 21) for _ in range(12)]
+    plan = []
+    for length in lengths:
+        plan.append(("stall", length, rng.randrange(0, 8)))
+        plan += [("frame", frame()) for _ in range(24)]
+    random_frames = [frame() for _ in range(500)]
+    frames = [item[1] for item in plan if item[0] == "frame"] + random_frames
+
+    standard_setup(case, profiles, flows, frames, strict=False)
+    for item in plan:
+        if item[0] == "stall":
+            case.stream_op(S_STALL, (item[2] << 16) | item[1], "stall of %d" % item[1])
+        else:
+            case.send(item[1])
+    case.stream_op(S_READY_RANDOM, (20 << 8) | 10)
+    for frame_item in random_frames:
+        case.send(frame_item)
+    case.stream_op(S_READY_RANDOM, 0)
+    case.apb_after_stream()
+    case.check_counters()
+    return case
+
+
+# ============================================================================
+# gaps
+# ============================================================================
+
+def gaps_run(name, seed, count):
+    """tvalid gaps inside and outside the parse window."""
+    case = Case(name)
+    rng = random.Random(seed)
+    traffic = Traffic(rng)
+    profiles = standard_profiles()
+    mix = Mix(rng, traffic, profiles)
+
+    frames = []
+    for number in range(count):
+        frame = mix.frame(length=rng.choice((rng.randrange(42, 200), frame_length(rng))))
+        spaces = {}
+        for beat in range(len(frame.beats)):
+            if rng.random() < (0.3 if beat < WINDOW_BEATS else 0.1):
+                spaces[beat] = rng.randrange(1, 9 if beat < WINDOW_BEATS else 12)
+        frames.append((frame, spaces))
+
+    # A long frame stopped for 20 cycles after its second beat
+    long_frame = mix.frame("pass", length=1400)
+    frames.insert(count // 2, (long_frame, {2: 20}))
+    frames.insert(count // 2 + 1, (mix.frame("pass", length=64), {}))
+
+    standard_setup(case, profiles, mix.flows, [frame for frame, _ in frames],
+                   ctrl=CTRL_ENABLE | CTRL_MONITOR)
+    for number, (frame, spaces) in enumerate(frames):
+        if number == count // 2 + 20:
+            case.apb_after_stream()
+            case.write(REG_CTRL, CTRL_ENABLE)
+            case.stream_after_apb()
+        case.send(frame, gaps=spaces)
+    case.apb_after_stream()
+    case.check_counters()
+    return case
+
+
+def gaps():
+    return gaps_run("gaps", 404, 160)
+
+
+def gaps_b():
+    return gaps_run("gaps_b", 808, 100)
+
+
+# ============================================================================
+# short
+# ============================================================================
+
+def short():
+    """One-beat, truncated and unmatched frames at full rate."""
+    case = Case("short")
+    rng = random.Random(505)
+    traffic = Traffic(rng)
+    profiles = standard_profiles()
+
+    ipv4 = [ipv4_fields(rng) for _ in range(4)]
+    tails = [rng.randbytes(16) for _ in range(2)]
+    flows = [flow_from_frame("ipv4_%d" % number, traffic.ipv4(value), profiles, plain_policy(number + 1))
+             for number, value in enumerate(ipv4)]
+
+    # Truncated frames select zeros past their end, so each length has its
+    # own key
+    makers = [lambda length, tail=tail: traffic.local(tail, length=length) for tail in tails]
+    makers += [lambda length, fields=ipv4_fields(rng): traffic.ipv4(fields, length=length)]
+    end = PARSE_WINDOW_BYTES
+    truncated = [(0, end - 15), (0, end - 10), (1, end - 4), (1, end - 28), (2, 34), (2, 36), (2, 40)]
+    for number, (maker, length) in enumerate(truncated):
+        frame = makers[maker](length)
+        flows.append(flow_from_frame("truncated_%d" % number, frame, profiles,
+                                     plain_policy(16 + number)))
+
+    def one_of(kind):
+        if kind == "one":
+            return traffic.one_beat()
+        if kind == "hit":
+            return traffic.ipv4(rng.choice(ipv4), length=rng.randrange(33, 129))
+        if kind == "truncated":
+            maker, length = rng.choice(truncated)
+            return makers[maker](length)
+        if kind == "unmatched":
+            return traffic.other(rng.choice((0x1234, 0x9000)), length=rng.randrange(33, 97))
+        return traffic.ipv4(ipv4_fields(rng), length=rng.randrange(33, 97))
+
+    def phase():
+        frames = []
+        for burst in range(40):
+            kind = rng.choice(("one", "one", "hit", "truncated", "unmatched", "miss"))
+            repeat = rng.randrange(1, 12) if kind == "one" else rng.randrange(1, 4)
+            frames += [one_of(kind) for _ in range(repeat)]
+        return frames
+
+    phases = [phase() for _ in range(3)]
+    standard_setup(case, profiles, flows, [frame for frames in phases for frame in frames])
+    for number, ctrl in enumerate((CTRL_ENABLE, CTRL_ENABLE | CTRL_MONITOR, CTRL_MONITOR)):
+        if number:
+            case.write(REG_CTRL, ctrl)
+            case.stream_after_apb()
+        for frame in phases[number]:
+            case.send(frame)
+        case.apb_after_stream()
+        case.check_counters()
+    return case
+
+
+# ============================================================================
+# walk
+# ============================================================================
+
+def walk():
+    """A one and a zero walked through every data bit, keep lengths 1 to
+    32, every TUSER bit and the tag and code fields."""
+    case = Case("walk")
+    rng = random.Random(606)
+    traffic = Traffic(rng)
+    profiles = only(standard_profiles(), 0)
+    all_ones = (1 << 256) - 1
+
+    frames = []
+    for pattern in (lambda bit: 1 << bit, lambda bit: all_ones ^ (1 << bit)):
+        for first in range(0, 256, 8):
+            beats = [(pattern(bit), 0xFFFFFFFF) for bit in range(first, first + 8)]
+            frames.append(Frame(beats, traffic.tuser()))
+    for count in range(1, 33):
+        beats = [(rng.getrandbits(256), 0xFFFFFFFF), (rng.getrandbits(256), (1 << count) - 1)]
+        frames.append(Frame(beats, traffic.tuser()))
+    for bit in range(11):
+        frames.append(traffic.other(0x1234, length=64, tuser=1 << bit))
+        frames.append(traffic.other(0x1234, length=64, tuser=0x7FF ^ (1 << bit)))
+
+    # Tags and codes through TUSER[31:21]
+    fields = [ipv4_fields(rng) for _ in range(10)]
+    flows = [flow_from_frame("tag_%d" % bit, traffic.ipv4(fields[bit]), profiles,
+                             plain_policy(1 << bit)) for bit in range(8)]
+    flows.append(flow_from_frame("rate", traffic.ipv4(fields[8]), profiles,
+                                 plain_policy(0xFF, police=1, rate=0)))
+    flows.append(flow_from_frame("fresh", traffic.ipv4(fields[9]), profiles,
+                                 plain_policy(0x00, fresh=1)))
+    tagged = [traffic.ipv4(fields[bit], vlan=bit) for bit in range(8)]
+    tagged += [traffic.ipv4(fields[8]), traffic.ipv4(fields[9], sequence=7),
+               traffic.ipv4(fields[9], sequence=7), traffic.ipv4(ipv4_fields(rng))]
+
+    case.write(REG_CTRL, CTRL_ENABLE | CTRL_MONITOR)
+    case.stream_after_apb()
+    for frame in frames:
+        case.send(frame)
+    case.apb_after_stream()
+    standard_setup(case, profiles, flows, tagged, ctrl=CTRL_ENABLE | CTRL_MONITOR)
+    for frame in tagged:
+        case.send(frame)
+    case.apb_after_stream()
+    case.check_counters()
+    return case
+
+
+# ============================================================================
+# aging
+# ============================================================================
+
+def aging():
+    """Connections opened, kept, aged out, refused and reopened beside
+    traffic, with policing windows, on ticks of the reset prescaler."""
+    case = Case("aging")
+    rng = random.Random(707)
+    traffic = Traffic(rng)
+    profiles = only(standard_profiles(), 0)
+
+    specs = {
+        "keep": plain_policy(1, conn=1, opener=1),
+        "fresh": plain_policy(2, conn=1, opener=1, fresh=1),
+        "idle": plain_policy(3, conn=1, opener=1),
+        "held": plain_policy(4, conn=1),
+        "refused": plain_policy(5, conn=1),
+        "window": plain_policy(6, police=1, rate=2, window=2),
+        "every": plain_policy(7, police=1, rate=1, window=0),
+        "at_timeout": plain_policy(8, conn=1),
+        "below_timeout": plain_policy(9, conn=1),
+        "edge_0": plain_policy(10, conn=1),
+        "edge_1": plain_policy(11, conn=1),
+    }
+    fields = {name: ipv4_fields(rng) for name in specs}
+    background = [ipv4_fields(rng) for _ in range(4)]
+    flows = [flow_from_frame(name, traffic.ipv4(fields[name]), profiles, policy)
+             for name, policy in specs.items()]
+    flows += [flow_from_frame("background_%d" % number, traffic.ipv4(value), profiles,
+                              plain_policy(16 + number)) for number, value in enumerate(background)]
+    entry = {flow.name: flow for flow in flows}
+
+    def frame(name, sequence=0):
+        return traffic.ipv4(fields[name], sequence=sequence,
+                            vlan=rng.getrandbits(12) if rng.random() < 0.3 else None)
+
+    def fill(count):
+        return [traffic.ipv4(rng.choice(background)) for _ in range(count)]
+
+    tables = compile_tables(flows)
+    program_profiles(case, profiles)
+    load_tables(case, tables, states=False)
+
+    # Close whatever the state table holds before the run
+    case.write(REG_AGE_TIMEOUT, 0)
+    case.write(REG_CTRL, CTRL_AGE_ENABLE)
+    case.apb_op(A_IDLE, data=400)
+    case.write(REG_CTRL, 0)
+    case.write(REG_AGED, 0)
+    case.stream_after_apb()
+
+    # States and aging at tick 0
+    case.tick_base(4)
+    case.apb_after_stream(drain=False)
+    for flow in flows:
+        flow.state = State(wstart=0, wstart_rel=True)
+    entry["held"].state = State(open=1, seen=0, seen_rel=True, wstart=0, wstart_rel=True)
+    entry["refused"].state = State(open=1, seen=0, seen_rel=True, wstart=0, wstart_rel=True)
+    load_states(case, flows)
+    case.write(REG_AGE_TIMEOUT, 3)
+    case.apb_at(0, 100)
+    case.write(REG_CTRL, CTRL_ENABLE | CTRL_MONITOR | CTRL_AGE_ENABLE)
+    case.stream_after_apb()
+
+    def burst(tick, frames):
+        case.stream_at(tick, 300)
+        mixed = fill(40)
+        for position, item in enumerate(frames):
+            mixed.insert(rng.randrange(0, len(mixed) + 1), item)
+        for item in mixed:
+            case.send(item)
+
+    # A frame meets the sweep on an entry that became idle long enough at
+    # the start of its tick: it passes and renews SEEN, or finds the entry
+    # closed. Counters and state must agree with what the frame showed.
+    def edge_frame(name, tick, offset):
+        group = case.new_group()
+        index = entry[name].index
+        item = frame(name)
+        passed = case.model.copy()
+        verdict_passed = passed.judge(item, tick, True)
+        refused = case.model.copy()
+        assert refused.age_entry(index, tick)
+        verdict_refused = refused.judge(item, tick, True)
+        case.stream_at(tick, offset)
+        case.send_either(item, verdict_passed, verdict_refused, group, note="meets the sweep")
+        return group, index, passed.state[index], refused.state[index]
+
+    def edge_check(group, index, passed, refused):
+        counts = case.model.counts
+        aged = case.model.aged
+        for address, first, second in ((REG_AGED, aged, aged + 1),
+                                        (reg_count(PASS), counts[PASS] + 1, counts[PASS]),
+                                        (reg_count(CLOSED), counts[CLOSED], counts[CLOSED] + 1)):
+            case.read(address, alternatives=[Alternative(first, group=group),
+                                             Alternative(second, group=group, phase_b=True)])
+        case.table_check(TABLE_STATE, index, alternatives=[(passed, group, False), (refused, group, True)])
+
+    def edge_close(index):
+        case.clear_counters(codes=(PASS, CLOSED))
+        case.table_write(TABLE_STATE, index, State(wstart=0, wstart_rel=True))
+
+    for tick in range(1, 13):
+        if tick == 10:
+            edge = edge_frame("edge_0", 10, 100)
+        frames = [frame("keep"), frame("held")]
+        if tick == 1:
+            frames += [frame("fresh", 1000), frame("idle"), frame("window"), frame("window"),
+                       frame("window"), frame("every"), frame("every")]
+        elif tick == 2:
+            frames += [frame("window") for _ in range(3)]
+        elif tick in (3, 4):
+            frames += [frame("window")]
+        elif tick == 10:
+            frames += [frame("fresh", 10), frame("refused")]
+        elif tick == 11:
+            frames += [frame("fresh", 11), frame("fresh", 11), frame("fresh", 9)]
+        burst(tick, frames)
+
+        if tick == 4:
+            case.apb_at(5, 0)
+            case.apb_op(A_CAPTURE, addr=REG_AGE_POINTER, mask=0x3FF, aux=0)
+            case.apb_at(6, 0)
+            case.apb_op(A_COMPARE, F_DIFFER, addr=REG_AGE_POINTER, mask=0x3FF, aux=0)
+            case.read(REG_AGE_POINTER, 0, mask=0xFFFFFC00)
+        if tick == 7:
+            # Entries idle since tick 0 or 1 are closed by tick 8
+            for name in ("refused", "fresh", "idle"):
+                assert case.model.age_entry(entry[name].index, 8)
+            case.apb_at(8, 50)
+            for name in ("refused", "fresh", "idle"):
+                case.table_check(TABLE_STATE, entry[name].index, comment="aged " + name)
+        if tick == 8:
+            case.apb_at(8, 600)
+            case.table_write(TABLE_STATE, entry["edge_0"].index,
+                             State(open=1, seen=7, seen_rel=True, wstart=0, wstart_rel=True))
+            case.apb_at(9, 50)
+            case.read(REG_AGED, comment="AGED")
+            case.apb_at(9, 400)
+            case.read(REG_TIME_NOW, 9, flags=F_TICK_LOW)
+            case.apb_at(9, 500)
+        if tick == 9:
+            case.table_check(TABLE_STATE, entry["keep"].index, comment="kept open")
+            case.apb_at(9, 700)
+            case.clear_counters(codes=(PASS, CLOSED))
+        if tick == 10:
+            case.apb_at(10, 500)
+            case.table_write(TABLE_STATE, entry["edge_1"].index,
+                             State(open=1, seen=9, seen_rel=True, wstart=0, wstart_rel=True))
+            case.apb_at(11, 20)
+            edge_check(*edge)
+        if tick == 11:
+            case.apb_at(11, 500)
+            edge_close(edge[1])
+        if tick == 12:
+            edge = edge_frame("edge_1", 12, 750)
+            case.apb_at(13, 20)
+            edge_check(*edge)
+            edge_close(edge[1])
+
+    case.apb_at(13, 650)
+    case.write(REG_CTRL, CTRL_ENABLE | CTRL_MONITOR)
+    case.apb_at(13, 720)
+    case.apb_op(A_CAPTURE, addr=REG_AGE_POINTER, mask=0x3FF, aux=1)
+    case.apb_at(14, 100)
+    case.apb_op(A_COMPARE, addr=REG_AGE_POINTER, mask=0x3FF, aux=1)
+
+    # The longest prescale holds NOW at 14 for some 64,000 cycles, long
+    # enough for whole sweeps over entries idle for exactly the timeout and
+    # for one tick less
+    case.apb_at(14, 300)
+    case.write(REG_TIME_PRESCALE, 0xFFFF)
+    for name, seen in (("at_timeout", 11), ("below_timeout", 12)):
+        case.table_write(TABLE_STATE, entry[name].index,
+                         State(open=1, seen=seen, seen_rel=True, wstart=0, wstart_rel=True))
+    case.write(REG_CTRL, CTRL_ENABLE | CTRL_MONITOR | CTRL_AGE_ENABLE)
+    case.apb_op(A_IDLE, data=400)
+    case.write(REG_CTRL, CTRL_ENABLE | CTRL_MONITOR)
+    closed_now = [flow.name for flow in flows if case.model.age_entry(flow.index, 14)]
+    assert "at_timeout" in closed_now and "below_timeout" not in closed_now, closed_now
+    for name in ("at_timeout", "below_timeout"):
+        case.table_check(TABLE_STATE, entry[name].index, comment=name)
+    case.read(REG_TIME_NOW, 14, flags=F_TICK_LOW, comment="NOW held")
+    case.write(REG_TIME_PRESCALE, 849)
+    case.timed = False
+    case.apb_after_stream()
+    for name in ("fresh", "refused", "held", "window", "every"):
+        case.table_check(TABLE_STATE, entry[name].index, comment="state of " + name)
+    case.check_counters()
+
+    # A tick every four cycles: 100 pclk periods and one access are about
+    # 900 cycles or 225 ticks
+    case.write(REG_TIME_PRESCALE, 3)
+    case.apb_op(A_CAPTURE, addr=REG_TIME_NOW, mask=0x7FF, aux=2)
+    case.apb_op(A_IDLE, data=100)
+    case.apb_op(A_COMPARE, F_DELTA, addr=REG_TIME_NOW, mask=0x7FF, aux=2, data=225, extra=20)
+    case.write(REG_TIME_PRESCALE, 849)
+    return case
+
+
+# ============================================================================
+# apb_traffic
+# ============================================================================
+
+def same_index_key(traffic, rng, profiles, tables, index):
+    """Fields of an IPv4 frame whose key lands on a given entry."""
+    for _ in range(200000):
+        fields = ipv4_fields(rng)
+        _, key, _ = parse(traffic.ipv4(fields, tuser=0), profiles)
+        bucket, base = hash_key(key, tables.seed)
+        if base ^ tables.displacements[bucket] == index:
+            return fields, key, bucket
+    raise RuntimeError("no key found for entry %d" % index)
+
+
+def apb_traffic():
+    """Table updates, state accesses and counter reads during traffic."""
+    case = Case("apb_traffic")
+    rng = random.Random(808)
+    traffic = Traffic(rng)
+    profiles = only(standard_profiles(), 0, 1)
+
+    background = [ipv4_fields(rng) for _ in range(8)]
+    names = ("reader", "closer", "counter", "update")
+    fields = {name: ipv4_fields(rng) for name in names}
+    streams = [rng.getrandbits(8) for _ in range(2)]
+    flows = [flow_from_frame("background_%d" % number, traffic.ipv4(value), profiles,
+                             plain_policy(number + 1)) for number, value in enumerate(background)]
+    flows.append(flow_from_frame("reader", traffic.ipv4(fields["reader"]), profiles, plain_policy(0x20)))
+    flows.append(flow_from_frame("closer", traffic.ipv4(fields["closer"]), profiles,
+                                 plain_policy(0x21, conn=1), State(open=1)))
+    flows.append(flow_from_frame("counter", traffic.ipv4(fields["counter"]), profiles, plain_policy(0x22)))
+    flows.append(flow_from_frame("update", traffic.ipv4(fields["update"]), profiles, plain_policy(0x23)))
+    flows += [flow_from_frame("avtp_%d" % number, traffic.avtp(stream), profiles, plain_policy(0x30 + number))
+              for number, stream in enumerate(streams)]
+    entry = {flow.name: flow for flow in flows}
+    tables = compile_tables(flows)
+    new_fields, new_key, new_bucket = same_index_key(traffic, rng, profiles, tables,
+                                                     entry["update"].index)
+
+    def busy(count):
+        for _ in range(count):
+            case.send(traffic.ipv4(rng.choice(background), length=rng.choice((64, 64, 64, 96)),
+                                   vlan=rng.getrandbits(12) if rng.random() < 0.3 else None),
+                      race=True)
+
+    def own(name, **fields_):
+        return traffic.ipv4(fields[name], **fields_)
+
+    program_profiles(case, profiles)
+    misses = [ipv4_fields(rng) for _ in range(8)]
+    load_tables(case, tables, [traffic.ipv4(value) for value in [new_fields] + misses])
+
+    # Buckets of the background flows under a second seed
+    other_seed = tables.seed ^ 0x5A5A5
+    words = tables.displacement_words()
+    for word in sorted(set(hash_key(flow.key, other_seed)[0] // 4 for flow in flows[:8])):
+        case.table_write(TABLE_DISP, word, words[word])
+    case.write(REG_CTRL, CTRL_ENABLE | CTRL_MONITOR)
+    case.stream_after_apb()
+
+    # Counter reads during traffic
+    busy(60)
+    case.race_mark()
+    case.tally(0)
+    case.tally(2)
+    case.tally(0)
+    busy(200)
+
+    # State read on the entry that a frame is hitting
+    for lead in (0, 2, 4, 6, 8, 10, 12, 14):
+        case.apb_after_stream(drain=False)
+        case.stream_after_apb()
+        case.race_mark()
+        before = case.model.state[entry["reader"].index].copy()
+        busy(lead)
+        case.send(own("reader"), race=True)
+        after = case.model.state[entry["reader"].index].copy()
+        busy(30)
+        case.table_check(TABLE_STATE, entry["reader"].index,
+                         alternatives=[(before, 0, False), (after, 0, False)], race=True,
+                         comment="reader before or after its frame")
+
+    # State write racing a frame whose verdict it changes
+    closed = State(open=0, count=7)
+    for lead in (0, 2, 4, 6, 8, 10, 12, 14):
+        case.apb_after_stream()
+        opened = State(open=1)
+        case.table_write(TABLE_STATE, entry["closer"].index, opened)
+        case.stage([closed.word()[0] & ALL_ONES, closed.word()[0] >> 32])
+        case.stream_after_apb()
+        case.race_mark()
+        group = case.new_group()
+        busy(lead)
+        frame = own("closer")
+        judged_before = case.model.copy().judge(frame)
+        case.model.state[entry["closer"].index] = closed.copy()
+        judged_after = case.model.copy().judge(frame)
+        case.send_either(frame, judged_before, judged_after, group, note="state write race")
+        case.write(REG_TABLE_CMD, table_cmd(TABLE_STATE, entry["closer"].index, True),
+                   race=True, update=False, comment="closer state write")
+        busy(30)
+        case.apb_after_stream()
+        case.table_check(TABLE_STATE, entry["closer"].index, comment="closer holds the write")
+
+    # State write racing a frame whose verdict it keeps
+    counted = State(count=50)
+    for lead in (0, 3, 6, 9, 12):
+        case.apb_after_stream()
+        case.table_write(TABLE_STATE, entry["counter"].index, State())
+        case.stage([0, counted.word()[0] >> 32])
+        case.stream_after_apb()
+        case.race_mark()
+        busy(lead)
+        case.send(own("counter"), race=True)
+        written = counted.copy()
+        counted_after = counted.copy()
+        counted_after.count += 1
+        counted_after.seen = None
+        case.write(REG_TABLE_CMD, table_cmd(TABLE_STATE, entry["counter"].index, True),
+                   race=True, update=False, comment="counter state write")
+        busy(30)
+        case.apb_after_stream()
+        case.table_check(TABLE_STATE, entry["counter"].index,
+                         alternatives=[(written, 0, False), (counted_after, 0, False)],
+                         comment="counter written before or after its frame")
+        case.model.state[entry["counter"].index] = None
+
+    # Entry changed to a new key during traffic: VALID clear, key, VALID set
+    update = entry["update"]
+    steps = [(TABLE_POLICY, Policy(valid=0, tag=0x23, window=1023).word()),
+             (TABLE_KEY, new_key),
+             (TABLE_POLICY, plain_policy(0x24).word())]
+    for table, word in steps:
+        case.apb_after_stream()
+        count = 4 if table == TABLE_KEY else 2
+        case.stage([(word >> (32 * i)) & ALL_ONES for i in range(count)])
+        case.stream_after_apb()
+        case.race_mark()
+        busy(20)
+        case.write(REG_TABLE_CMD, table_cmd(table, update.index, True), race=True,
+                   comment="update entry during traffic")
+        busy(80)
+        case.stream_after_apb()
+        case.send(own("update"))
+        case.send(traffic.ipv4(new_fields))
+        busy(4)
+    case.apb_after_stream()
+    case.table_check(TABLE_KEY, update.index, comment="new key")
+
+    # Counter clear during traffic
+    busy(40)
+    case.race_mark()
+    case.write(reg_count(0), 0, race=True, update=False, comment="clear during traffic")
+    case.tally(0)
+    busy(200)
+    case.race_mark()
+    case.tally(0)
+    busy(100)
+
+    # Profile switched off during traffic
+    avtp_group = case.new_group()
+    case.apb_after_stream()
+    case.stream_after_apb()
+    case.race_mark()
+    case.write(reg_match(1), profiles[1].match_word() & 0xFFFF, race=True, update=False,
+               comment="profile 1 off")
+    for number in range(120):
+        if number % 3 == 0:
+            frame = traffic.avtp(rng.choice(streams), vlan=rng.getrandbits(12) if rng.random() < 0.5 else None)
+            on = case.model.judge(frame)
+            off_model = case.model.copy()
+            off_model.profiles[1].valid = 0
+            off = off_model.judge(frame)
+            case.send_either(frame, on, off, avtp_group, switch=True, note="profile write race")
+        else:
+            busy(1)
+    case.model.profiles[1].valid = 0
+    case.apb_after_stream()
+
+    # Seed changed during traffic: the background flows start to miss
+    seed_group = case.new_group()
+    case.stream_after_apb()
+    case.race_mark()
+    case.write(REG_HASH_SEED, other_seed, race=True, update=False, comment="seed during traffic")
+    for number in range(100):
+        frame = traffic.ipv4(rng.choice(background), vlan=rng.getrandbits(12) if rng.random() < 0.3 else None)
+        old_verdict = case.model.copy().judge(frame)
+        changed = case.model.copy()
+        changed.seed = other_seed
+        new_verdict = changed.judge(frame)
+        case.send_either(frame, old_verdict, new_verdict, seed_group, switch=True, note="seed race")
+    case.model.seed = other_seed
+    for flow in flows[:8]:
+        case.model.state[flow.index] = None
+    case.apb_after_stream()
+    case.write(REG_HASH_SEED, tables.seed)
+    for flow in flows[:8]:
+        flow.state = State()
+    load_states(case, flows[:8])
+    case.stream_after_apb()
+    busy(20)
+    case.apb_after_stream()
+
+    # Counters against the verdicts seen on egress
+    for code in range(6):
+        case.tally(code)
+    case.read(reg_count(6), 0)
+    case.read(reg_count(7), 0)
+
+    # Monitor switched off and on during traffic
+    for ctrl in (CTRL_ENABLE, CTRL_ENABLE | CTRL_MONITOR):
+        group = case.new_group()
+        case.stream_after_apb()
+        case.race_mark()
+        case.write(REG_CTRL, ctrl, race=True, update=False, comment="monitor change during traffic")
+        for number in range(100):
+            if number % 4 == 0:
+                frame = traffic.ipv4(rng.choice(misses))
+                now_model = case.model.copy()
+                now_verdict = now_model.judge(frame)
+                next_model = case.model.copy()
+                next_model.ctrl = ctrl
+                next_verdict = next_model.judge(frame)
+                case.model.counts[MISS] += 1
+                case.send_either(frame, now_verdict if now_verdict.forward else None,
+                                 next_verdict if next_verdict.forward else None, group,
+                                 switch=True, note="monitor race")
+            else:
+                busy(1)
+        case.model.ctrl = ctrl
+        case.apb_after_stream()
+    case.tally(0)
+    return case
+
+
+# ============================================================================
+# resets
+# ============================================================================
+
+RESET_VALUES = ((REG_ID, ID_VALUE), (REG_TIME_NOW, 0), (REG_CTRL, 0), (REG_HASH_SEED, 0),
+                (REG_TIME_PRESCALE, 849), (REG_AGE_TIMEOUT, 1023), (REG_AGE_POINTER, 0),
+                (REG_TABLE_CMD, 0))
+
+
+def resets():
+    """Each reset alone and both together, in traffic and in every cycle of
+    an APB transfer, at their minimum lengths."""
+    case = Case("resets")
+    rng = random.Random(909)
+    traffic = Traffic(rng)
+    profiles = only(standard_profiles(), 0)
+
+    background = [ipv4_fields(rng) for _ in range(8)]
+    flows = [flow_from_frame("background_%d" % number, traffic.ipv4(value), profiles,
+                             plain_policy(number + 1)) for number, value in enumerate(background)]
+    flows.append(flow_from_frame("test", traffic.ipv4(ipv4_fields(rng)), profiles,
+                                 Policy(valid=0, tag=0x5A, rate=0x33, window=1023)))
+    test = flows[-1]
+    tables = compile_tables(flows)
+
+    def frame(length=None):
+        return traffic.ipv4(rng.choice(background), length=length or rng.choice((64, 64, 100, 200)),
+                            vlan=rng.getrandbits(12) if rng.random() < 0.3 else None)
+
+    def busy(count, race=False):
+        for _ in range(count):
+            case.send(frame(), race=race)
+
+    def reinit():
+        program_profiles(case, profiles)
+        case.write(REG_HASH_SEED, tables.seed)
+        case.write(REG_CTRL, CTRL_ENABLE | CTRL_MONITOR)
+
+    # Reset values after power-on
+    for address, value in RESET_VALUES:
+        case.read(address, value)
+    for word in range(4):
+        case.read(REG_STAGE[word], 0)
+    for number in range(8):
+        case.read(reg_match(number), 0)
+        case.read(reg_sel(number, 19), 0)
+    case.check_counters()
+
+    program_profiles(case, profiles)
+    load_tables(case, tables)
+    case.write(REG_CTRL, CTRL_ENABLE | CTRL_MONITOR)
+    case.stream_after_apb()
+    case.stream_op(S_STRICT_READY, 0)
+
+    # rst_n alone in traffic: in an ingress frame, behind a long frame
+    # leaving on egress, and between frames
+    for place in ("ingress", "egress", "idle"):
+        busy(30)
+        # The first access after rst_n may still meet the core in reset
+        case.race_mark()
+        case.apb_op(A_ARM)
+        group = case.new_group()
+        case.write(REG_HASH_SEED, 0x77 + len(place), flags=F_ANY_ERROR, resolve=group, update=False,
+                   race=True, comment="first access after rst_n")
+        case.read(REG_HASH_SEED, alternatives=[Alternative(0x77 + len(place), group=group),
+                                               Alternative(0, group=group, phase_b=True)], race=True)
+        busy(10)
+        if place == "ingress":
+            case.cut(frame(length=320), 3)
+        elif place == "egress":
+            case.send(frame(length=960))
+        else:
+            case.stream_op(S_IDLE, 60)
+        case.core_reset(note=place)
+        case.send(traffic.one_beat())
+        for _ in range(5):
+            case.send(frame())
+        case.apb_after_stream()
+        case.check_counters()
+        reinit()
+        case.stream_after_apb()
+        busy(20)
+
+    # APB accesses that reach the core in reset
+    case.apb_after_stream()
+    case.race_mark()
+    case.stream_op(S_IDLE, 20)
+    case.core_reset(length=200, note="long")
+    case.apb_op(A_WAIT_RESET)
+    case.write(REG_TABLE_CMD, table_cmd(TABLE_POLICY, test.index, True), expect_error=True,
+               update=False, race=True, comment="in reset")
+    case.read(REG_STAGE[0], alternatives=[Alternative(0, 0)], expect_error=True, race=True,
+              comment="in reset")
+    case.apb_after_stream()
+    case.table_check(TABLE_POLICY, test.index, comment="unchanged by the access in reset")
+    reinit()
+    case.stream_after_apb()
+
+    # presetn alone in every cycle of an APB transfer, with traffic
+    busy(10)
+    case.race_mark()
+    for delay in range(9):
+        baseline, fresh = 100 + delay, 500 + delay
+        case.write(REG_AGE_TIMEOUT, baseline, race=True)
+        case.write(REG_AGE_TIMEOUT, fresh, inject=(INJECT_APB, delay), update=False, race=True,
+                   comment="presetn after %d cycles" % delay)
+        case.read(REG_AGE_TIMEOUT, alternatives=[Alternative(baseline), Alternative(fresh)], race=True,
+                  comment="first access after presetn")
+    for delay in range(0, 9, 2):
+        old, new = 0x1000 + delay, 0x2000 + delay
+        case.stage([old, 0], race=True)
+        case.write(REG_TABLE_CMD, table_cmd(TABLE_POLICY, test.index, True), race=True)
+        case.write(REG_STAGE[0], new, race=True)
+        case.write(REG_TABLE_CMD, table_cmd(TABLE_POLICY, test.index, True), update=False,
+                   inject=(INJECT_APB, delay), race=True, comment="presetn after %d cycles" % delay)
+        case.table_check(TABLE_POLICY, test.index, race=True,
+                         alternatives=[(old, 0, False), (new, 0, False)])
+    case.model.age_timeout = None
+    busy(300, race=True)
+    case.apb_after_stream()
+    case.write(REG_AGE_TIMEOUT, 1023)
+
+    # rst_n in every cycle of an APB write and read, stream idle
+    for delay in range(64):
+        old, new = 0x3000 + delay, 0x4000 + delay
+        group = case.new_group()
+        case.stage([old, 0])
+        case.write(REG_TABLE_CMD, table_cmd(TABLE_POLICY, test.index, True))
+        case.write(REG_STAGE[0], new)
+        case.write(REG_TABLE_CMD, table_cmd(TABLE_POLICY, test.index, True), update=False,
+                   inject=(INJECT_CORE, delay), resolve=group, comment="rst_n after %d cycles" % delay)
+        case.reset_core_model()
+        # Performed after the reset, the write copies the cleared staging
+        case.table_check(TABLE_POLICY, test.index,
+                         alternatives=[(new, group, False), (0, group, False), (old, group, True)])
+    for delay in range(64):
+        value = 0x5000 + delay
+        group = case.new_group()
+        case.write(REG_HASH_SEED, value)
+        case.read(REG_HASH_SEED, alternatives=[Alternative(value), Alternative(0)], inject=(INJECT_CORE, delay),
+                  resolve=group, comment="rst_n after %d cycles" % delay)
+        case.reset_core_model()
+        if delay % 8 == 7:
+            case.read(REG_HASH_SEED, 0)
+    case.table_write(TABLE_POLICY, test.index, test.policy.word())
+    reinit()
+    case.stream_after_apb()
+
+    # Both resets together at a random moment of traffic and APB reads
+    for _ in range(3):
+        busy(10)
+        case.race_mark()
+        case.stream_op(S_RANDOM_RESET, 40 | (400 << 16))
+        for _ in range(40):
+            case.read(REG_ID, race=True)
+        busy(200)
+        case.stream_op(S_RESYNC)
+        case.apb_op(A_RESYNC)
+        case.reset_core_model()
+        case.stream_ahead = False
+        case.check_counters()
+        reinit()
+        case.stream_after_apb()
+        busy(40)
+
+    case.apb_after_stream()
+    case.check_counters()
+    case.table_check(TABLE_POLICY, test.index, comment="test entry")
+    return case
+
+
+# ============================================================================
+# Main
+# ============================================================================
+
+RUNS = {
+    "workload": workload,
+    "mixed": mixed,
+    "stalls": stalls,
+    "gaps": gaps,
+    "short": short,
+    "walk": walk,
+    "aging": aging,
+    "apb_traffic": apb_traffic,
+    "resets": resets,
+    "mixed_b": mixed_b,
+    "gaps_b": gaps_b,
+}
+
+
+def generate(folder, names):
+    for name in names:
+        case = RUNS[name]()
+        case.finish()
+        case.write_files(os.path.join(folder, name))
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Write the testbench inputs of every run.")
+    parser.add_argument("--check", action="store_true",
+                        help="regenerate into a temporary folder and compare")
+    parser.add_argument("runs", nargs="*", help="runs to write (default all)")
+    arguments = parser.parse_args()
+    names = arguments.runs or list(RUNS)
+
+    if not arguments.check:
+        generate(CASES, names)
+        return 0
+
+    with tempfile.TemporaryDirectory() as folder:
+        generate(folder, names)
+        differ = []
+        for name in names:
+            for file in ("ingress.hex", "apb.hex", "egress.hex"):
+                fresh = os.path.join(folder, name, file)
+                kept = os.path.join(CASES, name, file)
+                if not os.path.exists(kept) or not filecmp.cmp(fresh, kept, shallow=False):
+                    differ.append(os.path.join(name, file))
+    if differ:
+        print("out of date: " + ", ".join(differ))
+        return 1
+    print("%d runs up to date" % len(names))
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
