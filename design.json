@@ -20,19 +20,75 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk",  "period_ns": 1.176, "target_ns": 1.176},
-    {"port": "pclk", "period_ns": 10.0,  "target_ns": 10.0}
+    {
+      "port": "clk",
+      "period_ns": 1.176,
+      "target_ns": 1.176
+    },
+    {
+      "port": "pclk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "presetn", "active": "low", "sync": false}
+    {
+      "port": "presetn",
+      "active": "low",
+      "sync": false
+    }
   ],
-  "bench": null,
+  "bench": {
+    "top": "vouzela_fw_tb",
+    "files": [
+      "tb/vouzela_fw_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 6,
+    "plusargs": [
+      "+test=workload",
+      "+test=mixed",
+      "+test=stalls",
+      "+test=gaps",
+      "+test=aging",
+      "+test=apb_traffic",
+      "+test=resets",
+      "+test=short",
+      "+test=walk",
+      "+test=mixed_b",
+      "+test=gaps_b"
+    ]
+  },
   "spec": "doc/spec.rst",
   "model": "model/",
-  "macros": ["fakeram_256x64", "fakeram_256x128", "fakeregfile_128x64", "fakeregfile_32x46"],
+  "macros": [
+    "fakeram_256x64",
+    "fakeram_256x128",
+    "fakeregfile_128x64",
+    "fakeregfile_32x46"
+  ],
   "platform": "asap7",
-  "flow": {"config": "Makefile", "sdc": ["constraints/func.sdc", "constraints/shift.sdc"]},
-  "goal": {"figure": "bench_frame_rate_mfps", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/func.sdc",
+      "constraints/shift.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_frame_rate_mfps",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
