@@ -278,11 +278,18 @@ module fw_delay_line #(
         end
     endgenerate
 
+    // The last flag is a control output, so it is reset and cleared with the
+    // valid bit, because the line's read data is unknown before any write.
     always @(posedge clk) begin
-        if (advance) begin
-            egress_last <= read_last;
+        if (core_reset)
+            egress_last <= 1'b0;
+        else if (advance)
+            egress_last <= read_last & read_valid;
+    end
+
+    always @(posedge clk) begin
+        if (advance)
             egress_user <= {frame_verdict, read_user};
-        end
     end
 
     assign m_axis_tdata  = egress_data;
