@@ -112,7 +112,10 @@ Register          Bits  Field          Description
 
 A key uses all 128 staging bits, a policy or state word ``STAGE0`` and
 ``STAGE1``, and a displacement word ``STAGE0`` and ``STAGE1`` (four 16-bit
-displacements). A read of ``TABLE_CMD`` returns the last command written.
+displacements). A read of a 64-bit word fills ``STAGE0`` and ``STAGE1`` and leaves ``STAGE2`` and
+``STAGE3`` unchanged. A read of ``TABLE_CMD`` returns the last command written.
+``AGE_POINTER`` advances by one, modulo 1,024, with each aging operation, so
+one sweep visits every entry once.
 
 3 Meeting Requests
 ==================
