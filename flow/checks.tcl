@@ -1,0 +1,121 @@
+# ----------------------------------------------------------------------------
+# checks.tcl  constraint, macro and supply checks of a stage
+# ----------------------------------------------------------------------------
+
+set constraint_messages ""
+
+# Reads an SDC and keeps what it said, so that a name matching nothing can
+# fail the stage later.
+proc read_constraints {file} {
+    global constraint_messages
+    with_output_to_variable text [list read_sdc $file]
+    puts -nonewline $text
+    append constraint_messages $text
+}
+
+proc check_flow_rules {report} {
+    global constraint_messages min_routing_layer max_routing_layer
+    set block    [ord::get_db_block]
+    set tech     [ord::get_db_tech]
+    set failures {}
+
+    # Constraints that match nothing
+    foreach line [split $constraint_messages "\n"] {
+        if {[regexp {not found|does nothing} $line]} {
+            lappend failures "constraint: [string trim $line]"
+        }
+    }
+
+    # Unconstrained endpoints and unclocked registers
+    check_setup -verbose -unconstrained_endpoints -no_clock > $report
+    set handle [open $report]
+    foreach line [split [read $handle] "\n"] {
+        if {[regexp {^Warning: (.*)} $line -> message]} {
+            lappend failures "timing: $message"
+        }
+    }
+    close $handle
+
+    # Macros inside the core, on the grid, unrotated and apart
+    set core  [$block getCoreArea]
+    set grid  [$tech getManufacturingGrid]
+    set boxes {}
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} {
+            continue
+        }
+        set name [$inst getName]
+        set box  [$inst getBBox]
+        if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+            lappend failures "macro: $name is [$inst getPlacementStatus]"
+        }
+        if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+            lappend failures "macro: $name lies outside the core"
+        }
+        if {[$box xMin] % $grid || [$box yMin] % $grid} {
+            lappend failures "macro: $name is off the manufacturing grid"
+        }
+        if {[$inst getOrient] ni {R0 MY MX R180}} {
+            lappend failures "macro: $name is turned [$inst getOrient]"
+        }
+        foreach other $boxes {
+            lassign $other other_name x1 y1 x2 y2
+            if {[$box xMin] < $x2 && $x1 < [$box xMax] && [$box yMin] < $y2 && $y1 < [$box yMax]} {
+                lappend failures "macro: $name overlaps $other_name"
+            }
+        }
+        lappend boxes [list $name [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+
+    # Every supply pin on its net, and each net with its block pins
+    set open_pins 0
+    foreach inst [$block getInsts] {
+        foreach iterm [$inst getITerms] {
+            set kind [$iterm getSigType]
+            if {$kind ni {POWER GROUND}} {
+                continue
+            }
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] ne $kind} {
+                incr open_pins
+                if {$open_pins <= 10} {
+                    lappend failures "supply: [$inst getName]/[[$iterm getMTerm] getName] is not on a $kind net"
+                }
+            }
+        }
+    }
+    if {$open_pins > 10} {
+        lappend failures "supply: [expr {$open_pins - 10}] more supply pins unconnected"
+    }
+    foreach name {VDD VSS} {
+        set bterm [$block findBTerm $name]
+        if {$bterm eq "NULL" || ![llength [$bterm getBPins]]} {
+            lappend failures "supply: $name has no block pins"
+        }
+        if {[catch {check_power_grid -net $name -floorplanning} message]} {
+            lappend failures "supply: $name grid is not connected ($message)"
+        }
+    }
+
+    # Signal pins only on the routing layers
+    set low  [[$tech findLayer $min_routing_layer] getRoutingLevel]
+    set high [[$tech findLayer $max_routing_layer] getRoutingLevel]
+    foreach bterm [$block getBTerms] {
+        foreach bpin [$bterm getBPins] {
+            foreach box [$bpin getBoxes] {
+                set level [[$box getTechLayer] getRoutingLevel]
+                if {$level < $low || $level > $high} {
+                    lappend failures "layer: pin [$bterm getName] on [[$box getTechLayer] getName]"
+                }
+            }
+        }
+    }
+
+    foreach failure $failures {
+        puts "check: $failure"
+    }
+    if {[llength $failures]} {
+        error "check: [llength $failures] flow rules broken"
+    }
+    puts "check: constraints, macros, supplies and pin layers clean"
+}

@@ -1,0 +1,112 @@
+# ----------------------------------------------------------------------------
+# pdn.tcl  power grid on M1 to M7
+# ----------------------------------------------------------------------------
+
+source flow/settings.tcl
+
+read_views SS
+read_db $build_dir/scan_swap/$design_top.odb
+
+set block [ord::get_db_block]
+
+# ============================================================================
+# Supply nets
+# ============================================================================
+
+add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
+global_connect
+
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# ============================================================================
+# Core grid
+# ============================================================================
+
+define_pdn_grid -name core -voltage_domains CORE -starts_with POWER
+
+# Rails
+add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+
+# M5 runs in parallel with M7 to add vertical conductance
+add_pdn_stripe -grid core -layer M5 -width $m5_strap_width -pitch $m5_strap_pitch -offset 0.300 \
+    -spacing [expr {$m5_strap_pitch / 2.0 - $m5_strap_width}] -starts_with POWER
+
+# M6 ties M5 to M7 and stays well under a fifth of the M6 tracks
+add_pdn_stripe -grid core -layer M6 -width $m6_strap_width -pitch $m6_strap_pitch -offset 0.513 \
+    -spacing [expr {$m6_strap_pitch / 2.0 - $m6_strap_width}] -starts_with POWER
+
+# VDD centred at 12k + 5.4 um and VSS at 12k + 6.6 um from the west die edge.
+# The offset counts from the core edge to the first strap's centre.
+set core_left  [dbu_um [[$block getCoreArea] xMin]]
+set m7_offset  [expr {$vdd_offset - $core_left}]
+set m7_spacing [expr {$vss_offset - $vdd_offset - $m7_strap_width}]
+add_pdn_stripe -grid core -layer M7 -width $m7_strap_width -pitch $supply_pitch -offset $m7_offset \
+    -spacing $m7_spacing -starts_with POWER -extend_to_boundary
+
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+
+# Default via arrays between M6 and M7 break the V6 spacing rule
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch $m6_m7_cut_pitch
+
+# ============================================================================
+# Macro grid
+# ============================================================================
+
+# Denser M5 over every macro, joined to its M4 supply stripes below and to
+# the core grid's M6 above.
+define_pdn_grid -name macros -macro -default -voltage_domains CORE
+add_pdn_stripe -grid macros -layer M5 -width $m5_strap_width -pitch $m5_macro_pitch -offset 0.300 \
+    -spacing [expr {$m5_macro_pitch / 2.0 - $m5_strap_width}] -starts_with POWER
+add_pdn_connect -grid macros -layers {M4 M5}
+add_pdn_connect -grid macros -layers {M5 M6}
+
+pdngen -dont_add_pins
+
+# ============================================================================
+# Supply pins at the M7 strap ends
+# ============================================================================
+
+# The top-level grid meets the straps only at their north and south ends, so
+# the pins are those ends alone, not the whole strap.
+set die_top   [[$block getDieArea] yMax]
+set pin_depth [um $m7_strap_width]
+foreach name {VDD VSS} kind {POWER GROUND} {
+    set net   [$block findNet $name]
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL"} {
+        set bterm [odb::dbBTerm_create $net $name]
+    }
+    $bterm setSigType $kind
+    $bterm setIoType INOUT
+    $bterm setSpecial
+    set layer [[ord::get_db_tech] findLayer M7]
+    set ends 0
+    foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+            if {[$box isVia] || [$box getTechLayer] ne $layer || [$box yMin] > 0 || [$box yMax] < $die_top} {
+                continue
+            }
+            foreach {y1 y2} [list 0 $pin_depth [expr {$die_top - $pin_depth}] $die_top] {
+                set pin [odb::dbBPin_create $bterm]
+                odb::dbBox_create $pin $layer [$box xMin] $y1 [$box xMax] $y2
+                $pin setPlacementStatus FIRM
+                incr ends
+            }
+        }
+    }
+    puts "pdn: $name has $ends strap-end pins"
+}
+
+# ============================================================================
+# Checks
+# ============================================================================
+
+check_power_grid -net VDD -floorplanning
+check_power_grid -net VSS -floorplanning
+
+write_db  $build_dir/pdn/$design_top.odb
+write_def $build_dir/pdn/$design_top.def

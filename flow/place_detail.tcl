@@ -1,0 +1,36 @@
+# ----------------------------------------------------------------------------
+# place_detail.tcl  repair and legalization after stitching
+# ----------------------------------------------------------------------------
+
+source flow/settings.tcl
+source flow/checks.tcl
+
+read_views SS
+read_db $build_dir/scan_stitch/$design_top.odb
+read_constraints $func_sdc
+source $kit_rc
+set_routing_layers -signal $min_routing_layer-$max_routing_layer
+
+# Repair before legalizing
+estimate_parasitics -placement
+report_worst_slack -max
+repair_design
+repair_timing -setup
+
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+global_connect
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+estimate_parasitics -placement
+report_worst_slack -max
+report_tns
+report_checks -path_delay max -group_path_count 5 > $build_dir/place_detail/setup.rpt
+
+check_flow_rules $build_dir/place_detail/check_setup.rpt
+
+write_db  $build_dir/place_detail/$design_top.odb
+write_def $build_dir/place_detail/$design_top.def

@@ -1,0 +1,133 @@
+# ----------------------------------------------------------------------------
+# settings.tcl  shared settings of the layout stages
+# ----------------------------------------------------------------------------
+
+# ============================================================================
+# Design and kit
+# ============================================================================
+
+set design_top        vouzela_fw
+set build_dir         build
+set kit_file          $build_dir/kit/kit.tcl
+set site_name         asap7sc7p5t
+set cell_flavours     {R L}
+set tap_master        TAPCELL_ASAP7_75t_R
+# DFFHQx4 has no scan twin, so flops stay DFFHQNx* until the scan swap
+set dont_use_cells    {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICGx*DC_ASAP7* DFFHQx4_ASAP7* DFFLQx4_ASAP7*}
+set func_sdc          constraints/func.sdc
+
+source $kit_file
+
+proc corner_libs {corner} {
+    global kit_cell_libs cell_flavours kit_macro_libs
+    set libs {}
+    foreach flavour $cell_flavours {
+        lappend libs {*}[dict get $kit_cell_libs $corner $flavour]
+    }
+    return [concat $libs $kit_macro_libs]
+}
+
+proc read_views {corner} {
+    global kit_tech_lef kit_cell_lef cell_flavours kit_macro_lefs
+    read_lef $kit_tech_lef
+    foreach flavour $cell_flavours {
+        read_lef [dict get $kit_cell_lef $flavour]
+    }
+    foreach lef $kit_macro_lefs {
+        read_lef $lef
+    }
+    foreach lib [corner_libs $corner] {
+        read_liberty $lib
+    }
+    set_dont_use $::dont_use_cells
+}
+
+# ============================================================================
+# Floorplan
+# ============================================================================
+
+set core_utilization  0.46
+set utilization_band  0.03
+set aspect_ratio      2.5
+set core_margin       1.08
+set row_height        0.270
+
+# Die width and height in um, fixed from RTL freeze on; while empty the
+# outline follows the synthesized area.
+set frozen_die_size   {}
+
+# Macro origins on a grid common to the sites and the M4 and M5 tracks
+set macro_grid_x      0.432
+set macro_grid_y      0.048
+
+# Keep-outs: a hard halo cuts the rows round each macro, and a soft channel
+# on the pin edge stays free of logic for the hold buffers of the macro pins.
+set macro_halo        1.08
+set pin_channel       5.4
+set state_gap         2.16
+
+# Delay-line macros sit in the stream band this far above the core edge.
+set delay_line_y      10.8
+
+# Pins
+set pin_layer         M5
+set pin_pitch         0.480
+set pin_depth         0.480
+set north_pin_pitch   0.480
+
+# ============================================================================
+# Routing
+# ============================================================================
+
+set min_routing_layer M2
+set max_routing_layer M7
+
+# ============================================================================
+# Power grid
+# ============================================================================
+
+set supply_pitch      12.0
+set vdd_offset        5.4
+set vss_offset        6.6
+set m7_strap_width    0.544
+set m6_strap_width    0.288
+set m6_strap_pitch    10.8
+set m5_strap_width    0.312
+set m5_strap_pitch    5.4
+set m5_macro_pitch    2.7
+set m6_m7_cut_pitch   {0.34 0.08}
+
+# ============================================================================
+# Scan
+# ============================================================================
+
+set scan_chain_count  16
+set scan_balance      0.10
+set scan_exclude      {u_sync|u_reset_sync|sync\W+stage_(first|second)}
+set lockup_master     DLLx1_ASAP7_75t_R
+
+# ============================================================================
+# Placement
+# ============================================================================
+
+set place_density     0.62
+set place_seed        1
+
+# ============================================================================
+# Shared queries
+# ============================================================================
+
+# Reset and CDC synchronizer stages keep their plain flops. The netlist is
+# flat, so they are known by the wrapper's instance and register names.
+proc scan_excluded {inst} {
+    global scan_exclude
+    return [regexp $scan_exclude [$inst getName]]
+}
+
+proc um {value} {
+    return [expr {round($value * [[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+proc dbu_um {value} {
+    return [expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+}
