@@ -27,6 +27,15 @@ name = "shift"
 sdc  = ["constraints/shift.sdc"]
 
 # ============================================================================
+# Platform with the metal stack cut to M7
+# ============================================================================
+
+[platform]
+lef = ["build/kit/tech.lef",
+       "$FLOW_HOME/platforms/asap7/lef/asap7sc7p5t_28_R_1x_220121a.lef",
+       "$FLOW_HOME/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef"]
+
+# ============================================================================
 # Macros
 # ============================================================================
 
@@ -55,3 +64,55 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops, chains and lockup latches are inserted after the floorplan"
+
+# ============================================================================
+# Port budgets beyond the specification's
+# ============================================================================
+
+# Scan ports take the stream budget in functional mode, where they are idle
+[[timing.port]]
+name      = "scan_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.47]
+output_ns = [0.0, 0.47]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 10
+
+# Shift mode runs every clock at 10 ns, so the tester's budget is 4 ns
+[[timing.port]]
+name      = "scan_*"
+modes     = ["shift"]
+input_ns  = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 10
+
+[[timing.port]]
+name      = "s_axis_*"
+modes     = ["shift"]
+input_ns  = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 10
+
+[[timing.port]]
+name      = "m_axis_*"
+modes     = ["shift"]
+input_ns  = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 10
+
+[[timing.port]]
+name      = "apb_*"
+modes     = ["shift"]
+input_ns  = [0.0, 5.5]
+output_ns = [0.0, 5.5]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 10
+
+# Clocks, resets and test controls
+[[timing.port]]
+name      = "*"
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 10

@@ -1,0 +1,209 @@
+# ----------------------------------------------------------------------------
+# Makefile  vouzela_fw flow from RTL through placement
+# ----------------------------------------------------------------------------
+
+include tools/tools.mk
+
+TOP        := vouzela_fw
+BUILD      := build
+FLOW_HOME  ?= /opt/orfs/flow
+PLATFORM   := $(FLOW_HOME)/platforms/asap7
+STAMPS     := $(BUILD)/stamps
+PYTHON     := python3
+SIGNOFF    := signoff
+VIEWER     := QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit
+
+SETTINGS   := flow/settings.tcl flow/checks.tcl $(BUILD)/kit/kit.tcl
+SDC        := constraints/func.sdc constraints/shift.sdc
+
+
+.PHONY: ci ci-flow function cases-check checks-selftest xcheck-rtl model
+.PHONY: all kit synth floorplan scan_swap pdn place_global scan_stitch place_detail place \
+        ci check_floorplan check_floorplan_bad strap_share early equivalence picture clean FORCE
+
+all: place_detail check_floorplan strap_share
+
+# ============================================================================
+# Input stamps
+# ============================================================================
+
+# A stage reruns only when the content of its inputs changes: each stamp holds
+# the hashes of the inputs and is rewritten only when they differ.
+define stamp
+	@mkdir -p $(STAMPS)
+	@{ sha256sum $(1); echo "$(2)"; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# ============================================================================
+# Kit
+# ============================================================================
+
+KIT_OUT := $(BUILD)/kit/kit.tcl
+
+kit: $(KIT_OUT)
+
+$(STAMPS)/kit: FORCE
+	$(call stamp,flow/kit_cut.py $(PLATFORM)/lef/asap7_tech_1x_201209.lef $(PLATFORM)/setRC.tcl \
+		$(PLATFORM)/openRoad/make_tracks.tcl $(PLATFORM)/KLayout/asap7.lyt,$(PLATFORM))
+
+$(KIT_OUT): $(STAMPS)/kit
+	$(PYTHON) flow/kit_cut.py --platform $(PLATFORM) --out $(BUILD)/kit
+
+# ============================================================================
+# Sources
+# ============================================================================
+
+# The RTL's file list comes from design.json; until it exists a development
+# stub under build/dev stands in.
+DESIGN_JSON ?= design.json
+SOURCES_F   := $(BUILD)/synth/sources.f
+ifneq ($(wildcard $(DESIGN_JSON)),)
+RTL_FILES := $(DESIGN_JSON) $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
+else
+RTL_FILES := $(wildcard $(BUILD)/dev/*.v)
+endif
+
+$(STAMPS)/sources: FORCE
+	$(call stamp,$(RTL_FILES),$(RTL_FILES))
+
+$(SOURCES_F): $(STAMPS)/sources
+	@mkdir -p $(@D)
+	@if [ -f $(DESIGN_JSON) ]; then \
+		$(PYTHON) -c 'import json; design = json.load(open("$(DESIGN_JSON)")); \
+		[print("+incdir+" + folder) for folder in design.get("inc") or []]; \
+		[print("+define+" + name) for name in design.get("defines") or []]; \
+		[print(name) for name in design["files"]]' > $@; \
+	else \
+		printf '%s\n' $(RTL_FILES) > $@; \
+	fi
+
+# ============================================================================
+# Synthesis
+# ============================================================================
+
+SYNTH_NET := $(BUILD)/synth/$(TOP).v
+
+synth: $(SYNTH_NET)
+
+$(STAMPS)/synth: $(SOURCES_F) $(KIT_OUT) FORCE
+	$(call stamp,$(SOURCES_F) $(RTL_FILES) $(SYNTH_SCRIPT) $(SETTINGS) constraints/func.sdc tools/tools.mk,$(THREADS))
+
+# The RTL moves while the flow runs, so synthesis and the equivalence
+# reference both read one snapshot of it.
+SNAPSHOT   := $(BUILD)/synth/rtl
+SNAPSHOT_F := $(SNAPSHOT)/sources.f
+
+$(SYNTH_NET): $(STAMPS)/synth
+	@mkdir -p $(@D)
+	@rm -rf $(SNAPSHOT) && mkdir -p $(SNAPSHOT)
+	@for entry in $$(cat $(SOURCES_F)); do \
+		case $$entry in \
+		+incdir+*) mkdir -p $(SNAPSHOT)/$${entry#+incdir+} && cp -r $${entry#+incdir+}/. $(SNAPSHOT)/$${entry#+incdir+}/ ;; \
+		+define+*) ;; \
+		*) install -D -m 644 $$entry $(SNAPSHOT)/$$entry ;; \
+		esac; \
+	done
+	@sed -e 's|^+incdir+|+incdir+$(SNAPSHOT)/|' -e '/^+/!s|^|$(SNAPSHOT)/|' $(SOURCES_F) > $(SNAPSHOT_F)
+	SYNTH_OUT_DIR=$(BUILD)/synth SYNTH_SOURCES=$(SNAPSHOT_F) SYNTH_THREADS=$(THREADS) \
+	SYNTH_SDC_DIR=$(SYNTH_SDC_DIR) \
+		$(SYNTH_RUN) > $(BUILD)/synth/synth.log 2>&1 || { tail -40 $(BUILD)/synth/synth.log; exit 1; }
+	@grep "^synthesis:" $(BUILD)/synth/synth.log
+
+# ============================================================================
+# Layout stages
+# ============================================================================
+
+# Each stage reads the previous database and writes its own under build/.
+define layout_stage
+$(1): $(BUILD)/$(1)/$(TOP).odb
+
+$(STAMPS)/$(1): $(2) FORCE
+	$$(call stamp,flow/$(1).tcl $(2) $(SETTINGS) $(SDC) $(3),$(THREADS))
+
+$(BUILD)/$(1)/$(TOP).odb: $(STAMPS)/$(1)
+	@mkdir -p $(BUILD)/$(1)
+	$$(call pnr_stage,flow/$(1).tcl,$(BUILD)/$(1)/$(1).log) > /dev/null || { tail -30 $(BUILD)/$(1)/$(1).log; exit 1; }
+endef
+
+$(eval $(call layout_stage,floorplan,$(SYNTH_NET),))
+$(eval $(call layout_stage,scan_swap,$(BUILD)/floorplan/$(TOP).odb,))
+$(eval $(call layout_stage,pdn,$(BUILD)/scan_swap/$(TOP).odb,))
+$(eval $(call layout_stage,place_global,$(BUILD)/pdn/$(TOP).odb,))
+$(eval $(call layout_stage,scan_stitch,$(BUILD)/place_global/$(TOP).odb,))
+$(eval $(call layout_stage,place_detail,$(BUILD)/scan_stitch/$(TOP).odb,))
+
+PLACED_DEF := $(BUILD)/place/$(TOP).def
+
+place: place_detail
+
+$(PLACED_DEF): $(BUILD)/scan_stitch/$(TOP).odb
+
+# ============================================================================
+# Checks
+# ============================================================================
+
+# Keep-outs are judged after legalization, since global placement still lets
+# cells overlap the macro edges.
+LEGAL_DEF := $(BUILD)/place_detail/$(TOP).def
+
+$(LEGAL_DEF): $(BUILD)/place_detail/$(TOP).odb
+
+check_floorplan: $(LEGAL_DEF)
+	$(PYTHON) scripts/check_floorplan.py --def $(LEGAL_DEF) --settings flow/settings.tcl \
+		--lef $(BUILD)/kit/tech.lef --kit $(KIT_OUT)
+
+# The bad case breaks pin order, a macro orientation, utilization and chain
+# balance, so the check must fail on it.
+check_floorplan_bad: $(KIT_OUT)
+	@if $(PYTHON) scripts/check_floorplan.py --def tests/cases/bad_floorplan.def --settings flow/settings.tcl \
+		--lef $(BUILD)/kit/tech.lef --kit $(KIT_OUT); then \
+		echo "check_floorplan_bad: the check passed a bad floorplan"; exit 1; \
+	else \
+		echo "check_floorplan_bad: failed as expected"; \
+	fi
+
+strap_share: $(BUILD)/pdn/$(TOP).odb
+	$(PYTHON) scripts/strap_share.py --def $(BUILD)/pdn/$(TOP).def --lef $(BUILD)/kit/tech.lef
+
+early: $(PLACED_DEF)
+	$(SIGNOFF) run signoff/$(TOP).toml --early $(PLACED_DEF)
+
+# The netlist of the CI flow against the RTL copy taken at synthesis
+equivalence: $(PLACED_DEF)
+	$(call equivalence_run,$(BUILD)/place/$(TOP).v,$(SNAPSHOT_F),$(BUILD)/equivalence)
+
+picture: $(PLACED_DEF)
+	$(VIEWER) flow/picture.tcl
+
+# The CI flow hands over the DEF after global placement with the chains
+# stitched, and legalizes a copy for the floorplan check.
+ci-flow: $(PLACED_DEF) check_floorplan check_floorplan_bad strap_share early equivalence
+
+# ============================================================================
+# Function checks
+# ============================================================================
+
+function:
+	$(SIGNOFF) run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants -j 8 --out $(BUILD)/signoff/function
+
+cases-check:
+	$(PYTHON) model/gen_cases.py --check
+
+checks-selftest:
+	scripts/selftest.sh
+
+xcheck-rtl:
+	$(PYTHON) scripts/xcheck_reset.py --rtl
+
+model:
+	murphi/run.sh
+
+# Continuous integration: function checks, the flow through global placement
+# with its own checks, early sign-off and equivalence
+ci: function cases-check checks-selftest xcheck-rtl ci-flow
+
+clean:
+	rm -rf $(BUILD)/kit $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/scan_swap $(BUILD)/pdn \
+		$(BUILD)/place_global $(BUILD)/scan_stitch $(BUILD)/place $(BUILD)/place_detail \
+		$(BUILD)/equivalence $(STAMPS)
