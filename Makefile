@@ -173,8 +173,11 @@ early: $(PLACED_DEF)
 equivalence: $(PLACED_DEF)
 	$(call equivalence_run,$(BUILD)/place/$(TOP).v,$(SNAPSHOT_F),$(BUILD)/equivalence)
 
-picture: $(PLACED_DEF)
-	$(VIEWER) flow/picture.tcl
+# The README's picture, drawn from the legalized placement and scaled down
+picture: $(LEGAL_DEF)
+	@mkdir -p $(BUILD)/picture
+	PICTURE_DEF=$(LEGAL_DEF) PICTURE_PNG=$(BUILD)/picture/layout.png $(VIEWER) flow/picture.tcl
+	convert $(BUILD)/picture/layout.png -resize 900x -colors 64 PNG8:doc/layout.png
 
 # The CI flow hands over the DEF after global placement with the chains
 # stitched, and legalizes a copy for the floorplan check.

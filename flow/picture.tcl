@@ -16,4 +16,13 @@ foreach lef $kit_macro_lefs {
 }
 read_def $def_file
 
-save_image -resolution 0.25 $image_file
+# Supply straps hide the cells, so the picture leaves them out
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} {
+        foreach wire [$net getSWires] {
+            odb::dbSWire_destroy $wire
+        }
+    }
+}
+
+save_image -resolution 0.12 $image_file
