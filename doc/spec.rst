@@ -546,3 +546,124 @@ after the floorplan. Sixteen chains run from ``scan_in[i]`` to ``scan_out[i]``,
 stitched by location within 10% of their mean length. A hop between ``clk`` and
 ``pclk`` flops passes through a lockup latch of the launching clock. No chain
 ends on a synchronizer's first stage. In the RTL the scan outputs are tied low.
+
+13 Floorplan
+============
+
+13.1 Outline
+------------
+
+The outline is a 2.5:1 rectangle at 46% utilization. The flow derives it from
+the synthesized netlist, counting each flop at the area of the scan flop that
+replaces it, plus the 24 macros:
+
+========================== ============ ======= ==================
+Item                       Area (um2)   Count   Source
+========================== ============ ======= ==================
+``fakeram_256x128``        1,404.5      4       16.72 x 84.0 um
+``fakeram_256x64``         702.2        5       16.72 x 42.0 um
+``fakeregfile_128x64``     280.9        8       8.36 x 33.6 um
+``fakeregfile_32x46``      102.1        7       6.08 x 16.8 um
+macros                     12,091       24
+standard cells, with scan  6,286        35,098  synthesis at 160 bytes
+========================== ============ ======= ==================
+
+At 46%, 18,377 um2 of cells and macros need 39,950 um2 of core. With a
+1.08 um margin on each side and a 2.5:1 die, the outline is 319.7 x 128.0 um
+(core 317.5 x 125.8 um), as the first placed run gave (run table, R03). The outline is fixed at RTL
+freeze from the placed design and is kept from then on.
+
+13.2 Bands
+----------
+
+The die is organized in three bands.
+
+- The macro row along the north edge, 86 um tall, holds key bank b and policy
+  bank b side by side (K0 P0, K1 P1 from the west, K2 P2, K3 P3 from the east),
+  the eight state register files in two columns of two pairs on each side of
+  the centre, and the displacement macro at the centre. The west macros face
+  east and the east macros face west, so that their M4 pins face the logic at
+  the centre, and a 5.4 um channel in front of each pin edge is kept free of
+  logic for the hold buffers of the macro pins. Each macro has a 1.08 um halo.
+- The centre band holds the crossbar, hash, lookup, flow-state, aging and
+  register logic, between the state register files.
+- The stream band along the south edge holds the capture and egress registers
+  under their lanes and the seven delay-line macros 10.8 um above the core
+  edge, each over the lanes whose bits it stores (DL3 over the control group).
+
+13.3 Pins
+---------
+
+Every stream pin is on the south edge on M5 at a 0.48 um pitch, lane 0 at the
+west. Lane i places ``s_axis_tdata[8i+7:8i]``, ``s_axis_tkeep[i]``,
+``m_axis_tdata[8i+7:8i]`` and ``m_axis_tkeep[i]`` side by side, and the control
+group (valid, ready, last and user of both streams) sits between lanes 15 and
+16, so that ``m_axis_tready`` and ``s_axis_tvalid`` reach both halves over half
+the die width. The APB, clock, reset and test pins form one group at the
+centre of the north edge. The flow writes the order of all pins as a
+hand-off view.
+
+14 Power Grid
+=============
+
+The grid uses M1 and M2 rails, vertical M5 straps, horizontal M6 straps and
+vertical M7 straps. No layer lies above M7, so the block's supply pins are the
+ends of the M7 straps on the north and south edges, where the top-level grid
+meets them, and the static drop is judged with each rail fed there alone.
+
+=========== ========= =============== ===========================================
+Layer       Width     Pitch           Use
+=========== ========= =============== ===========================================
+M7          0.544 um  12 um per pair  VDD at 12k + 5.4 um, VSS at 12k + 6.6 um
+                                      from the west edge, 10.8% of tracks
+M6          0.288 um  10.8 um         horizontal, 7.1% of tracks
+M5          0.312 um  5.4 um, 2.7 um  vertical conductance beside M7, twice as
+                      over the macros dense over the macro row
+M1, M2      rails     0.27 um rows    standard-cell rails
+=========== ========= =============== ===========================================
+
+The straps are sized from the drop budget of 3% of 0.7 V, 21 mV. An M7 strap
+of 0.544 um at 0.40 ohm per square is 0.74 ohm/um, 94 ohm over the 128 um
+die, and a strap fed at both ends drops ``I R / 8`` at its middle for a
+current ``I`` spread along it. The macros alone (41 mW, 58.6 mA over 27 VDD
+straps) give 2.2 mA per strap and 25.5 mV, over the budget. M5 straps of
+0.312 um at 0.46 ohm per square and 10.8 um per rail add 1.3 ohm/um per 12 um
+of width in parallel, which brings the strap resistance to 0.47 ohm/um and the
+macro share of the drop to about 16 mV. M5 is doubled over the macro row,
+where the macro current enters. These are estimates on the macros' stated
+powers; the sign-off drop check on the workload's power decides.
+
+15 Clocking and Timing Budgets
+==============================
+
+``clk`` has one tree from the north-centre pin to every register and to the
+clock pins of the SRAMs and register files, which hang on the register tree
+and not on a separate macro tree. Every register on a port path arrives within
+40 ps of the mean arrival of all ``clk`` sinks at every corner and in both
+modes, against the 58.8 ps (5% of the period) that sign-off allows. Clock
+gates sit on wide register groups that load rarely: the window slices, the
+frame selectors, the profile registers and the staging registers. ``pclk``
+has a small tree near the north pins.
+
+The budgets below are at the slow corner with 5% OCV, 10% on the macros that
+have only a typical view, and the stated uncertainty.
+
+================================== =============================================
+Path                               Budget
+================================== =============================================
+register to register, ``clk``      1,176 - 35 = 1,141 ps
+stream input to capture register   1,176 - 470 - 35 = 671 ps
+egress register to stream output   671 ps
+``m_axis_tready`` to the egress    671 ps, over a buffered tree from the centre
+slice enables                      of the south edge
+state loop                         one cycle, from the registered read data
+                                   through the bypass to the register-file write
+                                   pins and the bypass register
+APB input and output               10,000 - 5,500 - 35 = 4,465 ps
+================================== =============================================
+
+The two clock domains meet only in the APB handshake. The request, the
+acknowledge and the core reset state cross through two-flop synchronizers,
+and the address, data, direction, read data and error cross as qualified data,
+held stable while the request or acknowledge is up. Their paths are bounded
+by a maximum delay of one ``clk`` period with no hold check.
