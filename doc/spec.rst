@@ -313,7 +313,9 @@ judged on the state either before or after the write, as the slots fall, and
 never on a mix. A frame that meets an aging operation is judged before or
 after it. If it is judged after, a closed entry has been opened or refused as
 in 6.2. If before, the passed frame has renewed ``SEEN``, so the aging
-operation finds the entry active and leaves it open.
+operation finds the entry active and leaves it open, unless ``AGE_TIMEOUT`` is
+so small that a tick between the two operations already makes the entry
+idle.
 
 7 Verdict and Counters
 ======================
@@ -522,8 +524,10 @@ Reset       Minimum      Effect alone
                          end with ``apb_pslverr`` and have no effect. An access
                          already performed completes normally.
 ``presetn`` 4 ``pclk``   The APB slave returns to idle and an access in progress
-            cycles       is abandoned. If the core had already performed it,
-                         its effect stays. The core and the streams run on.
+            cycles       is abandoned. The registers that hold a request are not
+                         reset, so an access whose request the core has seen is
+                         performed as issued and its effect stays. The core and
+                         the streams run on.
 =========== ============ =====================================================
 
 The acknowledge side of the handshake is cleared by the handshake and not by
