@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# Makefile  vouzela_fw flow from RTL through placement
+# Makefile  vouzela_fw flow from RTL to GDS and sign-off
 # ----------------------------------------------------------------------------
 
 include tools/tools.mk
@@ -10,6 +10,7 @@ FLOW_HOME  ?= /opt/orfs/flow
 PLATFORM   := $(FLOW_HOME)/platforms/asap7
 STAMPS     := $(BUILD)/stamps
 PYTHON     := python3
+PYTHON_EXE ?= python3
 SIGNOFF    := signoff
 VIEWER     := QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit
 
@@ -19,9 +20,10 @@ SDC        := constraints/func.sdc constraints/shift.sdc
 
 .PHONY: ci ci-flow function cases-check checks-selftest xcheck-rtl model
 .PHONY: all kit synth floorplan scan_swap pdn place_global scan_stitch place_detail place \
+        cts route_global route_detail route eco final views gds signoff quick-signoff \
         ci check_floorplan check_floorplan_bad strap_share early equivalence picture clean FORCE
 
-all: place_detail check_floorplan strap_share
+all: final check_floorplan strap_share
 
 # ============================================================================
 # Input stamps
@@ -132,6 +134,49 @@ $(eval $(call layout_stage,pdn,$(BUILD)/scan_swap/$(TOP).odb,))
 $(eval $(call layout_stage,place_global,$(BUILD)/pdn/$(TOP).odb,))
 $(eval $(call layout_stage,scan_stitch,$(BUILD)/place_global/$(TOP).odb,))
 $(eval $(call layout_stage,place_detail,$(BUILD)/scan_stitch/$(TOP).odb,))
+$(eval $(call layout_stage,cts,$(BUILD)/place_detail/$(TOP).odb,))
+$(eval $(call layout_stage,route_global,$(BUILD)/cts/$(TOP).odb,))
+$(eval $(call layout_stage,route_detail,$(BUILD)/route_global/$(TOP).odb,))
+$(eval $(call layout_stage,eco,$(BUILD)/route_detail/$(TOP).odb,))
+
+route: route_detail
+
+# ============================================================================
+# Final views
+# ============================================================================
+
+FINAL       := $(BUILD)/final
+FINAL_DEF   := $(FINAL)/$(TOP).def
+FINAL_NET   := $(FINAL)/$(TOP).v
+FINAL_GDS   := $(FINAL)/$(TOP).gds
+CORNERS     := SS TT FF
+TIMING_VIEWS := $(foreach corner,$(CORNERS),$(FINAL)/views/$(TOP)_$(corner).lib)
+
+CELL_LEFS   := $(PLATFORM)/lef/asap7sc7p5t_28_R_1x_220121a.lef $(PLATFORM)/lef/asap7sc7p5t_28_L_1x_220121a.lef
+CELL_GDS    := $(PLATFORM)/gds/asap7sc7p5t_28_R_220121a.gds $(PLATFORM)/gds/asap7sc7p5t_28_L_220121a.gds
+MACRO_LEFS  := $(foreach macro,fakeram_256x128 fakeram_256x64 fakeregfile_128x64 fakeregfile_32x46,$(PLATFORM)/lef/$(macro).lef)
+
+$(eval $(call layout_stage,final,$(BUILD)/eco/$(TOP).odb,))
+
+$(FINAL_DEF) $(FINAL_NET): $(FINAL)/$(TOP).odb
+
+# Each corner's Liberty view comes from a session of its own
+views: $(TIMING_VIEWS)
+
+$(FINAL)/views/$(TOP)_%.lib: $(FINAL)/$(TOP).odb flow/timing_model.tcl
+	VIEW_CORNER=$* $(call pnr_stage,flow/timing_model.tcl,$(FINAL)/timing_model_$*.log) > /dev/null \
+		|| { tail -30 $(FINAL)/timing_model_$*.log; exit 1; }
+
+# The macros have no layout in the kit and stay black boxes in the GDS
+gds: $(FINAL_GDS)
+
+$(FINAL_GDS): $(FINAL)/$(TOP).odb flow/gds_merge.py $(KIT_OUT)
+	$(PYTHON) flow/gds_merge.py --def $(FINAL_DEF) --top $(TOP) --lyt $(BUILD)/kit/asap7.lyt \
+		--lef $(BUILD)/kit/tech.lef $(CELL_LEFS) $(MACRO_LEFS) --gds $(CELL_GDS) \
+		--allow-empty 'fake.*' --out $@ > $(FINAL)/gds_merge.log || { tail -20 $(FINAL)/gds_merge.log; exit 1; }
+	@tail -1 $(FINAL)/gds_merge.log
+
+final: $(FINAL_GDS) $(TIMING_VIEWS)
 
 PLACED_DEF := $(BUILD)/place/$(TOP).def
 
@@ -184,6 +229,26 @@ picture: $(LEGAL_DEF)
 ci-flow: $(PLACED_DEF) check_floorplan check_floorplan_bad strap_share early equivalence
 
 # ============================================================================
+# Sign-off
+# ============================================================================
+
+# The whole sign-off run and the own checks on the final layout. Every check
+# runs, and the target fails if any of them did.
+signoff: final check_floorplan
+	@status=0; \
+	$(SIGNOFF) run signoff/$(TOP).toml --out $(BUILD)/signoff/signoff || status=1; \
+	$(PYTHON) scripts/xcheck_reset.py --rtl --netlist $(SYNTH_NET) --netlist $(FINAL_NET) || status=1; \
+	$(PYTHON) scripts/scan_shift.py --netlist $(FINAL_NET) --chains $(BUILD)/place/chains.txt || status=1; \
+	$(PYTHON) scripts/slvt_share.py --netlist $(FINAL_NET) || status=1; \
+	$(PYTHON_EXE) scripts/gds_layers.py --gds $(FINAL_GDS) || status=1; \
+	$(PYTHON) scripts/strap_share.py --def $(BUILD)/pdn/$(TOP).def --lef $(BUILD)/kit/tech.lef || status=1; \
+	exit $$status
+
+# Timing and layout alone, for a layout between full runs: make quick-signoff NAME=run
+quick-signoff: final
+	$(SIGNOFF) run signoff/$(TOP).toml --only timing,layout --out $(BUILD)/signoff/$(NAME)
+
+# ============================================================================
 # Function checks
 # ============================================================================
 
@@ -209,4 +274,5 @@ ci: function cases-check checks-selftest xcheck-rtl ci-flow
 clean:
 	rm -rf $(BUILD)/kit $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/scan_swap $(BUILD)/pdn \
 		$(BUILD)/place_global $(BUILD)/scan_stitch $(BUILD)/place $(BUILD)/place_detail \
+		$(BUILD)/cts $(BUILD)/route_global $(BUILD)/route_detail $(BUILD)/eco $(BUILD)/final \
 		$(BUILD)/equivalence $(STAMPS)

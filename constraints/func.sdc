@@ -61,19 +61,21 @@ set_output_delay {*}$core_arrival -min 0   $stream_outputs
 set apb_inputs  [get_ports {apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*]}]
 set apb_outputs [get_ports {apb_prdata[*] apb_pready apb_pslverr}]
 
-set_input_delay  -clock pclk -max 5500 $apb_inputs
-set_input_delay  -clock pclk -min 0    $apb_inputs
-set_output_delay -clock pclk -max 5500 $apb_outputs
-set_output_delay -clock pclk -min 0    $apb_outputs
+set apb_arrival [at_mean_arrival pclk]
+
+set_input_delay  {*}$apb_arrival -max 5500 $apb_inputs
+set_input_delay  {*}$apb_arrival -min 0    $apb_inputs
+set_output_delay {*}$apb_arrival -max 5500 $apb_outputs
+set_output_delay {*}$apb_arrival -min 0    $apb_outputs
 
 # ============================================================================
 # Test interface, clk
 # ============================================================================
 
-set_input_delay  -clock clk -max 470 [get_ports {scan_in[*]}]
-set_input_delay  -clock clk -min 0   [get_ports {scan_in[*]}]
-set_output_delay -clock clk -max 470 [get_ports {scan_out[*]}]
-set_output_delay -clock clk -min 0   [get_ports {scan_out[*]}]
+set_input_delay  {*}$core_arrival -max 470 [get_ports {scan_in[*]}]
+set_input_delay  {*}$core_arrival -min 0   [get_ports {scan_in[*]}]
+set_output_delay {*}$core_arrival -max 470 [get_ports {scan_out[*]}]
+set_output_delay {*}$core_arrival -min 0   [get_ports {scan_out[*]}]
 
 # ============================================================================
 # Resets

@@ -48,10 +48,13 @@ set_load 10 [all_outputs]
 set stream_inputs  [get_ports {s_axis_tdata[*] s_axis_tkeep[*] s_axis_tlast s_axis_tuser[*] s_axis_tvalid m_axis_tready}]
 set stream_outputs [get_ports {m_axis_tdata[*] m_axis_tkeep[*] m_axis_tlast m_axis_tuser[*] m_axis_tvalid s_axis_tready}]
 
-set_input_delay  -clock clk -max 4000 $stream_inputs
-set_input_delay  -clock clk -min 0    $stream_inputs
-set_output_delay -clock clk -max 4000 $stream_outputs
-set_output_delay -clock clk -min 0    $stream_outputs
+source /opt/signoff/sdc.tcl
+set core_arrival [at_mean_arrival clk]
+
+set_input_delay  {*}$core_arrival -max 4000 $stream_inputs
+set_input_delay  {*}$core_arrival -min 0    $stream_inputs
+set_output_delay {*}$core_arrival -max 4000 $stream_outputs
+set_output_delay {*}$core_arrival -min 0    $stream_outputs
 
 # ============================================================================
 # APB interface, pclk
@@ -60,19 +63,21 @@ set_output_delay -clock clk -min 0    $stream_outputs
 set apb_inputs  [get_ports {apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*]}]
 set apb_outputs [get_ports {apb_prdata[*] apb_pready apb_pslverr}]
 
-set_input_delay  -clock pclk -max 5500 $apb_inputs
-set_input_delay  -clock pclk -min 0    $apb_inputs
-set_output_delay -clock pclk -max 5500 $apb_outputs
-set_output_delay -clock pclk -min 0    $apb_outputs
+set apb_arrival [at_mean_arrival pclk]
+
+set_input_delay  {*}$apb_arrival -max 5500 $apb_inputs
+set_input_delay  {*}$apb_arrival -min 0    $apb_inputs
+set_output_delay {*}$apb_arrival -max 5500 $apb_outputs
+set_output_delay {*}$apb_arrival -min 0    $apb_outputs
 
 # ============================================================================
 # Test interface, clk
 # ============================================================================
 
-set_input_delay  -clock clk -max 4000 [get_ports {scan_in[*]}]
-set_input_delay  -clock clk -min 0    [get_ports {scan_in[*]}]
-set_output_delay -clock clk -max 4000 [get_ports {scan_out[*]}]
-set_output_delay -clock clk -min 0    [get_ports {scan_out[*]}]
+set_input_delay  {*}$core_arrival -max 4000 [get_ports {scan_in[*]}]
+set_input_delay  {*}$core_arrival -min 0    [get_ports {scan_in[*]}]
+set_output_delay {*}$core_arrival -max 4000 [get_ports {scan_out[*]}]
+set_output_delay {*}$core_arrival -min 0    [get_ports {scan_out[*]}]
 
 # ============================================================================
 # Resets

@@ -119,3 +119,15 @@ proc check_flow_rules {report} {
     }
     puts "check: constraints, macros, supplies and pin layers clean"
 }
+
+# Worst setup and hold endpoint of each corner
+proc report_corner_slack {corners} {
+    foreach corner $corners {
+        foreach delay {max min} {
+            puts "slack: $corner $delay"
+            report_checks -path_delay $delay -scenes $corner -group_path_count 1 -format end
+        }
+    }
+    report_tns -max
+    report_tns -min
+}

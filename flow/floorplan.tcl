@@ -123,13 +123,54 @@ proc macro_height {inst} {
     return [dbu_um [[$inst getMaster] getHeight]]
 }
 
-# Snapped to the grid from the core's west edge and kept inside the core
+# Centre of the macro's first M4 pin from its west edge, as turned
+proc pin_offset {inst orient} {
+    set master [$inst getMaster]
+    foreach mterm [$master getMTerms] {
+        if {[$mterm getSigType] ne "SIGNAL"} {
+            continue
+        }
+        foreach mpin [$mterm getMPins] {
+            foreach box [$mpin getGeometry] {
+                if {[[$box getTechLayer] getName] ne "M4"} {
+                    continue
+                }
+                set centre [dbu_um [expr {([$box xMin] + [$box xMax]) / 2.0}]]
+                if {$orient eq "MY"} {
+                    set centre [expr {[dbu_um [$master getWidth]] - $centre}]
+                }
+                return $centre
+            }
+        }
+    }
+    error "floorplan: [$master getName] has no M4 signal pin"
+}
+
+# Snapped to the grid from the core's west edge and kept inside the core.
+# The register files' pins are 24 nm squares at the edge, 24 nm from their
+# M4 supply stripes. A pin with an M3 or M5 track across its middle is
+# reached by a via whose M4 end reaches the stripes, so the origin moves by
+# less than half an M5 pitch until an M5 track runs 8 nm inside the pin
+# centre and no M3 track crosses the pin, as on the west side, which routes
+# clean.
 proc place_at {inst x y orient} {
     global macro_grid_x macro_grid_y core_left core_right
     set x [expr {$core_left + round(($x - $core_left) / $macro_grid_x) * $macro_grid_x}]
     if {$x + [macro_width $inst] > $core_right} {
         set x [expr {$x - $macro_grid_x}]
     }
+    lassign [[[ord::get_db_block] findTrackGrid [[ord::get_db_tech] findLayer M5]] getGridPatternX 0] origin count step
+    set origin [dbu_um $origin]
+    set step   [dbu_um $step]
+    set inward [expr {$orient eq "MY" ? -0.008 : 0.008}]
+    set centre [expr {$x + [pin_offset $inst $orient] + $inward}]
+    set x [expr {$x + $origin + round(($centre - $origin) / $step) * $step - $centre}]
+    if {$x < $core_left} {
+        set x [expr {$x + $step}]
+    } elseif {$x + [macro_width $inst] > $core_right} {
+        set x [expr {$x - $step}]
+    }
+    set x [expr {round($x * 1000.0) / 1000.0}]
     set y [expr {floor($y / $macro_grid_y + 1e-6) * $macro_grid_y}]
     $inst setOrient $orient
     $inst setLocation [um $x] [um $y]

@@ -118,6 +118,7 @@ def kit_paths(platform, out):
              "set kit_tracks   $kit_dir/make_tracks.tcl",
              "set kit_rc       $kit_dir/setRC.tcl",
              "set kit_lyt      $kit_dir/asap7.lyt",
+             "set kit_rc_rules %s" % os.path.join(platform, "rcx_patterns.rules"),
              ""]
     for flavour, name in FLAVOURS.items():
         lef = os.path.join(platform, "lef", "asap7sc7p5t_28_%s_1x_220121a.lef" % flavour)

@@ -27,7 +27,7 @@ proc corner_libs {corner} {
     return [concat $libs $kit_macro_libs]
 }
 
-proc read_views {corner} {
+proc read_lefs {} {
     global kit_tech_lef kit_cell_lef cell_flavours kit_macro_lefs
     read_lef $kit_tech_lef
     foreach flavour $cell_flavours {
@@ -36,8 +36,25 @@ proc read_views {corner} {
     foreach lef $kit_macro_lefs {
         read_lef $lef
     }
+}
+
+proc read_views {corner} {
+    read_lefs
     foreach lib [corner_libs $corner] {
         read_liberty $lib
+    }
+    set_dont_use $::dont_use_cells
+}
+
+# Setup and hold are repaired together, so the stages behind the clock tree
+# load the slow and the fast corner side by side, macros in both.
+proc read_corner_views {corners} {
+    define_corners {*}$corners
+    read_lefs
+    foreach corner $corners {
+        foreach lib [corner_libs $corner] {
+            read_liberty -corner $corner $lib
+        }
     }
     set_dont_use $::dont_use_cells
 }
@@ -81,6 +98,12 @@ set north_pin_pitch   0.480
 
 set min_routing_layer M2
 set max_routing_layer M7
+set clock_min_layer   M4
+set clock_wire_layer  M5
+set m2_adjustment     0.35
+set m3_adjustment     0.20
+set upper_adjustment  0.10
+set fill_cells        {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
 
 # ============================================================================
 # Power grid
@@ -110,7 +133,7 @@ set lockup_master     DLLx1_ASAP7_75t_R
 # Placement
 # ============================================================================
 
-set place_density     0.62
+set place_density     0.45
 set place_seed        1
 
 # ============================================================================

@@ -15,6 +15,16 @@ def   = "build/final/vouzela_fw.def"
 gds   = "build/final/vouzela_fw.gds"
 
 # ============================================================================
+# Power
+# ============================================================================
+
+# The workload's traffic window, as the bench prints it. Each rail is fed at
+# its block pins, the M7 strap ends on the north and south edges.
+[power]
+from_ns = "traffic_start_ns"
+to_ns   = "traffic_end_ns"
+
+# ============================================================================
 # Modes
 # ============================================================================
 
