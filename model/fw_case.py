@@ -4,7 +4,7 @@
 
 import os
 
-from fw_model import (CODE_NAMES, REG_AGED, REG_COUNT_BASE, REG_STAGE, REG_TABLE_CMD,
+from fw_model import (CODE_NAMES, REG_AGED, REG_COUNT_BASE, REG_STAGE, REG_TABLE_CMD, REG_TIME_NOW,
                       TABLE_KEY, TABLE_STATE, WINDOW_BEATS, Model, State,
                       reg_count, table_cmd)
 
@@ -48,6 +48,9 @@ A_ARM          = 0x0B
 A_RESYNC       = 0x0C
 A_GROUP_CLEAR  = 0x0D
 A_WAIT_RESET   = 0x0E
+A_CLOCK        = 0x0F
+A_NOW_BASE     = 0x10
+A_TEST_MODE    = 0x11
 
 F_ERROR        = 0x01
 F_TICK_SEEN    = 0x02
@@ -313,6 +316,22 @@ class Case:
 
     def apb_at(self, tick, offset):
         self.apb_op(A_AT_TICK, data=tick, extra=offset, comment="tick %d + %d" % (tick, offset))
+
+    def now_base(self, tick=0):
+        """Relative ticks of later APB data count from TIME_NOW as read
+        here, which is taken as the given tick."""
+        self.apb_op(A_NOW_BASE, addr=REG_TIME_NOW, data=tick, comment="tick base from TIME_NOW")
+
+    def test_mode(self, value):
+        """test_mode for the accesses that follow, scan_en staying low. The
+        stream must be idle."""
+        self.apb_op(A_TEST_MODE, data=value, comment="test_mode %d" % value)
+
+    def core_clock(self, period_ps=0):
+        """Core clock period for the APB accesses that follow, 0 for the
+        run's own. The stream must be idle."""
+        self.apb_op(A_CLOCK, data=period_ps,
+                    comment="core clock %s" % ("%d ps" % period_ps if period_ps else "restored"))
 
     # ------------------------------------------------------------------------
     # Frames

@@ -372,16 +372,16 @@ class Model:
             else:
                 self.state[index] = State.from_word(word)
             return
+        # A 64-bit word fills STAGE0 and STAGE1 and leaves the upper two
+        count = 4 if table == TABLE_KEY else 2
         word = self.table_word(table, index)
         if word is None:
-            self.staging = [None] * 4
+            self.staging[:count] = [None] * count
             return
         if table == TABLE_STATE and isinstance(word, State):
             word = word.word()[0]
-        for i in range(4):
+        for i in range(count):
             self.staging[i] = (word >> (32 * i)) & 0xFFFFFFFF
-        if table != TABLE_KEY:
-            self.staging[2] = self.staging[3] = 0
 
     def table_word(self, table, index):
         if table == TABLE_DISP:

@@ -17,7 +17,7 @@ from fw_case import (A_ARM, A_CAPTURE, A_COMPARE, A_IDLE, A_RESYNC, A_WAIT_RESET
                      ALL_ONES, F_ANY_ERROR, F_DELTA, F_DIFFER, F_TICK_LOW, INJECT_APB, INJECT_CORE,
                      S_IDLE, S_MEASURE, S_RANDOM_RESET, S_READY_RANDOM, S_RESYNC,
                      S_STALL, S_STRICT_READY, Alternative, Case)
-from fw_compiler import compile_tables
+from fw_compiler import Flow, compile_tables
 from fw_model import (CTRL_AGE_ENABLE, CTRL_ENABLE, CTRL_MONITOR, ID_VALUE, REG_AGED,
                       REG_AGE_POINTER, REG_AGE_TIMEOUT, REG_CTRL, REG_TIME_NOW,
                       REG_HASH_SEED, REG_ID, REG_STAGE, REG_TABLE_CMD,
@@ -266,7 +266,60 @@ def mixed_run(name, seed, phase_frames):
     case.table_check(TABLE_KEY, by_name["qinq"].index, comment="key of qinq")
 
     register_fields(case)
+    upper_staging(case, rng, [(TABLE_DISP, by_name["qinq"].bucket // 4),
+                              (TABLE_POLICY, by_name["shadow"].index),
+                              (TABLE_STATE, by_name["closed"].index)])
+
+    # Register accesses with the core clock below and far below pclk
+    for period_ps in (13300, 41000):
+        case.core_clock(period_ps)
+        slow_core_accesses(case, rng, by_name["police_1"].index)
+    case.core_clock()
+    case.read(REG_ID)
     return case
+
+
+def upper_staging(case, rng, words):
+    """A 64-bit table read fills STAGE0 and STAGE1 and keeps STAGE2 and
+    STAGE3."""
+    for table, index in words:
+        case.stage([rng.getrandbits(32) for _ in range(4)])
+        case.write(REG_TABLE_CMD, table_cmd(table, index, False), comment="64-bit read")
+        for word in range(4):
+            case.read(REG_STAGE[word])
+    case.staging = [(None, 0)] * 4
+
+
+def slow_core_accesses(case, rng, index):
+    """Writes and reads whose addresses differ in single bits, a table
+    word through the staging registers and the counters."""
+    for word in range(4):
+        case.write(REG_STAGE[word], rng.getrandbits(32))
+    for word in (3, 1, 2, 0):
+        case.read(REG_STAGE[word])
+    prescale, timeout = case.model.prescale, case.model.age_timeout
+    for _ in range(2):
+        case.write(REG_TIME_PRESCALE, rng.getrandbits(32))
+        case.write(REG_AGE_TIMEOUT, rng.getrandbits(32))
+        case.read(REG_TIME_PRESCALE)
+        case.read(REG_AGE_TIMEOUT)
+    case.write(REG_TIME_PRESCALE, prescale)
+    case.write(REG_AGE_TIMEOUT, timeout)
+    for selector in range(8):
+        case.write(reg_sel(5, selector), rng.getrandbits(32))
+    for selector in range(8):
+        case.read(reg_sel(5, selector))
+    case.write(reg_match(5), case.model.profiles[5].match_word() ^ 0xFFFF)
+    case.read(reg_match(5))
+    case.write(reg_match(5), case.model.profiles[5].match_word() ^ 0xFFFF)
+    for address in (REG_ID, REG_CTRL, REG_HASH_SEED, REG_TABLE_CMD):
+        case.read(address)
+    case.check_counters()
+    policy = case.model.policy[index].word()
+    case.table_write(TABLE_POLICY, index, policy ^ (0xFF << 8))
+    case.table_check(TABLE_POLICY, index)
+    case.table_write(TABLE_POLICY, index, policy)
+    case.table_check(TABLE_POLICY, index)
 
 
 def register_fields(case):
@@ -505,7 +558,155 @@ def walk():
         case.send(frame)
     case.apb_after_stream()
     case.check_counters()
+
+    profile_register_bits(case, rng)
+    selector_positions(case, rng, traffic)
+    case.check_counters()
     return case
+
+
+def profile_register_bits(case, rng):
+    """Every MATCH and SEL register written with a random word and then
+    with its complement, and read back after each pass."""
+    addresses = [reg_match(number) for number in range(8)]
+    addresses += [reg_sel(number, selector) for number in range(8) for selector in range(20)]
+    patterns = [rng.getrandbits(32) for _ in addresses]
+    for flip in (0, ALL_ONES):
+        for address, pattern in zip(addresses, patterns):
+            case.write(address, pattern ^ flip)
+        for address in addresses:
+            case.read(address)
+
+
+# ============================================================================
+# Crossbar positions
+# ============================================================================
+
+XBAR_ETHERTYPE = 0x9A00
+XBAR_FIXED     = {8, 9, 12, 13}
+
+
+def selector_plan(rng, first, last, sets):
+    """Offsets of the 20 selectors in each profile set-up, from first to
+    last. A selector reads its offset in untagged frames and the offset
+    plus four in tagged ones, and over the set-ups it meets every beat and
+    lane of that range and each group often. Offsets whose byte is part of
+    the header are avoided."""
+    needed = [set((position // 32, position % 8) for position in range(first, last + 4))
+              for _ in range(20)]
+    groups = [[0] * 4 for _ in range(20)]
+    plan = []
+    while any(needed) or len(plan) % sets:
+        used = set()
+        offsets = []
+        for selector in range(20):
+            best = None
+            for offset in rng.sample(range(first, last), last - first):
+                if offset in XBAR_FIXED or offset in used:
+                    continue
+                cells = {(position // 32, position % 8) for position in (offset, offset + 4)}
+                spread = -min(groups[selector][offset // 8 % 4], groups[selector][(offset + 4) // 8 % 4])
+                score = (len(needed[selector] & cells), spread)
+                if best is None or score > best[0]:
+                    best = (score, offset, cells)
+            _, offset, cells = best
+            used.add(offset)
+            offsets.append(offset)
+            needed[selector] -= cells
+            groups[selector][offset // 8 % 4] += 1
+            groups[selector][(offset + 4) // 8 % 4] += 1
+        plan.append(offsets)
+    return plan
+
+
+def xbar_frame(rng, traffic, number, offsets, values, tagged):
+    """Frame of random non-zero bytes that carries the given byte values at
+    the selector positions."""
+    length = PARSE_WINDOW_BYTES + rng.randrange(0, 65)
+    payload = bytearray(rng.randrange(1, 256) for _ in range(length))
+    ethertype = (XBAR_ETHERTYPE | number).to_bytes(2, "big")
+    if tagged:
+        payload[12:14] = b"\x81\x00"
+        payload[16:18] = ethertype
+    else:
+        payload[12:14] = ethertype
+    shift = 4 if tagged else 0
+    for offset, value in zip(offsets, values):
+        if offset + shift < PARSE_WINDOW_BYTES:
+            payload[offset + shift] = value
+    return traffic.finish(payload, tail=False)
+
+
+def selector_positions(case, rng, traffic):
+    """Key and freshness bytes from every beat and lane of the window, and
+    from beyond it. Each profile has one entry whose key the frames carry
+    and whose freshness check needs each value to be the last one plus one,
+    so a wrong or merged byte turns a pass into a miss or a replay."""
+    case.apb_after_stream()
+    plan = selector_plan(rng, 0, PARSE_WINDOW_BYTES - 4, 8)
+
+    # Bytes of one or two bits, which a merged random byte almost always
+    # changes
+    def sparse(top=8):
+        bits = rng.sample(range(top), rng.randrange(1, 3))
+        return sum(1 << bit for bit in bits)
+
+    keys = [[sparse() for _ in range(16)] for _ in range(8)]
+    chains = [int.from_bytes(bytes([sparse(7), sparse(), sparse(), 0x10]), "big") for _ in range(8)]
+    flows = []
+    for number in range(8):
+        key = sum(value << (8 * position) for position, value in enumerate(keys[number]))
+        flows.append(Flow("xbar_%d" % number, key,
+                          plain_policy(0xA0 + number, fresh=1, profile=number),
+                          State(last=chains[number], last_valid=1)))
+    tables = compile_tables(flows)
+
+    rounds = [plan[start:start + 8] for start in range(0, len(plan), 8)]
+    for number in range(8):
+        case.write(reg_match(number), (XBAR_ETHERTYPE | number) | 1 << 16)
+    load_tables(case, tables)
+    for round_offsets in rounds:
+        for number, offsets in enumerate(round_offsets):
+            for selector, offset in enumerate(offsets):
+                case.write(reg_sel(number, selector), Profile.selector_word((offset, 1, 0xFF)))
+        case.stream_after_apb()
+        # Profiles interleaved, each profile's values in order
+        order = [number for number in range(8) for _ in range(4)]
+        rng.shuffle(order)
+        frames = []
+        for position, number in enumerate(order):
+            chains[number] += 1
+            values = keys[number] + list(chains[number].to_bytes(4, "big"))
+            frames.append(xbar_frame(rng, traffic, number, round_offsets[number], values,
+                                     order[:position].count(number) % 2 == 1))
+        for frame in frames:
+            verdict = case.send(frame)
+            assert verdict.code == PASS, verdict
+        case.apb_after_stream()
+    for flow in flows:
+        case.table_check(TABLE_STATE, flow.index, comment="last value of " + flow.name)
+
+    # Offsets beyond the window read zero, so every frame has the same key
+    # and leaves with the same index
+    beyond = selector_plan(rng, PARSE_WINDOW_BYTES, 252, 1)
+    for number, offsets in enumerate(beyond):
+        for selector, offset in enumerate(offsets):
+            case.write(reg_sel(number % 8, selector), Profile.selector_word((offset, 1, 0xFF)))
+        if number % 8 == 7 or number == len(beyond) - 1:
+            frames = [xbar_frame(rng, traffic, profile, [], [], tagged)
+                      for profile in range(number % 8 + 1) for tagged in (False, True)]
+            beyond_frames(case, tables, flows, frames)
+
+
+def beyond_frames(case, tables, flows, frames):
+    bucket = hash_key(0, tables.seed)[0]
+    if case.model.disp[bucket // 4] is None:
+        case.table_write(TABLE_DISP, bucket // 4, tables.displacement_words()[bucket // 4])
+    case.stream_after_apb()
+    for frame in frames:
+        verdict = case.send(frame)
+        assert verdict.code == MISS, verdict
+    case.apb_after_stream()
 
 
 # ============================================================================
@@ -549,14 +750,9 @@ def aging():
         return [traffic.ipv4(rng.choice(background)) for _ in range(count)]
 
     tables = compile_tables(flows)
+    sweep_order(case)
     program_profiles(case, profiles)
     load_tables(case, tables, states=False)
-
-    # Close whatever the state table holds before the run
-    case.write(REG_AGE_TIMEOUT, 0)
-    case.write(REG_CTRL, CTRL_AGE_ENABLE)
-    case.apb_op(A_IDLE, data=400)
-    case.write(REG_CTRL, 0)
     case.write(REG_AGED, 0)
     case.stream_after_apb()
 
@@ -573,13 +769,16 @@ def aging():
     case.write(REG_CTRL, CTRL_ENABLE | CTRL_MONITOR | CTRL_AGE_ENABLE)
     case.stream_after_apb()
 
+    # A pair of frames stays together, so that the second one takes its
+    # state from the older bypass entry
     def burst(tick, frames):
         case.stream_at(tick, 300)
-        mixed = fill(40)
-        for position, item in enumerate(frames):
-            mixed.insert(rng.randrange(0, len(mixed) + 1), item)
-        for item in mixed:
-            case.send(item)
+        mixed = [[item] for item in fill(40)]
+        for item in frames:
+            mixed.insert(rng.randrange(0, len(mixed) + 1), item if isinstance(item, list) else [item])
+        for group in mixed:
+            for item in group:
+                case.send(item)
 
     # A frame meets the sweep on an entry that became idle long enough at
     # the start of its tick: it passes and renews SEEN, or finds the entry
@@ -626,6 +825,10 @@ def aging():
             frames += [frame("fresh", 10), frame("refused")]
         elif tick == 11:
             frames += [frame("fresh", 11), frame("fresh", 11), frame("fresh", 9)]
+        if tick > 1:
+            frames.append([frame("every"), frame("every")])
+        if tick > 10:
+            frames.append([frame("refused"), frame("refused")])
         burst(tick, frames)
 
         if tick == 4:
@@ -706,7 +909,122 @@ def aging():
     case.apb_op(A_IDLE, data=100)
     case.apb_op(A_COMPARE, F_DELTA, addr=REG_TIME_NOW, mask=0x7FF, aux=2, data=225, extra=20)
     case.write(REG_TIME_PRESCALE, 849)
+
+    aging_beside_key_reads(case, rng, traffic)
     return case
+
+
+KEY_READ_ETHERTYPE = 0x9B00
+
+
+def aging_beside_key_reads(case, rng, traffic):
+    """Aging operations beside table reads of the key that the last frame
+    hit. Such a read makes the key compare true again while no frame is in
+    the state pipeline, and the aging operation of that cycle must not take
+    a frame's update. Every entry but the hit ones is open and idle for
+    some 600 ticks, so a wrong update renews SEEN and keeps the entry open
+    through the sweep that follows."""
+    case.now = None
+    profiles = [Profile(KEY_READ_ETHERTYPE | number, 1, [(14 + i, 0, 0xFF) for i in range(4)])
+                for number in range(8)]
+    for number, profile in enumerate(profiles):
+        case.write(reg_match(number), profile.match_word())
+        for selector in range(4):
+            case.write(reg_sel(number, selector), Profile.selector_word(profile.selectors[selector]))
+
+    # A hit entry in each bank of the key and policy tables for each profile
+    candidates = []
+    for number in range(8):
+        for serial in range(24):
+            frame = traffic.other(KEY_READ_ETHERTYPE | number)
+            flow = flow_from_frame("bank_%d_%d" % (number, serial), frame, case.model.profiles,
+                                   plain_policy(0xB0 + number))
+            candidates.append((number, frame, flow))
+    tables = compile_tables([flow for _, _, flow in candidates])
+    chosen = {}
+    for number, frame, flow in candidates:
+        chosen.setdefault((number, flow.index >> 8), (frame, flow))
+    assert len(chosen) == 32, sorted(chosen)
+    flows = [flow for _, flow in chosen.values()]
+    tables.flows = flows
+    load_tables(case, tables, states=False)
+
+    case.now_base()
+    idle = State(open=1, seen=2048 - 600, seen_rel=True)
+    hit = set(flow.index for flow in flows)
+    for index in range(1024):
+        if index not in hit:
+            case.table_write(TABLE_STATE, index, idle)
+    load_states(case, flows)
+    case.write(REG_AGE_TIMEOUT, 1023)
+    case.write(REG_AGED, 0)
+    case.write(REG_CTRL, CTRL_ENABLE | CTRL_MONITOR | CTRL_AGE_ENABLE)
+    case.stream_after_apb()
+
+    for key in sorted(chosen):
+        frame, flow = chosen[key]
+        assert case.send(frame).code == PASS
+        case.apb_after_stream()
+        case.write(REG_TABLE_CMD, table_cmd(TABLE_KEY, flow.index, False),
+                   comment="key that the last frame hit")
+        case.stream_after_apb()
+    case.apb_after_stream()
+    case.write(REG_CTRL, CTRL_ENABLE | CTRL_MONITOR)
+    case.read(REG_AGED)
+
+    case.write(REG_AGE_TIMEOUT, 300)
+    case.write(REG_CTRL, CTRL_ENABLE | CTRL_MONITOR | CTRL_AGE_ENABLE)
+    case.apb_op(A_IDLE, data=300)
+    case.write(REG_CTRL, CTRL_ENABLE | CTRL_MONITOR)
+    for index in range(1024):
+        case.model.age_entry(index, 100)
+    assert case.model.aged == 1024 - len(flows)
+    case.read(REG_AGED, comment="every idle entry closed")
+    for index in sorted(rng.sample(sorted(set(range(1024)) - hit), 8)):
+        case.table_check(TABLE_STATE, index, comment="closed by the sweep")
+
+
+SWEEP_ENTRIES = 256
+
+
+def sweep_order(case):
+    """The sweep from entry 0 after rst_n, over open entries with a zero
+    timeout: a short sweep has closed one entry for each step of
+    AGE_POINTER, and a whole one every entry."""
+
+    # Close whatever the state table holds before the run
+    case.write(REG_AGE_TIMEOUT, 0)
+    case.write(REG_CTRL, CTRL_AGE_ENABLE)
+    case.apb_op(A_IDLE, data=400)
+    case.write(REG_CTRL, 0)
+    case.stream_after_apb()
+    case.core_reset(note="to restart the sweep at entry 0")
+    case.apb_after_stream()
+
+    for index in range(SWEEP_ENTRIES):
+        case.table_write(TABLE_STATE, index, State(open=1))
+    case.read(REG_AGE_POINTER, 0)
+    case.apb_op(A_CAPTURE, addr=REG_AGE_POINTER, mask=0x3FF, aux=3)
+    case.write(REG_AGE_TIMEOUT, 0)
+    case.write(REG_CTRL, CTRL_AGE_ENABLE)
+    case.apb_op(A_IDLE, data=4)
+    case.write(REG_CTRL, 0)
+    case.apb_op(A_COMPARE, F_DELTA, addr=REG_AGE_POINTER, mask=0x3FF, aux=3, data=100, extra=60,
+                comment="short sweep")
+    case.apb_op(A_CAPTURE, addr=REG_AGE_POINTER, mask=0x3FF, aux=4)
+    case.apb_op(A_COMPARE, addr=REG_AGED, mask=ALL_ONES, aux=4, comment="AGED equals AGE_POINTER")
+
+    case.write(REG_CTRL, CTRL_AGE_ENABLE)
+    case.apb_op(A_IDLE, data=300)
+    case.write(REG_CTRL, 0)
+    for index in range(SWEEP_ENTRIES):
+        case.model.state[index] = State()
+    case.model.aged = SWEEP_ENTRIES
+    case.read(REG_AGED)
+    for index in range(SWEEP_ENTRIES):
+        case.write(REG_TABLE_CMD, table_cmd(TABLE_STATE, index, False))
+        case.read(REG_STAGE[1], comment="entry %d closed" % index)
+    case.staging = [(None, 0)] * 4
 
 
 # ============================================================================
@@ -1028,6 +1346,17 @@ def resets():
         case.stream_after_apb()
         busy(20)
 
+    # The sweep pointer returns to entry 0 with rst_n, and no state operation
+    # may write that entry as the reset ends. Another entry of its bank is
+    # the last one read before the reset.
+    marker = State(last=0x5EED0A11, count=0x3C, last_valid=1)
+    assert not {0, 5} & set(flow.index for flow in flows)
+    case.apb_after_stream()
+    case.table_write(TABLE_STATE, 0, marker)
+    case.table_write(TABLE_STATE, 5, State(last=0x0BADF00D, count=0x11, open=1))
+    case.table_check(TABLE_STATE, 5)
+    case.stream_after_apb()
+
     # APB accesses that reach the core in reset
     case.apb_after_stream()
     case.race_mark()
@@ -1040,6 +1369,7 @@ def resets():
               comment="in reset")
     case.apb_after_stream()
     case.table_check(TABLE_POLICY, test.index, comment="unchanged by the access in reset")
+    case.table_check(TABLE_STATE, 0, comment="kept through rst_n")
     reinit()
     case.stream_after_apb()
 
@@ -1113,6 +1443,18 @@ def resets():
     case.apb_after_stream()
     case.check_counters()
     case.table_check(TABLE_POLICY, test.index, comment="test entry")
+
+    # With test_mode high and scan_en low the resets bypass their
+    # synchronizers and the block works on
+    case.test_mode(1)
+    case.read(REG_ID)
+    case.read(REG_CTRL)
+    case.table_check(TABLE_POLICY, test.index)
+    case.write(REG_HASH_SEED, 0x3C3C3)
+    case.read(REG_HASH_SEED)
+    case.write(REG_HASH_SEED, tables.seed)
+    case.test_mode(0)
+    case.read(REG_HASH_SEED)
     return case
 
 

@@ -57,6 +57,9 @@ module vouzela_fw_tb;
     localparam bit [7:0] A_RESYNC       = 8'h0C;
     localparam bit [7:0] A_GROUP_CLEAR  = 8'h0D;
     localparam bit [7:0] A_WAIT_RESET   = 8'h0E;
+    localparam bit [7:0] A_CLOCK        = 8'h0F;
+    localparam bit [7:0] A_NOW_BASE     = 8'h10;
+    localparam bit [7:0] A_TEST_MODE    = 8'h11;
 
     localparam bit [7:0] F_ERROR        = 8'h01;
     localparam bit [7:0] F_TICK_SEEN    = 8'h02;
@@ -113,6 +116,7 @@ module vouzela_fw_tb;
     wire         apb_pready;
     wire         apb_pslverr;
 
+    reg          test_mode = 1'b0;
     wire [15:0]  scan_out;
 
     vouzela_fw dut (
@@ -141,7 +145,7 @@ module vouzela_fw_tb;
         .apb_pready    (apb_pready),
         .apb_pslverr   (apb_pslverr),
         .scan_en       (1'b0),
-        .test_mode     (1'b0),
+        .test_mode     (test_mode),
         .scan_in       (16'h0000),
         .scan_out      (scan_out)
     );
@@ -157,6 +161,7 @@ module vouzela_fw_tb;
     string test_name = "workload";
     string case_dir;
     real   period_ns = 1.176;
+    real   core_period = 1.176;
     int    seed = 1;
     bit    trace = 1'b0;
     bit    loaded = 1'b0;
@@ -304,14 +309,16 @@ module vouzela_fw_tb;
     // Clocks
     // ========================================================================
 
+    // The APB program may slow the core clock for a phase without traffic
     initial begin : clock_core
         void'($value$plusargs("period_ns=%f", period_ns));
-        #(period_ns / 2.0);
+        core_period = period_ns;
+        #(core_period / 2.0);
         forever begin
             clk = 1'b1;
-            #(period_ns / 2.0);
+            #(core_period / 2.0);
             clk = 1'b0;
-            #(period_ns / 2.0);
+            #(core_period / 2.0);
         end
     end
 
@@ -1396,6 +1403,27 @@ module vouzela_fw_tb;
                 A_WAIT_RESET: begin
                     while (rst_n)
                         @(posedge pclk);
+                    apb_pointer++;
+                end
+                A_CLOCK: begin
+                    core_period = (data == 0) ? period_ns : real'(data) / 1000.0;
+                    $display("core clock period %0.3f ns from %0.3f ns", core_period, $realtime);
+                    repeat (4)
+                        @(posedge pclk);
+                    apb_pointer++;
+                end
+                A_TEST_MODE: begin
+                    test_mode = data[0];
+                    repeat (4)
+                        @(posedge pclk);
+                    apb_pointer++;
+                end
+                A_NOW_BASE: begin
+                    // Relative tick fields count from the tick read here
+                    apb_transfer(1'b0, address, 32'h0, 0, 0, read_data, error, abandoned);
+                    if (error || abandoned)
+                        fail($sformatf("APB read %04h failed", address));
+                    tick_base = int'(read_data[10:0]) - int'(data);
                     apb_pointer++;
                 end
                 default: begin
