@@ -94,7 +94,7 @@ Register          Bits  Field          Description
 ================= ===== ============== ================================================================================
 ``CTRL``          0     ``ENABLE``     judge frames, else drop every frame of two beats or more with code 7
 ``CTRL``          1     ``MONITOR``    forward frames with codes 1 to 5
-``CTRL``          2     ``AGE_ENABLE`` run the aging sweep
+``CTRL``          2     ``AGE_ENABLE`` close idle connections at sweep visits
 ``HASH_SEED``     19:0  ``SEED``       seed of the hash
 ``TIME_PRESCALE`` 15:0  ``PRESCALE``   a tick every PRESCALE + 1 cycles
 ``AGE_TIMEOUT``   9:0   ``TIMEOUT``    idle ticks before an open connection is closed
@@ -115,7 +115,9 @@ A key uses all 128 staging bits, a policy or state word ``STAGE0`` and
 displacements). A read of a 64-bit word fills ``STAGE0`` and ``STAGE1`` and leaves ``STAGE2`` and
 ``STAGE3`` unchanged. A read of ``TABLE_CMD`` returns the last command written.
 ``AGE_POINTER`` advances by one, modulo 1,024, with each aging operation, so
-one sweep visits every entry once.
+one sweep visits every entry once. The sweep runs in every free state slot,
+whatever ``CTRL.AGE_ENABLE`` is, which only decides whether it closes idle
+connections.
 
 3 Meeting Requests
 ==================

@@ -246,7 +246,8 @@ closed, unused state.
 
 A prescaler counts ``clk`` cycles from 0 to ``TIME_PRESCALE`` and then gives a
 tick. ``NOW`` is an 11-bit tick count that wraps. Differences of ticks are
-taken modulo 2048, so windows and timeouts up to 1023 ticks are exact. An
+taken modulo 2048, and the sweep of 6.3 keeps every field within 1,024 ticks
+of ``NOW``, so windows and timeouts up to 1,023 ticks are exact. An
 operation uses the ``NOW`` of the cycle in which it computes its new state,
 which ends at its write-back edge R + 2 (6.4). The reset
 value of ``TIME_PRESCALE`` gives a tick of 1 us at 850 MHz.
@@ -279,13 +280,23 @@ the state unchanged.
 6.3 Aging
 ---------
 
-When ``CTRL.AGE_ENABLE`` is set, the sweep visits entries 0 to 1,023 in turn,
-one in each aging operation. An entry with ``OPEN`` set whose ``(NOW - SEEN)
-mod 2048`` is at least ``AGE_TIMEOUT`` gets ``OPEN`` cleared, and the ``AGED``
-counter is incremented. Other entries are unchanged. ``AGE_POINTER`` shows the
-next entry. The sweep visits each entry within 2,048 cycles plus the cycles
-taken by APB state operations, so with ``TIME_PRESCALE`` of 3 or more each entry
-is visited at least once per 1,023 ticks.
+The sweep visits entries 0 to 1,023 in turn, one in each aging operation, and
+runs whenever a slot is free. ``AGE_POINTER`` shows the next entry. The sweep
+visits each entry within 2,048 cycles plus the cycles taken by APB state
+operations, so with ``TIME_PRESCALE`` of 3 or more each entry is visited at
+least once per 1,023 ticks.
+
+Each visit keeps the tick fields of a silent entry from wrapping. A ``WSTART``
+or ``SEEN`` whose age ``(NOW - field) mod 2048`` is 1,024 or more is set to
+``NOW - 1024``. Such a window has expired and such an entry is idle past every
+timeout, and both stay so however long the entry is silent, so the policing
+and idle decisions match those of an unbounded time base. Without these
+visits a flow silent for 2,048 ticks would find its old window current again
+and could be dropped with code 3.
+
+When ``CTRL.AGE_ENABLE`` is set, a visit also closes idle connections. An
+entry with ``OPEN`` set whose ``(NOW - SEEN) mod 2048`` is at least
+``AGE_TIMEOUT`` gets ``OPEN`` cleared, and the ``AGED`` counter is incremented.
 
 6.4 State pipeline
 ------------------

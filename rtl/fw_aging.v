@@ -7,14 +7,15 @@ module fw_aging (
     input  wire       clk,
     input  wire       core_reset,
 
-    input  wire       age_enable,
     input  wire       age_taken,
 
     output wire       age_request,
     output reg  [9:0] age_index
 );
 
-    assign age_request = age_enable;
+    // The sweep runs in every free slot, also with aging off, because its
+    // visits keep the window and idle times of silent flows from wrapping.
+    assign age_request = 1'b1;
 
     // Sweep pointer, wraps after entry 1023
     always @(posedge clk) begin

@@ -40,6 +40,7 @@ module fw_flow_state (
     input  wire        ctrl_enable,
     input  wire        ctrl_monitor,
     input  wire [9:0]  age_timeout,
+    input  wire        age_enable,
 
     // Verdict
     output reg         verdict_valid,
@@ -227,7 +228,7 @@ module fw_flow_state (
     // Every check runs on the read data and on both bypass entries at once,
     // and the bypass choice selects among the results at the end, so that the
     // loop holds one adder depth.
-    localparam CHECKS = 5;
+    localparam CHECKS = 7;
 
     wire [63:0]       candidate [0:2];
     wire [CHECKS-1:0] check     [0:2];
@@ -262,7 +263,11 @@ module fw_flow_state (
             wire replay     = policy_fresh & last_valid & ~closed & ~newer;
             wire idle       = open & (idle_age >= {1'b0, age_timeout});
 
-            assign check[k] = {idle, refused, replay, police, roll};
+            // Ages of half the tick range or more, which a sweep visit pins
+            wire window_old = window_age[10];
+            wire seen_old   = idle_age[10];
+
+            assign check[k] = {seen_old, window_old, idle, refused, replay, police, roll};
         end
     endgenerate
 
@@ -283,6 +288,8 @@ module fw_flow_state (
     wire taken_replay  = check_taken[2];
     wire taken_refused = check_taken[3];
     wire taken_idle    = check_taken[4];
+    wire taken_window  = check_taken[5];
+    wire taken_seen    = check_taken[6];
 
     // ========================================================================
     // New state
@@ -298,18 +305,27 @@ module fw_flow_state (
     wire pass         = judged & ~taken_refused & ~taken_police & ~taken_replay;
     wire pass_fresh   = pass & policy_fresh;
     wire window_write = judged & ~taken_refused & taken_roll;
-    wire age_close    = aging_update & taken_idle;
+    wire age_close    = aging_update & taken_idle & age_enable;
+
+    // A sweep visit sets a window start or last-seen tick that is 1,024 or
+    // more ticks old to NOW - 1024, so that it never wraps back into range:
+    // the window stays expired and the idle time stays past every timeout.
+    wire [10:0] now_back   = {~now[10], now[9:0]};
+    wire        pin_window = aging_update & taken_window;
+    wire        pin_seen   = aging_update & taken_seen;
 
     wire [7:0] count_step  = (old_count == 8'hff) ? 8'hff : old_count + 8'd1;
     wire [7:0] count_pass  = taken_roll ? 8'd1 : count_step;
     wire [7:0] count_kept  = window_write ? 8'd0 : old_count;
     wire [7:0] count_other = apb_write_update ? tbl_wdata[39:32] : count_kept;
 
-    wire [10:0] wstart_kept  = window_write ? now : old_wstart;
+    wire [10:0] wstart_aged  = pin_window ? now_back : old_wstart;
+    wire [10:0] wstart_kept  = window_write ? now : wstart_aged;
     wire [10:0] wstart_other = apb_write_update ? tbl_wdata[50:40] : wstart_kept;
 
     wire [31:0] last_other       = apb_write_update ? tbl_wdata[31:0] : old_last;
-    wire [10:0] seen_other       = apb_write_update ? tbl_wdata[61:51] : old_seen;
+    wire [10:0] seen_aged        = pin_seen ? now_back : old_seen;
+    wire [10:0] seen_other       = apb_write_update ? tbl_wdata[61:51] : seen_aged;
     wire        last_valid_other = apb_write_update ? tbl_wdata[62] : old_last_valid;
     wire        open_other       = apb_write_update ? tbl_wdata[63] : (old_open & ~age_close);
 

@@ -303,6 +303,7 @@ module vouzela_fw #(
         .ctrl_enable     (ctrl_enable),
         .ctrl_monitor    (ctrl_monitor),
         .age_timeout     (age_timeout),
+        .age_enable      (age_enable),
         .verdict_valid   (verdict_valid),
         .verdict_code    (verdict_code),
         .verdict_index   (verdict_index),
@@ -314,7 +315,6 @@ module vouzela_fw #(
     fw_aging u_aging (
         .clk         (clk),
         .core_reset  (core_reset),
-        .age_enable  (age_enable),
         .age_taken   (age_taken),
         .age_request (age_request),
         .age_index   (age_index)
