@@ -13,6 +13,25 @@ proc read_constraints {file} {
     append constraint_messages $text
 }
 
+# Behind the tree both modes are loaded. The functional mode takes the
+# corners' scenes and shift mode gets scenes of its own, so that repair also
+# sees hold between the clocks, which shift mode runs in phase. The first
+# set_mode call replaces the default mode and clears what was read before.
+proc read_modes {corners} {
+    global func_sdc shift_sdc
+    set ::clock_tree_built 1
+    set_mode func
+    read_constraints $func_sdc
+    set_propagated_clock [all_clocks]
+    set_mode shift
+    foreach corner $corners {
+        define_scene shift_$corner -mode shift -liberty [corner_libs $corner]
+    }
+    read_constraints $shift_sdc
+    set_propagated_clock [all_clocks]
+    set_mode func
+}
+
 proc check_flow_rules {report} {
     global constraint_messages min_routing_layer max_routing_layer
     set block    [ord::get_db_block]
@@ -120,14 +139,17 @@ proc check_flow_rules {report} {
     puts "check: constraints, macros, supplies and pin layers clean"
 }
 
-# Worst setup and hold endpoint of each corner
-proc report_corner_slack {corners} {
-    foreach corner $corners {
+# Worst setup and hold endpoint of each scene
+proc report_corner_slack {scenes} {
+    foreach scene $scenes {
         foreach delay {max min} {
-            puts "slack: $corner $delay"
-            report_checks -path_delay $delay -scenes $corner -group_path_count 1 -format end
+            puts "slack: $scene $delay"
+            report_checks -path_delay $delay -scenes $scene -group_path_count 1 -format end
         }
     }
-    report_tns -max
-    report_tns -min
+    foreach scene $scenes {
+        puts [format "slack: %-8s setup %8.2f tns %9.2f  hold %8.2f tns %9.2f" $scene \
+            [worst_slack -max -scene $scene] [total_negative_slack -max -scene $scene] \
+            [worst_slack -min -scene $scene] [total_negative_slack -min -scene $scene]]
+    }
 }

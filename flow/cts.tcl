@@ -164,18 +164,50 @@ foreach port {clk pclk} {
 }
 
 # ============================================================================
+# pclk in phase with clk
+# ============================================================================
+
+# Shift mode runs both clocks in phase from their ports and times the APB
+# crossings between them. The pclk tree is three levels deep and reaches its
+# registers about 200 ps before the clk tree does, so a chain of buffers at
+# its root delays it to the same mean arrival at the slow corner.
+set ::clock_tree_built 1
+
+proc arrival_gap {} {
+    estimate_parasitics -placement
+    set clk_mean  [::clock_arrival::mean [dict get [::clock_arrival::sinks clk] SS]]
+    set pclk_mean [::clock_arrival::mean [dict get [::clock_arrival::sinks pclk] SS]]
+    return [expr {$clk_mean - $pclk_mean}]
+}
+
+proc delay_pclk {} {
+    set net [[[ord::get_db_block] findBTerm pclk] getNet]
+    insert_buffer -net [get_nets [$net getName]] -buffer_cell BUFx4_ASAP7_75t_R \
+        -buffer_name pclk_delay -net_name pclk_delay
+}
+
+# Each buffer adds its wire as well, so the gap is measured after every one
+# and the chain ends within about half a buffer of clk.
+set gap   [arrival_gap]
+set count 0
+puts [format "cts: pclk arrives %.1f ps before clk" $gap]
+while {$gap > 12.0 && $count < 20} {
+    delay_pclk
+    incr count
+    set gap [arrival_gap]
+}
+puts [format "cts: %d buffers at the pclk root, pclk now %.1f ps before clk" $count $gap]
+
+# ============================================================================
 # Port budgets behind the tree
 # ============================================================================
 
-set ::clock_tree_built 1
 set constraint_messages ""
-read_constraints $func_sdc
-set_propagated_clock [all_clocks]
+read_modes {SS FF}
 estimate_parasitics -placement
 
 report_clock_skew
-report_clock_skew -hold
-report_checks -path_delay min -scenes FF -group_path_count 10 > $build_dir/cts/hold_tree.rpt
+report_corner_slack {SS FF shift_SS shift_FF}
 
 # ============================================================================
 # Repair
@@ -194,7 +226,7 @@ global_connect
 # ============================================================================
 
 estimate_parasitics -placement
-report_corner_slack {SS FF}
+report_corner_slack {SS FF shift_SS shift_FF}
 report_clock_skew
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_checks -path_delay max -group_path_count 5 -corner SS > $build_dir/cts/setup.rpt

@@ -7,9 +7,7 @@ source flow/checks.tcl
 
 read_corner_views {SS FF}
 read_db $build_dir/route_detail/$design_top.odb
-set ::clock_tree_built 1
-read_constraints $func_sdc
-set_propagated_clock [all_clocks]
+read_modes {SS FF}
 source $kit_rc
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_min_layer-$max_routing_layer
 
@@ -24,7 +22,7 @@ proc extract_and_report {name} {
     extract_parasitics -ext_model_file $kit_rc_rules
     write_spef $build_dir/eco/$name.spef
     read_spef $build_dir/eco/$name.spef
-    report_corner_slack {SS FF}
+    report_corner_slack {SS FF shift_SS shift_FF}
     report_check_types -max_slew -max_capacitance -max_fanout -violators > $build_dir/eco/${name}_limits.rpt
 }
 
@@ -38,7 +36,7 @@ proc limit_violations {report} {
 extract_and_report before
 
 set setup_slack [worst_slack -max -scene SS]
-set hold_slack  [worst_slack -min]
+set hold_slack  [tcl::mathfunc::min {*}[lmap scene {SS FF shift_SS shift_FF} {worst_slack -min -scene $scene}]]
 set limits      [limit_violations $build_dir/eco/before_limits.rpt]
 puts [format "eco: before, setup %.1f ps at SS, hold %.1f ps, %d limit violations" $setup_slack $hold_slack $limits]
 
@@ -107,7 +105,8 @@ if {$setup_slack < 0 || $hold_slack < 0 || $limits > 0} {
 
     extract_and_report after
     puts [format "eco: after, setup %.1f ps at SS, hold %.1f ps, %d limit violations" \
-        [worst_slack -max -scene SS] [worst_slack -min] [limit_violations $build_dir/eco/after_limits.rpt]]
+        [worst_slack -max -scene SS] [tcl::mathfunc::min {*}[lmap scene {SS FF shift_SS shift_FF} {worst_slack -min -scene $scene}]] \
+        [limit_violations $build_dir/eco/after_limits.rpt]]
 } else {
     puts "eco: nothing to repair, the routed block passes through"
 }

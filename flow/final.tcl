@@ -7,9 +7,7 @@ source flow/checks.tcl
 
 read_corner_views {SS FF}
 read_db $build_dir/eco/$design_top.odb
-set ::clock_tree_built 1
-read_constraints $func_sdc
-set_propagated_clock [all_clocks]
+read_modes {SS FF}
 source $kit_rc
 
 set final_dir $build_dir/final
@@ -43,7 +41,7 @@ foreach corner {SS TT FF} {
 }
 
 read_spef $final_dir/views/${design_top}_SS.spef
-report_corner_slack {SS FF}
+report_corner_slack {SS FF shift_SS shift_FF}
 report_clock_skew
 report_checks -path_delay max -group_path_count 5 -scenes SS > $final_dir/setup.rpt
 report_checks -path_delay min -group_path_count 5 -scenes FF > $final_dir/hold.rpt

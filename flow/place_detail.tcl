@@ -11,6 +11,10 @@ read_constraints $func_sdc
 source $kit_rc
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
 
+# Every switching port meets a buffer first, which the repairs keep, so
+# that the outside drive and load stay off the logic. Clocks get their trees.
+buffer_ports -inputs -outputs -buffer_cell BUFx4_ASAP7_75t_R
+
 # Repair before legalizing
 estimate_parasitics -placement
 report_worst_slack -max

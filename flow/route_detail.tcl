@@ -7,9 +7,7 @@ source flow/checks.tcl
 
 read_corner_views {SS FF}
 read_db $build_dir/route_global/$design_top.odb
-set ::clock_tree_built 1
-read_constraints $func_sdc
-set_propagated_clock [all_clocks]
+read_modes {SS FF}
 source $kit_rc
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_min_layer-$max_routing_layer
 
@@ -47,7 +45,7 @@ check_placement -verbose
 
 drt::check_drc -output_file $build_dir/route_detail/check_drc.rpt
 extract_parasitics -ext_model_file $kit_rc_rules -for_timing
-report_corner_slack {SS FF}
+report_corner_slack {SS FF shift_SS shift_FF}
 report_clock_skew
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_checks -path_delay max -group_path_count 5 -scenes SS > $build_dir/route_detail/setup.rpt

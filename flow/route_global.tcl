@@ -7,9 +7,7 @@ source flow/checks.tcl
 
 read_corner_views {SS FF}
 read_db $build_dir/cts/$design_top.odb
-set ::clock_tree_built 1
-read_constraints $func_sdc
-set_propagated_clock [all_clocks]
+read_modes {SS FF}
 source $kit_rc
 set_wire_rc -clock -layer $clock_wire_layer
 
@@ -41,7 +39,7 @@ global_route \
 # ============================================================================
 
 estimate_parasitics -global_routing
-report_corner_slack {SS FF}
+report_corner_slack {SS FF shift_SS shift_FF}
 
 # Paths that the route made late get one round, and the routes follow it
 global_route -start_incremental
@@ -51,8 +49,15 @@ repair_timing -hold -hold_margin 5
 detailed_placement
 global_route -end_incremental
 
+# The incremental update leaves the repair's nets where they first fit, so
+# the whole route is made again over the repaired placement.
+global_route \
+    -congestion_iterations  100 \
+    -congestion_report_file $build_dir/route_global/congestion.rpt \
+    -guide_file             $build_dir/route_global/route.guide
+
 estimate_parasitics -global_routing
-report_corner_slack {SS FF}
+report_corner_slack {SS FF shift_SS shift_FF}
 report_clock_skew
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_checks -path_delay max -group_path_count 5 -scenes SS > $build_dir/route_global/setup.rpt

@@ -15,6 +15,7 @@ set tap_master        TAPCELL_ASAP7_75t_R
 # DFFHQx4 has no scan twin, so flops stay DFFHQNx* until the scan swap
 set dont_use_cells    {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICGx*DC_ASAP7* DFFHQx4_ASAP7* DFFLQx4_ASAP7*}
 set func_sdc          constraints/func.sdc
+set shift_sdc         constraints/shift.sdc
 
 source $kit_file
 
@@ -100,7 +101,7 @@ set min_routing_layer M2
 set max_routing_layer M7
 set clock_min_layer   M4
 set clock_wire_layer  M5
-set m2_adjustment     0.35
+set m2_adjustment     0.25
 set m3_adjustment     0.20
 set upper_adjustment  0.10
 set fill_cells        {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
