@@ -97,4 +97,10 @@ The table lists each finding with its severity.
      - An asynchronously asserted reset reaches synchronously reset flops at different edges, so a table write can hit entry 0.
      - high
      - Each reset passes two plain flops run ``resets``; sign-off ``timing`` before it drives any register, so and ``crossings`` on the reset paths both edges are timed. The raw port only closes the handshake outputs.
-     - 
+     -
+   * - R-6
+     - The first drop analysis read 9.9% on VDD at the state register files, with 150 mW of which 134 mW in the macros: each macro clock pin draws its Liberty energy on every edge, enabled or not, and every lookup, policy and state macro was clocked in every cycle.
+     - high
+     - The wrappers gate each SRAM clock and each register-file port clock with the access enable, which cuts the macro clock power by about half at full traffic. The delay-line register files, used in every cycle of traffic, keep a free clock. The grid is strengthened for the rest.
+     - sign-off ``power`` and ``ir`` on the bench's workload; bench runs on RTL and gate-level simulation
+

@@ -50,8 +50,10 @@ Unit                Function
                     egress slice
 ``fw_apb_if``       APB slave and request side of the clock-domain handshake
 ``fw_csr``          registers, time base, table access engine, counters
-``fw_sram_sp``      wrapper of the single-port macros
-``fw_sram_1r1w``    wrapper of the register-file macros
+``fw_sram_sp``      wrapper of the single-port macros, clock gated by
+                    the access enable
+``fw_sram_1r1w``    wrapper of the register-file macros, each port clock
+                    gated by its enable except in the delay line
 ``fw_clock_gate``   wrapper of the clock gate cell
 ``fw_sync``         two-flop synchronizer
 ``fw_reset_sync``   reset synchronizer with test bypass

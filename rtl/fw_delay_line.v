@@ -103,7 +103,8 @@ module fw_delay_line #(
             fw_sram_1r1w #(
                 .WORDS     (32),
                 .BITS      (46),
-                .ADDR_BITS (5)
+                .ADDR_BITS (5),
+                .GATED     (0)
             ) u_dl_ram (
                 .clk           (clk),
                 .read_enable   (line_read),

@@ -16,12 +16,23 @@ module fw_sram_sp #(
     output wire [BITS-1:0]      read_data
 );
 
+    // The macro's clock runs only in cycles that access it, since its clock
+    // pin draws power on every edge whether or not it is enabled.
+    wire macro_clk;
+
+    fw_clock_gate u_clock_gate (
+        .clk         (clk),
+        .enable      (enable),
+        .test_enable (1'b0),
+        .gated_clk   (macro_clk)
+    );
+
     // Both branches share the block name so that the macro path stays
     // <wrapper>/g_macro.u_macro whatever the width.
     generate
         if (WORDS == 256 && BITS == 128) begin : g_macro
             fakeram_256x128 u_macro (
-                .clk     (clk),
+                .clk     (macro_clk),
                 .ce_in   (enable),
                 .we_in   (write),
                 .addr_in (address),
@@ -30,7 +41,7 @@ module fw_sram_sp #(
             );
         end else begin : g_macro
             fakeram_256x64 u_macro (
-                .clk     (clk),
+                .clk     (macro_clk),
                 .ce_in   (enable),
                 .we_in   (write),
                 .addr_in (address),
