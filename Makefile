@@ -176,7 +176,13 @@ $(FINAL_GDS): $(FINAL)/$(TOP).odb flow/gds_merge.py $(KIT_OUT)
 		--allow-empty 'fake.*' --out $@ > $(FINAL)/gds_merge.log || { tail -20 $(FINAL)/gds_merge.log; exit 1; }
 	@tail -1 $(FINAL)/gds_merge.log
 
-final: $(FINAL_GDS) $(TIMING_VIEWS)
+LAYOUT_PNG  := $(FINAL)/views/layout.png
+
+$(LAYOUT_PNG): $(FINAL)/$(TOP).odb flow/picture.tcl
+	PICTURE_DEF=$(FINAL_DEF) PICTURE_PNG=$@ $(VIEWER) flow/picture.tcl > $(FINAL)/picture.log 2>&1 \
+		|| { tail -20 $(FINAL)/picture.log; exit 1; }
+
+final: $(FINAL_GDS) $(TIMING_VIEWS) $(LAYOUT_PNG)
 
 PLACED_DEF := $(BUILD)/place/$(TOP).def
 
@@ -218,11 +224,9 @@ early: $(PLACED_DEF)
 equivalence: $(PLACED_DEF)
 	$(call equivalence_run,$(BUILD)/place/$(TOP).v,$(SNAPSHOT_F),$(BUILD)/equivalence)
 
-# The README's picture, drawn from the legalized placement and scaled down
-picture: $(LEGAL_DEF)
-	@mkdir -p $(BUILD)/picture
-	PICTURE_DEF=$(LEGAL_DEF) PICTURE_PNG=$(BUILD)/picture/layout.png $(VIEWER) flow/picture.tcl
-	convert $(BUILD)/picture/layout.png -resize 900x -colors 64 PNG8:doc/layout.png
+# The README's picture, scaled down from that of the final layout
+picture: $(LAYOUT_PNG)
+	convert $(LAYOUT_PNG) -resize 900x -colors 64 PNG8:doc/layout.png
 
 # The CI flow hands over the DEF after global placement with the chains
 # stitched, and legalizes a copy for the floorplan check.
