@@ -238,7 +238,12 @@ Bits        Field            Meaning
 =========== ================ ==================================================
 
 Software writes a state word before it enables the entry. All zeros is a
-closed, unused state.
+closed, unused state. The tick fields ``WSTART`` and ``SEEN`` must be written at
+or up to 1,023 ticks behind ``NOW``. A field ahead of ``NOW`` reads as 1,024
+ticks old or more, so the next sweep visit pins it (6.3): its window counts as
+expired, and an open connection is closed at the first visit with
+``CTRL.AGE_ENABLE`` set. A core reset restarts ``NOW`` at 0 while the table
+keeps its words, so their tick fields fare the same way after the reset.
 
 6 Flow State
 ============
@@ -248,8 +253,9 @@ closed, unused state.
 
 A prescaler counts ``clk`` cycles from 0 to ``TIME_PRESCALE`` and then gives a
 tick. ``NOW`` is an 11-bit tick count that wraps. Differences of ticks are
-taken modulo 2048, and the sweep of 6.3 keeps every field within 1,024 ticks
-of ``NOW``, so windows and timeouts up to 1,023 ticks are exact. An
+taken modulo 2048, and the sweep of 6.3 keeps every field that was written
+behind ``NOW`` within 1,024 ticks of it, so windows and timeouts up to 1,023
+ticks are exact. An
 operation uses the ``NOW`` of the cycle in which it computes its new state,
 which ends at its write-back edge R + 2 (6.4). The reset
 value of ``TIME_PRESCALE`` gives a tick of 1 us at 850 MHz.
@@ -307,8 +313,8 @@ The flow-state table is updated through one pipeline that carries four kinds
 of operation: frame, aging, APB read and APB write. Each operation reads its
 entry at its slot edge R and writes it back at R + 2, unchanged if nothing
 changes. A frame's R is fixed by its lookup (edge 10). Frames use at most every
-other slot. A slot without a frame goes to a pending APB operation, else to an
-aging operation when aging is enabled, else stays idle.
+other slot. A slot without a frame goes to a pending APB operation, else to
+the sweep's aging operation.
 
 Two operations on one entry can therefore be one or two cycles apart. The
 register file has not yet been written for either of them, so the state is
