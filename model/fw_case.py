@@ -4,7 +4,8 @@
 
 import os
 
-from fw_model import (CODE_NAMES, REG_AGED, REG_COUNT_BASE, REG_STAGE, REG_TABLE_CMD, REG_TIME_NOW,
+from fw_model import (CODE_NAMES, REG_AGED, REG_AGE_POINTER, REG_COUNT_BASE, REG_STAGE, REG_TABLE_CMD,
+                      REG_TIME_NOW,
                       TABLE_KEY, TABLE_STATE, WINDOW_BEATS, Model, State,
                       reg_count, table_cmd)
 
@@ -51,6 +52,7 @@ A_WAIT_RESET   = 0x0E
 A_CLOCK        = 0x0F
 A_NOW_BASE     = 0x10
 A_TEST_MODE    = 0x11
+A_SWEEP        = 0x12
 
 F_ERROR        = 0x01
 F_TICK_SEEN    = 0x02
@@ -61,6 +63,7 @@ F_PHASE_B      = 0x20
 F_DIFFER       = 0x40
 F_CLEAR        = 0x80
 F_DELTA        = 0x02
+F_FROM_RESET   = 0x04
 
 INJECT_CORE    = 1
 INJECT_APB     = 2
@@ -261,6 +264,18 @@ class Case:
             self.write(reg_count(code), 0)
         if aged:
             self.write(REG_AGED, 0)
+
+    def capture(self, address, slot, mask=ALL_ONES, comment=None):
+        """Register read kept in a slot, with the cycles of its access."""
+        self.apb_op(A_CAPTURE, addr=address, mask=mask, aux=slot, comment=comment)
+
+    def sweep_read(self, slot, others=0, from_reset=False, comment=None):
+        """AGE_POINTER read against the read kept in slot, or against the
+        end of rst_n: it has stepped once in every cycle between the two
+        but for the slots of the others APB state operations issued in
+        between. The stream must be idle, and the read is kept in slot."""
+        self.apb_op(A_SWEEP, F_FROM_RESET if from_reset else 0, addr=REG_AGE_POINTER, aux=slot,
+                    data=others, mask=0x3FF, comment=comment)
 
     def reset_core_model(self):
         self.model.reset_core()

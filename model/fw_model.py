@@ -14,6 +14,7 @@ WINDOW_BEATS       = PARSE_WINDOW_BYTES // BEAT_BYTES
 DELAY              = 14 + WINDOW_BEATS
 ENTRIES            = 1024
 TICK_CYCLES        = 850
+TICK_HALF          = 1024
 
 REG_ID             = 0x0000
 REG_CTRL           = 0x0004
@@ -111,8 +112,8 @@ class Policy:
 
 class State:
     """Flow-state word. WSTART and SEEN are ticks, counted from the run's
-    tick base where the rel flags are set. None is a tick the model does
-    not know."""
+    tick base where the rel flags are set, and not wrapped, so that they
+    may lie before the base. None is a tick the model does not know."""
 
     def __init__(self, last=0, count=0, wstart=0, seen=0, last_valid=0,
                  open=0, wstart_rel=False, seen_rel=False):
@@ -150,10 +151,15 @@ class State:
 
 
 def tick_difference(now, then, now_rel, then_rel):
-    """(now - then) mod 2048, or None when the tick base would be needed."""
+    """Ticks from then to now as an unbounded time base counts them, or None
+    when the tick base would be needed. The block takes the difference modulo
+    2048, and its sweep pins a field that is 1,024 or more ticks old, so both
+    agree on every window and timeout."""
     if now is None or then is None or now_rel != then_rel:
         return None
-    return (now - then) % 2048
+    if now < then:
+        raise ValueError("tick field %d ahead of NOW %d" % (then, now))
+    return now - then
 
 
 # ============================================================================
@@ -483,18 +489,30 @@ class Model:
         self.state[index] = state
         return code
 
-    def age_entry(self, index, now, now_rel=True):
-        """One aging operation on an entry."""
+    def visit(self, index, now, now_rel=True, close=None):
+        """One sweep visit of an entry. A WSTART or SEEN that is 1,024 or
+        more ticks old becomes NOW - 1024, and with AGE_ENABLE an idle open
+        entry is closed. close overrides AGE_ENABLE, for visits made while
+        it was set. Returns True when the visit closed the entry."""
+        if close is None:
+            close = bool(self.ctrl & CTRL_AGE_ENABLE)
         state = self.state[index]
-        if state is None or not state.open:
+        if state is None:
             return False
-        idle = tick_difference(now, state.seen, now_rel, state.seen_rel)
-        if idle is None:
-            raise ValueError("entry %d aged without a known SEEN" % index)
-        if idle >= self.age_timeout:
-            state = state.copy()
+        state = state.copy()
+        for field in ("wstart", "seen"):
+            age = tick_difference(now, getattr(state, field), now_rel,
+                                  getattr(state, field + "_rel"))
+            if age is not None and age >= TICK_HALF:
+                setattr(state, field, now - TICK_HALF)
+        closing = False
+        if close and state.open:
+            idle = tick_difference(now, state.seen, now_rel, state.seen_rel)
+            if idle is None and self.age_timeout != 0:
+                raise ValueError("entry %d aged without a known SEEN" % index)
+            closing = self.age_timeout == 0 or idle >= self.age_timeout
+        if closing:
             state.open = 0
-            self.state[index] = state
             self.aged += 1
-            return True
-        return False
+        self.state[index] = state
+        return closing

@@ -22,8 +22,9 @@ from fw_model import (CTRL_AGE_ENABLE, CTRL_ENABLE, CTRL_MONITOR, ID_VALUE, REG_
                       REG_AGE_POINTER, REG_AGE_TIMEOUT, REG_CTRL, REG_TIME_NOW,
                       REG_HASH_SEED, REG_ID, REG_STAGE, REG_TABLE_CMD,
                       REG_TIME_PRESCALE, TABLE_DISP, TABLE_KEY, TABLE_POLICY, TABLE_STATE,
-                      CLOSED, MISS, PASS, PARSE_WINDOW_BYTES, WINDOW_BEATS, Frame, Policy, Profile, State, hash_key,
-                      parse, reg_count, reg_match, reg_sel, table_cmd)
+                      CLOSED, MISS, PASS, RATE, TICK_HALF, PARSE_WINDOW_BYTES, WINDOW_BEATS,
+                      Frame, Policy, Profile, State, hash_key, parse, reg_count, reg_match,
+                      reg_sel, table_cmd)
 from fw_traffic import (Traffic, flow_from_frame, ipv4_fields, load_states,
                         load_tables, plain_policy, program_profiles,
                         standard_profiles, standard_setup)
@@ -752,20 +753,20 @@ def aging():
     tables = compile_tables(flows)
     sweep_order(case)
     program_profiles(case, profiles)
-    load_tables(case, tables, states=False)
+    load_tables(case, tables)
     case.write(REG_AGED, 0)
+    case.write(REG_AGE_TIMEOUT, 3)
     case.stream_after_apb()
 
-    # States and aging at tick 0
+    # Tick fields that decide are written within tick 0. A field ahead of
+    # NOW would be pinned by the next visit as one 1,024 ticks old.
     case.tick_base(4)
     case.apb_after_stream(drain=False)
-    for flow in flows:
-        flow.state = State(wstart=0, wstart_rel=True)
-    entry["held"].state = State(open=1, seen=0, seen_rel=True, wstart=0, wstart_rel=True)
-    entry["refused"].state = State(open=1, seen=0, seen_rel=True, wstart=0, wstart_rel=True)
-    load_states(case, flows)
-    case.write(REG_AGE_TIMEOUT, 3)
-    case.apb_at(0, 100)
+    case.apb_at(0, 0)
+    entry["window"].state = State(wstart=0, wstart_rel=True)
+    for name in ("held", "refused"):
+        entry[name].state = State(open=1, seen=0, seen_rel=True, wstart=0, wstart_rel=True)
+    load_states(case, [entry[name] for name in ("window", "held", "refused")])
     case.write(REG_CTRL, CTRL_ENABLE | CTRL_MONITOR | CTRL_AGE_ENABLE)
     case.stream_after_apb()
 
@@ -790,7 +791,7 @@ def aging():
         passed = case.model.copy()
         verdict_passed = passed.judge(item, tick, True)
         refused = case.model.copy()
-        assert refused.age_entry(index, tick)
+        assert refused.visit(index, tick)
         verdict_refused = refused.judge(item, tick, True)
         case.stream_at(tick, offset)
         case.send_either(item, verdict_passed, verdict_refused, group, note="meets the sweep")
@@ -840,7 +841,7 @@ def aging():
         if tick == 7:
             # Entries idle since tick 0 or 1 are closed by tick 8
             for name in ("refused", "fresh", "idle"):
-                assert case.model.age_entry(entry[name].index, 8)
+                assert case.model.visit(entry[name].index, 8)
             case.apb_at(8, 50)
             for name in ("refused", "fresh", "idle"):
                 case.table_check(TABLE_STATE, entry[name].index, comment="aged " + name)
@@ -875,22 +876,26 @@ def aging():
     case.apb_at(13, 650)
     case.write(REG_CTRL, CTRL_ENABLE | CTRL_MONITOR)
     case.apb_at(13, 720)
-    case.apb_op(A_CAPTURE, addr=REG_AGE_POINTER, mask=0x3FF, aux=1)
+    case.capture(REG_AGE_POINTER, 1, mask=0x3FF)
     case.apb_at(14, 100)
-    case.apb_op(A_COMPARE, addr=REG_AGE_POINTER, mask=0x3FF, aux=1)
+    case.sweep_read(1, comment="the sweep runs on with aging off")
 
     # The longest prescale holds NOW at 14 for some 64,000 cycles, long
     # enough for whole sweeps over entries idle for exactly the timeout and
-    # for one tick less
+    # for one tick less, first with aging off
     case.apb_at(14, 300)
     case.write(REG_TIME_PRESCALE, 0xFFFF)
     for name, seen in (("at_timeout", 11), ("below_timeout", 12)):
         case.table_write(TABLE_STATE, entry[name].index,
                          State(open=1, seen=seen, seen_rel=True, wstart=0, wstart_rel=True))
+    case.apb_op(A_IDLE, data=150)
+    assert not case.model.visit(entry["at_timeout"].index, 14)
+    case.table_check(TABLE_STATE, entry["at_timeout"].index, comment="idle but kept with aging off")
+    case.read(REG_AGED, comment="AGED with aging off")
     case.write(REG_CTRL, CTRL_ENABLE | CTRL_MONITOR | CTRL_AGE_ENABLE)
     case.apb_op(A_IDLE, data=400)
     case.write(REG_CTRL, CTRL_ENABLE | CTRL_MONITOR)
-    closed_now = [flow.name for flow in flows if case.model.age_entry(flow.index, 14)]
+    closed_now = [flow.name for flow in flows if case.model.visit(flow.index, 14, close=True)]
     assert "at_timeout" in closed_now and "below_timeout" not in closed_now, closed_now
     for name in ("at_timeout", "below_timeout"):
         case.table_check(TABLE_STATE, entry[name].index, comment=name)
@@ -911,6 +916,7 @@ def aging():
     case.write(REG_TIME_PRESCALE, 849)
 
     aging_beside_key_reads(case, rng, traffic)
+    silent_flows(case, rng, traffic)
     return case
 
 
@@ -950,7 +956,7 @@ def aging_beside_key_reads(case, rng, traffic):
     load_tables(case, tables, states=False)
 
     case.now_base()
-    idle = State(open=1, seen=2048 - 600, seen_rel=True)
+    idle = State(open=1, seen=-600, seen_rel=True)
     hit = set(flow.index for flow in flows)
     for index in range(1024):
         if index not in hit:
@@ -977,20 +983,105 @@ def aging_beside_key_reads(case, rng, traffic):
     case.apb_op(A_IDLE, data=300)
     case.write(REG_CTRL, CTRL_ENABLE | CTRL_MONITOR)
     for index in range(1024):
-        case.model.age_entry(index, 100)
+        case.model.visit(index, 100, close=True)
     assert case.model.aged == 1024 - len(flows)
     case.read(REG_AGED, comment="every idle entry closed")
     for index in sorted(rng.sample(sorted(set(range(1024)) - hit), 8)):
         case.table_check(TABLE_STATE, index, comment="closed by the sweep")
 
 
+SILENT_PRESCALE = 3
+SILENT_TICKS    = 2048 + 50
+
+
+def keyed_frame(traffic, ethertype, body):
+    """Frame of a fixed body, so that every selector of the profile reads
+    the same bytes."""
+    frame = bytearray(body)
+    traffic.header(frame, ethertype, None)
+    return traffic.finish(frame)
+
+
+def pinned_states(state):
+    """The state with WSTART and SEEN pinned at a visit one tick after the
+    tick base read, or up to two ticks before it."""
+    options = []
+    for visit in range(-2, 2):
+        pinned = state.copy()
+        pinned.wstart = pinned.seen = visit - TICK_HALF
+        pinned.wstart_rel = pinned.seen_rel = True
+        options.append((pinned, 0, False))
+    return options
+
+
+def silent_flows(case, rng, traffic):
+    """A policed flow and an open connection silent for more than 2,048
+    ticks with aging off. The sweep pins their old ticks, so the flow's
+    frames inside its old window modulo 2048 find the window expired and
+    pass, and the connection is idle past every timeout once aging is on."""
+    ethertype = KEY_READ_ETHERTYPE
+    keys = [rng.randbytes(64) for _ in range(2)]
+    police = flow_from_frame("silent_police", keyed_frame(traffic, ethertype, keys[0]),
+                             case.model.profiles, plain_policy(0xC1, police=1, rate=2, window=100))
+    conn = flow_from_frame("silent_conn", keyed_frame(traffic, ethertype, keys[1]),
+                           case.model.profiles, plain_policy(0xC2, conn=1))
+    tables = compile_tables([police, conn])
+    load_tables(case, tables, states=False)
+    case.write(REG_AGE_TIMEOUT, 1023)
+    case.write(REG_AGED, 0)
+
+    # The police window starts well before the frames, and the connection
+    # was last seen at the tick base
+    case.now_base()
+    police.state = State(wstart=-200, wstart_rel=True, seen=-200, seen_rel=True)
+    conn.state = State(open=1, seen=0, seen_rel=True, wstart=0, wstart_rel=True)
+    load_states(case, [police, conn])
+    case.write(REG_TIME_PRESCALE, SILENT_PRESCALE)
+    case.stream_after_apb()
+
+    # NOW of the frames is known only to a few ticks, which decides nothing
+    # here: the first window rolls, and the second group comes 50 ticks into
+    # the first window modulo 2048
+    first = 20
+    codes = [case.send(keyed_frame(traffic, ethertype, keys[0]), now=first).code for _ in range(3)]
+    assert codes == [PASS, PASS, RATE], codes
+    case.stream_op(S_IDLE, (SILENT_PRESCALE + 1) * SILENT_TICKS, "silent for %d ticks" % SILENT_TICKS)
+    late = first + SILENT_TICKS
+    codes = [case.send(keyed_frame(traffic, ethertype, keys[0]), now=late, note="old window").code
+             for _ in range(3)]
+    assert codes == [PASS, PASS, RATE], codes
+    case.apb_after_stream()
+
+    # Aging closes the connection at its next visit
+    case.write(REG_CTRL, CTRL_ENABLE | CTRL_MONITOR | CTRL_AGE_ENABLE)
+    case.apb_op(A_IDLE, data=150)
+    assert case.model.visit(conn.index, late + 50)
+    case.read(REG_AGED, comment="silent connection closed")
+    case.write(REG_CTRL, CTRL_ENABLE | CTRL_MONITOR)
+
+    # Past 1,024 ticks after the last frames the police entry is pinned too.
+    # With slow ticks again, a whole sweep pins both entries within a tick
+    # or two of the base read.
+    case.apb_op(A_IDLE, data=600)
+    case.write(REG_TIME_PRESCALE, 849)
+    case.apb_op(A_IDLE, data=150)
+    case.now_base()
+    for flow in (police, conn):
+        state = case.model.state[flow.index]
+        case.table_check(TABLE_STATE, flow.index, alternatives=pinned_states(state),
+                         comment="pinned " + flow.name)
+        state = state.copy()
+        state.wstart = state.seen = None
+        case.model.state[flow.index] = state
+
+
 SWEEP_ENTRIES = 256
 
 
 def sweep_order(case):
-    """The sweep from entry 0 after rst_n, over open entries with a zero
-    timeout: a short sweep has closed one entry for each step of
-    AGE_POINTER, and a whole one every entry."""
+    """The sweep from rst_n on: AGE_POINTER steps in every free slot whatever
+    AGE_ENABLE is, visits without AGE_ENABLE close nothing, and a whole
+    sweep with it and a zero timeout closes every open entry once."""
 
     # Close whatever the state table holds before the run
     case.write(REG_AGE_TIMEOUT, 0)
@@ -1000,27 +1091,40 @@ def sweep_order(case):
     case.stream_after_apb()
     case.core_reset(note="to restart the sweep at entry 0")
     case.apb_after_stream()
+    case.sweep_read(3, from_reset=True, comment="sweep since rst_n")
 
+    # State operations take their slots from the sweep
     for index in range(SWEEP_ENTRIES):
         case.table_write(TABLE_STATE, index, State(open=1))
-    case.read(REG_AGE_POINTER, 0)
-    case.apb_op(A_CAPTURE, addr=REG_AGE_POINTER, mask=0x3FF, aux=3)
     case.write(REG_AGE_TIMEOUT, 0)
-    case.write(REG_CTRL, CTRL_AGE_ENABLE)
-    case.apb_op(A_IDLE, data=4)
-    case.write(REG_CTRL, 0)
-    case.apb_op(A_COMPARE, F_DELTA, addr=REG_AGE_POINTER, mask=0x3FF, aux=3, data=100, extra=60,
-                comment="short sweep")
-    case.apb_op(A_CAPTURE, addr=REG_AGE_POINTER, mask=0x3FF, aux=4)
-    case.apb_op(A_COMPARE, addr=REG_AGED, mask=ALL_ONES, aux=4, comment="AGED equals AGE_POINTER")
+    case.capture(REG_AGE_POINTER, 3, mask=0x3FF)
+    for index in (0, SWEEP_ENTRIES - 1):
+        case.write(REG_TABLE_CMD, table_cmd(TABLE_STATE, index, False))
+    case.sweep_read(3, others=2, comment="two state reads in between")
 
+    # With the core clock far below pclk an access spans few core cycles
+    case.core_clock(41000)
+    case.capture(REG_AGE_POINTER, 3, mask=0x3FF)
+    case.apb_op(A_IDLE, data=40)
+    case.sweep_read(3, comment="slow core clock")
+    case.write(REG_TABLE_CMD, table_cmd(TABLE_STATE, 1, False))
+    case.sweep_read(3, others=1, comment="slow core clock, one state read")
+    case.core_clock()
+
+    # Whole sweeps with AGE_ENABLE clear close nothing
+    case.apb_op(A_IDLE, data=300)
+    case.read(REG_AGED, comment="nothing closed with aging off")
+    for index in (0, 1, SWEEP_ENTRIES - 1):
+        assert not case.model.visit(index, None)
+        case.table_check(TABLE_STATE, index, comment="entry %d open" % index)
+
+    # A whole sweep with AGE_ENABLE closes each open entry once
     case.write(REG_CTRL, CTRL_AGE_ENABLE)
     case.apb_op(A_IDLE, data=300)
     case.write(REG_CTRL, 0)
     for index in range(SWEEP_ENTRIES):
-        case.model.state[index] = State()
-    case.model.aged = SWEEP_ENTRIES
-    case.read(REG_AGED)
+        assert case.model.visit(index, None, close=True)
+    case.read(REG_AGED, comment="one closure for each open entry")
     for index in range(SWEEP_ENTRIES):
         case.write(REG_TABLE_CMD, table_cmd(TABLE_STATE, index, False))
         case.read(REG_STAGE[1], comment="entry %d closed" % index)
@@ -1268,8 +1372,7 @@ def apb_traffic():
 # ============================================================================
 
 RESET_VALUES = ((REG_ID, ID_VALUE), (REG_TIME_NOW, 0), (REG_CTRL, 0), (REG_HASH_SEED, 0),
-                (REG_TIME_PRESCALE, 849), (REG_AGE_TIMEOUT, 1023), (REG_AGE_POINTER, 0),
-                (REG_TABLE_CMD, 0))
+                (REG_TIME_PRESCALE, 849), (REG_AGE_TIMEOUT, 1023), (REG_TABLE_CMD, 0))
 
 
 def resets():
@@ -1301,9 +1404,12 @@ def resets():
         case.write(REG_HASH_SEED, tables.seed)
         case.write(REG_CTRL, CTRL_ENABLE | CTRL_MONITOR)
 
-    # Reset values after power-on
+    # Reset values after power-on. The sweep starts at entry 0 and steps in
+    # every free slot from then on.
     for address, value in RESET_VALUES:
         case.read(address, value)
+    case.sweep_read(0, from_reset=True, comment="sweep since rst_n")
+    case.sweep_read(0, comment="sweep since the last read")
     for word in range(4):
         case.read(REG_STAGE[word], 0)
     for number in range(8):
@@ -1368,6 +1474,7 @@ def resets():
     case.read(REG_STAGE[0], alternatives=[Alternative(0, 0)], expect_error=True, race=True,
               comment="in reset")
     case.apb_after_stream()
+    case.sweep_read(0, from_reset=True, comment="sweep restarted by rst_n")
     case.table_check(TABLE_POLICY, test.index, comment="unchanged by the access in reset")
     case.table_check(TABLE_STATE, 0, comment="kept through rst_n")
     reinit()

@@ -10,6 +10,7 @@ const
   VALUE_RANGE   : 8;
   HALF_RANGE    : 4;
   TICK_RANGE    : 8;
+  HALF_TICKS    : 4;
   WINDOW        : 2;
   RATE          : 2;
   COUNT_LIMIT   : 3;
@@ -23,6 +24,14 @@ const
 
   -- Tick differences wrap at TICK_RANGE as in the hardware, else saturate
   TICK_WRAP     : false;
+
+  -- A sweep visit sets WSTART or SEEN half the range old or older to
+  -- NOW - HALF_TICKS
+  PIN_WINDOW    : true;
+  PIN_SEEN      : true;
+
+  -- Most ticks between two visits when ticks wrap
+  VISIT_TICKS   : 3;
 
   -- presetn also clears the pclk registers that hold the access
   RESET_HOLD    : false;
@@ -76,9 +85,12 @@ var
   accepted       : array [value_t] of boolean;
   first          : value_t;
   newest         : value_t;
-  -- Window kept with exact tick differences, beside the wrapping one
+  -- Window and idle time kept with exact tick differences, beside the
+  -- wrapping ones
   exact_age      : age_t;
   exact_count    : count_t;
+  exact_idle     : age_t;
+  since_visit    : 0..VISIT_TICKS;
 
 -- ============================================================================
 -- Serial arithmetic and time
@@ -131,16 +143,27 @@ begin
   undefine newest;
 end;
 
--- The window fields mean nothing without policing, and are left undefined
+-- The window fields mean nothing without policing, and the idle time
+-- nothing while the connection is closed, since opening it clears the
+-- time. They are left undefined.
 procedure drop_unused_fields();
 begin
   if !policy.police then
     undefine word.count;
     undefine word.window_age;
   endif;
+  if !word.open then
+    undefine word.idle;
+  endif;
   if !policy.police | !TICK_WRAP then
     undefine exact_age;
     undefine exact_count;
+  endif;
+  if !policy.conn | !TICK_WRAP | !word.open then
+    undefine exact_idle;
+  endif;
+  if !TICK_WRAP then
+    undefine since_visit;
   endif;
 end;
 
@@ -209,6 +232,9 @@ begin
     else
       code        := PASS;
       result.idle := 0;
+      if policy.conn & TICK_WRAP then
+        exact_idle := 0;
+      endif;
       if policy.police & result.count < COUNT_LIMIT then
         result.count := result.count + 1;
       endif;
@@ -250,11 +276,29 @@ end;
 -- Aging and APB
 -- ============================================================================
 
-procedure age_entry();
+-- Closing is decided on the fields as read, and the pinned fields are
+-- written back with it
+procedure visit_entry();
 begin
-  if word.open & word.idle >= AGE_TIMEOUT then
-    word.open := false;
+  if age_enable & word.open then
+    if TICK_WRAP & policy.conn then
+      assert (word.idle >= AGE_TIMEOUT) = (exact_idle >= AGE_TIMEOUT)
+        "idle decision differs from exact idle time";
+    endif;
+    if word.idle >= AGE_TIMEOUT then
+      word.open := false;
+    endif;
   endif;
+  if TICK_WRAP then
+    if PIN_WINDOW & policy.police & word.window_age >= HALF_TICKS then
+      word.window_age := HALF_TICKS;
+    endif;
+    if PIN_SEEN & word.open & word.idle >= HALF_TICKS then
+      word.idle := HALF_TICKS;
+    endif;
+    since_visit := 0;
+  endif;
+  drop_unused_fields();
 end;
 
 procedure perform(operation : apb_t);
@@ -270,6 +314,7 @@ begin
       clear_history();
       exact_age       := 0;
       exact_count     := 0;
+      exact_idle      := 0;
     case STATE_OPEN:
       word.last       := 0;
       word.last_valid := true;
@@ -280,6 +325,7 @@ begin
       clear_history();
       exact_age       := 0;
       exact_count     := 0;
+      exact_idle      := 0;
     case ENTRY_ENABLE:
       entry_valid := true;
     case ENTRY_DISABLE:
@@ -313,6 +359,7 @@ ruleset police : boolean; fresh : boolean; conn : boolean; opener : boolean do
     undefine request_op;
     undefine performed_op;
     undefine raised_op;
+    since_visit   := 0;
     perform(STATE_ZERO);
   end;
 end;
@@ -330,15 +377,16 @@ ruleset value : value_t do
   end;
 end;
 
-rule "aging visits the entry"
-  age_enable
+-- The sweep visits whatever AGE_ENABLE is
+rule "sweep visits the entry"
+  true
 ==>
 begin
-  age_entry();
+  visit_entry();
 end;
 
 rule "tick"
-  true
+  !TICK_WRAP | since_visit < VISIT_TICKS
 ==>
 begin
   if policy.police then
@@ -347,7 +395,15 @@ begin
       exact_age := exact_age + 1;
     endif;
   endif;
-  word.idle := age_after_tick(word.idle, AGE_TIMEOUT);
+  if word.open then
+    word.idle := age_after_tick(word.idle, AGE_TIMEOUT);
+  endif;
+  if TICK_WRAP then
+    since_visit := since_visit + 1;
+    if policy.conn & word.open & exact_idle < AGE_TIMEOUT then
+      exact_idle := exact_idle + 1;
+    endif;
+  endif;
 end;
 
 ruleset operation : apb_t do

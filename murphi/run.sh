@@ -82,7 +82,13 @@ check() {
 check flow_messages        flow_messages.m  pass
 check flow_span            flow_messages.m  "accepted value not newer than an earlier one" SPAN_LIMIT=false
 check flow_reopen_replay   flow_messages.m  "replayed value accepted"                      EPOCH_ON_OPEN=false
-check flow_window_wrap     flow_messages.m  "rate decision differs from exact windows"      TICK_WRAP=true
+check flow_window_wrap     flow_messages.m  pass TICK_WRAP=true
+check flow_window_unpinned flow_messages.m  "rate decision differs from exact windows"      TICK_WRAP=true \
+    PIN_WINDOW=false
+check flow_idle_unpinned   flow_messages.m  "idle decision differs from exact idle time"    TICK_WRAP=true \
+    PIN_SEEN=false
+check flow_visit_late      flow_messages.m  "rate decision differs from exact windows"      TICK_WRAP=true \
+    VISIT_TICKS=4
 check flow_reset_hold      flow_messages.m  "core performed an access that was not raised"   RESET_HOLD=true
 
 # ============================================================================

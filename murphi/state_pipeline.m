@@ -43,12 +43,13 @@ type
   end;
 
   operation_t : record
-    valid : boolean;
-    kind  : kind_t;
-    index : entry_t;
-    value : value_t;
-    data  : state_word_t;
-    rdata : state_word_t;
+    valid   : boolean;
+    kind    : kind_t;
+    index   : entry_t;
+    value   : value_t;
+    closing : boolean;
+    data    : state_word_t;
+    rdata   : state_word_t;
   end;
 
   bypass_t : record
@@ -128,7 +129,7 @@ begin
     case FRAME:
       judge_frame(word, operation.value, verdict);
     case AGING:
-      closes := word.open & word.idle >= AGE_TIMEOUT;
+      closes := operation.closing & word.open & word.idle >= AGE_TIMEOUT;
       if closes then
         word.open := false;
       endif;
@@ -230,7 +231,7 @@ end;
 -- Write-back of slot R - 2, read data of slot R - 1 registered, slot R issued
 procedure clock_edge(issue_frame : boolean; frame_index : entry_t;
                      frame_value : value_t; issue_aging : boolean;
-                     tick : boolean; read_new : boolean);
+                     age_enable : boolean; tick : boolean; read_new : boolean);
 var
   before           : array [entry_t] of state_word_t;
   base             : state_word_t;
@@ -326,9 +327,10 @@ begin
     apb.pending := false;
     undefine apb.waited;
   elsif issue_aging then
-    issued.valid := true;
-    issued.kind  := AGING;
-    issued.index := age_pointer;
+    issued.valid   := true;
+    issued.kind    := AGING;
+    issued.index   := age_pointer;
+    issued.closing := age_enable;
 
     -- Sweep moves to the other entry
     for entry : entry_t do
@@ -394,19 +396,22 @@ ruleset frame_index : entry_t; frame_value : value_t;
     (!read_new | read_meets_write(frame_index))
   ==>
   begin
-    clock_edge(true, frame_index, frame_value, false, tick, read_new);
+    clock_edge(true, frame_index, frame_value, false, false, tick, read_new);
   end;
 end;
 
--- A free slot without a pending APB operation goes to aging or stays idle,
--- which stands for CTRL.AGE_ENABLE set or clear at any time
-ruleset issue_aging : boolean; tick : boolean; read_new : boolean do
+-- A free slot without a pending APB operation goes to an aging operation,
+-- which closes idle entries only with CTRL.AGE_ENABLE set at that slot. An
+-- idle slot is allowed as well, so that the bypass is also checked without
+-- a write-back in every cycle.
+ruleset issue_aging : boolean; age_enable : boolean; tick : boolean; read_new : boolean do
   rule "edge without a frame"
+    (issue_aging | !age_enable) &
     (!tick | since_tick = TICK_SPACING) &
     (!read_new | free_slot_meets_write(issue_aging))
   ==>
   begin
-    clock_edge(false, age_pointer, 0, issue_aging, tick, read_new);
+    clock_edge(false, age_pointer, 0, issue_aging, age_enable, tick, read_new);
   end;
 end;
 

@@ -60,6 +60,7 @@ module vouzela_fw_tb;
     localparam bit [7:0] A_CLOCK        = 8'h0F;
     localparam bit [7:0] A_NOW_BASE     = 8'h10;
     localparam bit [7:0] A_TEST_MODE    = 8'h11;
+    localparam bit [7:0] A_SWEEP        = 8'h12;
 
     localparam bit [7:0] F_ERROR        = 8'h01;
     localparam bit [7:0] F_TICK_SEEN    = 8'h02;
@@ -70,6 +71,7 @@ module vouzela_fw_tb;
     localparam bit [7:0] F_DIFFER       = 8'h40;
     localparam bit [7:0] F_CLEAR        = 8'h80;
     localparam bit [7:0] F_DELTA        = 8'h02;
+    localparam bit [7:0] F_FROM_RESET   = 8'h04;
 
     localparam int INJECT_CORE = 1;
     localparam int INJECT_APB  = 2;
@@ -266,6 +268,9 @@ module vouzela_fw_tb;
     int     apb_accesses = 0;
     int     alternative_hits [4];
     bit [31:0] capture_value [16];
+    longint capture_start [16];
+    longint capture_end   [16];
+    longint core_release = 0;
 
     // ========================================================================
     // Errors
@@ -1086,6 +1091,8 @@ module vouzela_fw_tb;
                 core_cycle = core_cycle + 1;
             else
                 core_cycle = 0;
+            if (core_cycle == 1)
+                core_release = cycle;
             ingress_ready_rules();
             source_edge();
             sink_edge();
@@ -1254,6 +1261,49 @@ module vouzela_fw_tb;
         return total;
     endfunction
 
+    // The sweep steps in every slot that no frame or APB state operation
+    // takes. The core performs each read somewhere within its access, and
+    // the pointer leaves reset with the internal reset, two cycles after
+    // rst_n rises, so the steps since the reference lie between the
+    // nearest and the farthest ends of the two intervals.
+    task automatic check_sweep(input bit [159:0] record, input bit [31:0] read_data, input bit failed);
+        int        slot;
+        bit [31:0] mask;
+        bit [31:0] reference;
+        longint    first;
+        longint    last;
+        longint    low;
+        longint    high;
+        longint    steps;
+
+        slot = int'(record[51:48]);
+        mask = record[127:96];
+        if ((record[15:8] & F_FROM_RESET) != 0) begin
+            reference = 0;
+            first = core_release + 1;
+            last = core_release + 3;
+        end else begin
+            reference = capture_value[slot];
+            first = capture_start[slot];
+            last = capture_end[slot];
+        end
+        steps = longint'((read_data - reference) & mask);
+        low = access_start - last - longint'(record[95:64]);
+        high = access_end - first - longint'(record[95:64]);
+        if (failed)
+            fail($sformatf("APB read %04h failed", record[47:32]));
+        else if (high > longint'(mask))
+            fail($sformatf("sweep read %0d cycles after its reference, beyond one turn", high));
+        else if (steps < low || steps > high)
+            fail($sformatf("AGE_POINTER %0d steps after its reference, expected %0d to %0d",
+                           steps, low < 0 ? 0 : low, high));
+        if (trace)
+            $display("%0d: AGE_POINTER %0d steps, expected %0d to %0d", cycle, steps, low, high);
+        capture_value[slot] = read_data & mask;
+        capture_start[slot] = access_start;
+        capture_end[slot] = access_end;
+    endtask
+
     initial begin : apb_program
         bit [159:0] record;
         bit [7:0]   op;
@@ -1370,6 +1420,8 @@ module vouzela_fw_tb;
                 A_CAPTURE: begin
                     apb_transfer(1'b0, address, 32'h0, 0, 0, read_data, error, abandoned);
                     capture_value[record[51:48]] = read_data & record[127:96];
+                    capture_start[record[51:48]] = access_start;
+                    capture_end[record[51:48]] = access_end;
                     if (error || abandoned)
                         fail($sformatf("APB read %04h failed", address));
                     apb_pointer++;
@@ -1387,6 +1439,11 @@ module vouzela_fw_tb;
                         fail($sformatf("APB read %04h returned %08h, %s the captured %08h", address,
                                        read_data, ((flags & F_DIFFER) != 0) ? "same as" : "not",
                                        capture_value[record[51:48]]));
+                    apb_pointer++;
+                end
+                A_SWEEP: begin
+                    apb_transfer(1'b0, address, 32'h0, 0, 0, read_data, error, abandoned);
+                    check_sweep(record, read_data, error || abandoned);
                     apb_pointer++;
                 end
                 A_ARM: begin
