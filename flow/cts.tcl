@@ -20,9 +20,21 @@ set db    [ord::get_db]
 # ============================================================================
 
 # The tree builder puts the macros on a tree of their own, clocked well ahead
-# of the registers. Their clock pins come off now and join the register tree
-# at its nearest leaf once it stands.
+# of the registers. Their free clock pins come off now and join the register
+# tree at its nearest leaf once it stands. A pin behind its own clock gate
+# stays, since the gate is a sink of the register tree and its branch is
+# balanced with it.
+proc gated_net {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+            return 1
+        }
+    }
+    return 0
+}
+
 set macro_clocks {}
+set gated_pins   0
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} {
         continue
@@ -32,11 +44,15 @@ foreach inst [$block getInsts] {
         if {$net eq "NULL" || [[$iterm getMTerm] getName] ni {clk wclk rclk}} {
             continue
         }
+        if {[gated_net $net]} {
+            incr gated_pins
+            continue
+        }
         lappend macro_clocks [list $iterm $net]
         $iterm disconnect
     }
 }
-puts "cts: [llength $macro_clocks] macro clock pins held off the tree"
+puts "cts: [llength $macro_clocks] macro clock pins held off the tree, $gated_pins behind their gates"
 
 # ============================================================================
 # Trees
