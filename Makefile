@@ -240,7 +240,7 @@ ci-flow: $(PLACED_DEF) check_floorplan check_floorplan_bad strap_share early equ
 # runs, and the target fails if any of them did.
 signoff: final check_floorplan
 	@status=0; \
-	$(SIGNOFF) run signoff/$(TOP).toml --out $(BUILD)/signoff/signoff || status=1; \
+	$(SIGNOFF) run signoff/$(TOP).toml --record --out $(BUILD)/signoff/signoff || status=1; \
 	$(PYTHON) scripts/xcheck_reset.py --rtl --netlist $(SYNTH_NET) --netlist $(FINAL_NET) || status=1; \
 	$(PYTHON) scripts/scan_shift.py --netlist $(FINAL_NET) --chains $(BUILD)/place/chains.txt || status=1; \
 	$(PYTHON) scripts/slvt_share.py --netlist $(FINAL_NET) || status=1; \

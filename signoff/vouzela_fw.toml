@@ -75,6 +75,55 @@ ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops, chains and lockup latches are inserted after the floorplan"
 
+# A lockup latch of the launching clock holds the bit for half a cycle on
+# each hop between clk and pclk flops of a chain
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "scan lockup latches between the clk and pclk flops of a chain"
+
+# ============================================================================
+# Clock domain crossings
+# ============================================================================
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_apb_if.req", "u_csr.ack"]
+reason = "request and acknowledge of the four-phase APB handshake, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_apb_if.req_write", "u_apb_if.req_wdata", "u_apb_if.req_addr"]
+to     = ["u_csr.access_write", "u_csr.access_wdata", "u_csr.access_addr"]
+reason = "direction, write data and address are held in pclk registers while the request is up, and the core loads them on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_csr.resp_error", "u_csr.resp_rdata"]
+to     = ["u_apb_if.apb_pslverr", "u_apb_if.apb_prdata"]
+reason = "the error flag and read data are held in clk registers while the acknowledge is up, and the APB side loads them on the synchronized acknowledge"
+
+[[crossing]]
+scheme = "reset"
+from   = ["presetn"]
+to     = ["u_apb_reset_sync.stage_first"]
+modes  = ["func"]
+reason = "the APB reset enters through its two-flop reset synchronizer"
+
+# The bypass gate of the synchronizer joins rst_n to the core's reset net in
+# the netlist. In functional mode test_mode holds it on the second stage.
+[[crossing]]
+scheme = "other"
+from   = ["rst_n"]
+modes  = ["func"]
+reason = "with test_mode low the core reset reaches the registers only through its two-flop reset synchronizer, and otherwise gates the stream handshake outputs"
+
+[[crossing]]
+scheme = "reset"
+from   = ["u_core_reset_sync.stage_second"]
+to     = ["u_core_state_sync.stage_first"]
+reason = "the core's internal reset reaches the APB side through a two-flop synchronizer, so that accesses during a core reset end with an error"
+
 # ============================================================================
 # Port budgets beyond the specification's
 # ============================================================================
