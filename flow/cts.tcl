@@ -13,7 +13,6 @@ set_wire_rc -clock -layer $clock_wire_layer
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
 
 set block [ord::get_db_block]
-set db    [ord::get_db]
 
 # ============================================================================
 # Macro clock pins off the tree
@@ -58,6 +57,8 @@ puts "cts: [llength $macro_clocks] macro clock pins held off the tree, $gated_pi
 # Trees
 # ============================================================================
 
+# The sink slew is aimed at the slow corner, which leaves room under the
+# 60 ps that sign-off allows at the typical one.
 set clock_buffers {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R}
 
 clock_tree_synthesis \
@@ -185,7 +186,7 @@ foreach port {clk pclk} {
 
 # Shift mode runs both clocks in phase from their ports and times the APB
 # crossings between them. The pclk tree is three levels deep and reaches its
-# registers about 200 ps before the clk tree does, so a chain of buffers at
+# registers 200 to 300 ps before the clk tree does, so a chain of buffers at
 # its root delays it to the same mean arrival at the slow corner.
 set ::clock_tree_built 1
 

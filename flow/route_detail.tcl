@@ -26,8 +26,19 @@ detailed_route \
 # Antennas
 # ============================================================================
 
+# The kit has no diode cell, so a violation is bridged in metal and the
+# touched nets are routed again.
 set antenna_count [check_antennas -report_file $build_dir/route_detail/antenna.rpt]
 puts "route_detail: $antenna_count antenna violations"
+if {$antenna_count > 0} {
+    repair_antennas -jumper_only
+    detailed_route \
+        -output_drc           $build_dir/route_detail/drc.rpt \
+        -bottom_routing_layer $min_routing_layer \
+        -top_routing_layer    $max_routing_layer \
+        -verbose              1
+    puts "route_detail: [check_antennas] antenna violations after repair"
+}
 
 # ============================================================================
 # Fill
