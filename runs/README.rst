@@ -9,10 +9,15 @@ Vouzela-FW Runs
 1 Table of Runs
 ===============
 
-Each run below was made with the flow at 8 threads at the slow corner (SS,
-5% OCV, 35 ps setup uncertainty) with ideal clocks, so no hold, overflow or
-DRC figure exists before the clock tree and routing. Areas are standard cells
-plus macros as synthesis or placement report them.
+Each run below was made with the flow at 8 threads. Setup is taken at the
+slow corner (SS, 5% OCV, 35 ps setup uncertainty) and hold at the fast one
+(FF, 8 ps hold uncertainty). R01 to R03 have ideal clocks, so no hold,
+overflow or DRC figure exists for them. From R04 on, slacks are those of the
+router's own extraction after detailed routing where the run got there, and
+of global routing otherwise. Overflow counts the tracks over the derated
+capacity at the end of global routing, and DRC the detailed router's markers.
+Areas are standard cells plus macros as synthesis reports them up to R03,
+and the movable cells at global routing after that.
 
 ==== ================================ =============== ========== ========= ====== ========= ===== ===========
 Run  Change                           Stage reached   WNS (ps)   TNS (ps)  Hold   Overflow  DRC   Area (um2)
@@ -21,6 +26,14 @@ R01  first synthesis, 128-byte window synthesis       +1 (est.)  0         ---  
 R02  160-byte window                  synthesis       +1 (est.)  0         ---    ---       ---   17,438
 R03  CI flow on a clean clone         global place    -7         -7        ---    ---       ---   ---
 R03  same run, repair and legalize    detail place    +92        0         ---    ---       ---   ---
+R04  clock tree, first route          route, ECO      +23        0         +9.1   6,000     28    7,479
+R05  density 0.55, routability        global route    +25        0         +9.4   4,348     ---   7,472
+R06  density 0.45                     global route    +15        0         +9.6   3,109     ---   7,504
+R07  M2 reserve 0.35, upper 0.10      route           +10        0         +9.7   21        3,108 7,527
+R08  register-file pins off M3        final           +82        0         +10.5  30        0     7,620
+R09  both modes, pclk delay, ports    final           +91        0         +6.3   19        0     7,510
+R10  gated macro clocks (new RTL)     sign-off        +59        0         +9.6   161       0     7,530
+R11  crossings and latches listed     sign-off        +72        0         +8.9   161       0     7,639
 ==== ================================ =============== ========== ========= ====== ========= ===== ===========
 
 2 R01 and R02: Cell Count and the Parse Window
@@ -79,3 +92,172 @@ the RTL. The placement shows the logic drawn to the centre of the die, where
 the crossbar meets the table macros, while the stream band along the south
 edge is sparse. The clock tree, hold at the fast corner, the shift mode and
 routing were not run.
+
+4 R04: Clock Tree and First Route
+=================================
+
+The clock tree was built at the slow corner with the clock wires priced on
+M5, BUFx4 to BUFx16f cells and a skew limit of 30 ps. The tree builder had
+put every macro on a tree of its own, so the 39 macro clock pins were taken
+off before the tree and given a buffer each after it, fed from the net above
+the nearest leaf buffer. Hung directly on a leaf, the far key bank was
+clocked at 778 ps against 297 ps at its registers.
+
+The first hold repair met 181 endpoints at -347 ps and stopped on its buffer
+limit. The worst ones were the scan inputs:
+
+.. code-block:: text
+
+   -197.40  scan_in[5] -> u_csr.g_sel[28].sel_word[8]/SI   (FF, clock 195.7 ps)
+   -105.49  apb_pwdata[16] -> u_apb_if.req_wdata[16]/D
+
+The scan and APB ports were constrained against the ideal clock edge, while
+the stream ports follow the mean arrival of the tree. Both were moved to
+``at_mean_arrival`` in the two constraint files, which left the scan hops
+between flops on different leaves as the main hold work (4,068 buffers). The
+route then gave 6,000 tracks of overflow, mostly on M2, M4 and M6 across the
+die centre, and the detailed router ended with 28 markers on M4, all at the
+west pins of state banks 4, 5 and 7:
+
+.. code-block:: text
+
+   Lef58SpacingEndOfLine  net:_09129_ inst:u_flow_state.g_state_bank[5]   M4
+   Lef58EolKeepOut        net:VSS net:net4712                            M4
+
+Extraction refused the eight shorts among them, so the ECO stage could not
+time the block.
+
+5 R05 and R06: Spreading the Centre
+===================================
+
+The placement packs the crossbar, hash and lookup logic into the die centre
+between the state-bank columns, while the areas under the key and policy
+banks stay almost empty (layout picture of R04). The overflow map, summed
+over 20 x 16 um tiles, had nearly all of it in the columns from 120 to 180 um.
+Global placement was made routability driven and its density lowered from
+0.62 to 0.55 (R05, 4,348 tracks), then to 0.45 (R06, 3,109 tracks). Setup at
+global routing moved from +25 to +15 ps. The overflow left sat on the
+horizontal layers only (M2 1,789, M4 708, M6 705), with M3, M5 and M7 under
+a fifth full.
+
+6 R07 and R08: Register-File Pins
+=================================
+
+R07 lowered the derated share to 0.35 on M2, 0.20 on M3 and 0.10 above,
+which took the overflow to 21 tracks. The same run moved every macro so that
+an M5 track crossed the middle of its first pin, and the router then left
+3,108 markers, about 128 at each state bank. The register files have 24 nm
+pins at their edge and M4 supply stripes 24 nm inside it, so a via on the pin
+puts its M4 end against the stripe. On the clean west banks an M5 track runs
+8 nm inside the pin centre and no M3 track crosses the pin; on the east banks
+of R04 an M3 track passed 3 nm from the centre. R08 places every macro with
+the west banks' phase, mirrored for the east side, and routed with no marker:
+
+.. code-block:: text
+
+   R04  28 markers   state banks 4, 5, 7 (east)
+   R07  3,108        all eight banks
+   R08  0
+
+R08 reached the final views with +81.8 ps setup at SS and +10.5 ps hold at
+FF on extracted wires. Its timing and layout sign-off failed three ways:
+
+.. code-block:: text
+
+   error rules: DRT-0233 V9 does not have any vias
+   fail port_buffers: 53 ports meet logic with no buffer or pad between
+   fail hold/shift/SS: -0.20868 ns, u_apb_if.req_addr[15] -> u_csr.access_addr[15]
+
+7 R09: Shift Mode and Port Buffers
+==================================
+
+Shift mode runs both clocks in phase from their ports and times the APB
+crossings. The pclk tree, three levels deep, reached its registers 221 ps
+before the clk tree. The clock stage now adds buffers at the pclk root, one
+at a time, until the mean arrivals at SS agree within half a buffer (eight
+buffers, 19 ps late). The stages behind the tree load the shift constraints
+in scenes of their own, so that hold repair sees both modes. Every switching
+port gets a buffer before repair, and the cut technology file loses V9 and
+Pad, which had no vias left. The global route is made again in full after
+the repair round, and the M2 share was raised to 0.25 after the remaining
+overflow sat at the delay-line pin edges with M2 under a third used.
+
+The timing and layout sign-off of R09 passed slack, electrical, corners,
+routing and power, and failed the drop:
+
+.. code-block:: text
+
+   fail drop/VDD: 10.078 % (at most 3), 70.5 mV at u_flow_state.g_state_bank[3]
+   fail drop/VSS: 9.0221 % (at most 3), 63.2 mV at u_flow_state.g_state_bank[3]
+
+The workload drew 150 mW, 93 mW of it in the macros, whose clock pins drew
+their energy on every edge. The drop rose from 16 to 28 mV along the edges to
+65 to 71 mV over the state-bank columns.
+
+8 R10: Gated Macro Clocks
+=========================
+
+The RTL now gates each SRAM and state register-file clock with its access
+enable. Those pins stay on their clock gates through the tree, which are
+sinks of the register tree, and only the free delay-line clocks are hung on
+its leaves. The pclk root took ten buffers (clk latency 402 to 413 ps at SS).
+The block routed with no marker, +59.3 ps setup at SS and +9.6 ps hold at FF,
+but global routing ended with 161 tracks of overflow in one column at 160 to
+170 um, from the south edge up through the west pin edge of delay-line slice
+3, where the stream control group meets its lanes.
+
+The whole sign-off of R10 passed 25 checks and failed four:
+
+============ ================================================================
+Check        Result
+============ ================================================================
+structure    two scan lockup latches not listed as allowed latches
+crossings    3,764 crossings with no entry (APB handshake, held words, resets)
+ir           drop 5.40% on VDD and 7.06% on VSS at delay-line slice 2
+record       no recorded figures yet
+============ ================================================================
+
+Its main figures, against the specification's targets where it has one:
+
+======================== ============ ==========================
+Figure                   R10          Target
+======================== ============ ==========================
+setup slack              +71.7 ps     0 or more
+hold slack               +8.9 ps      0 or more
+port register skew       13.3 ps      40 ps from the mean
+clock slew at registers  26.7 ps      60 ps at TT
+clock latency            413 ps       none
+power (workload, TT)     100.9 mW     none
+router markers           0            0
+utilisation              49.9%        none
+======================== ============ ==========================
+
+The lockup latches and the crossings were then listed in the sign-off
+configuration, each crossing with the scheme that the specification's
+clocking section gives, and both checks pass on the same layout. The drop
+halved with the gated macro clocks but stays over the 3% budget, now at the
+free-running delay-line slices in the stream band. A denser M6 over the
+macros was tried in the grid stage and left unconnected macro stripes, so
+it was taken back; the grid is still the one that the specification sizes.
+
+9 R11: Whole Sign-Off
+=====================
+
+R11 is the layout of R10 with the crossings and lockup latches listed, run
+whole with ``make signoff``. The slack and area in the table are sign-off's
+own. The verdict is open on the drop alone, which the pending list carries:
+
+.. code-block:: text
+
+   OPEN  ir  drop/VDD: 5.4011 % (at most 3), 37.8 mV at u_delay_line.g_dl[2]
+             drop/VSS: 7.0559 % (at most 3), 49.4 mV at u_delay_line.g_dl[2]
+   SIGNOFF OPEN vouzela_fw (not signed off): 27 passed; open: ir
+
+The own checks pass: the reset check on the RTL and both netlists, all 16
+chains shifting 7,942 flops, no SLVT cell, no shape on M8, M9, V7 or V8, the
+strap shares (M6 7.1%, M7 10.8%) and the floorplan check. Two items stay
+open. The drop needs a stronger grid at the delay-line slices, whose clocks
+run free. Global routing still ends with 161 tracks over the derated
+capacity in the column of delay-line slice 3, which blocks M1 to M4 over its
+area where the stream control group meets its lanes, although the detailed
+router closes it with no marker.
