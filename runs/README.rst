@@ -34,6 +34,7 @@ R08  register-file pins off M3        final           +82        0         +10.5
 R09  both modes, pclk delay, ports    final           +91        0         +6.3   19        0     7,510
 R10  gated macro clocks (new RTL)     sign-off        +59        0         +9.6   161       0     7,530
 R11  crossings and latches listed     sign-off        +72        0         +8.9   161       0     7,639
+R12  M2 reserve 0.15, upper 0.05      global route    +35        0         +10.8  69        ---   ---
 ==== ================================ =============== ========== ========= ====== ========= ===== ===========
 
 2 R01 and R02: Cell Count and the Parse Window
@@ -260,4 +261,7 @@ open. The drop needs a stronger grid at the delay-line slices, whose clocks
 run free. Global routing still ends with 161 tracks over the derated
 capacity in the column of delay-line slice 3, which blocks M1 to M4 over its
 area where the stream control group meets its lanes, although the detailed
-router closes it with no marker.
+router closes it with no marker. Smaller reserves (R12) still left 69 tracks
+there, with the tightest gcell at 123% of what the router can fill, so they
+were taken back. The column needs room in the floorplan rather than a
+thinner reserve.
