@@ -338,6 +338,12 @@ dict for {slice lanes} $slice_lanes {
     }
     set orient [expr {$slice < 3 ? "MY" : "R0"}]
     set centre [lanes_centre $lanes $extra]
+
+    # Each slice runs in every cycle of traffic, so it is centred under the
+    # nearest M7 supply pair: its current then climbs to M7 without running
+    # sideways along M6.
+    set pair_centre [expr {($vdd_offset + $vss_offset) / 2.0}]
+    set centre [expr {$supply_pitch * round(($centre - $pair_centre) / $supply_pitch) + $pair_centre}]
     place_at $inst [expr {$centre - [macro_width $inst] / 2.0}] [expr {$core_bottom + $delay_line_y}] $orient
 }
 

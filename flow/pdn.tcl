@@ -45,6 +45,21 @@ set m7_spacing [expr {$vss_offset - $vdd_offset - $m7_strap_width}]
 add_pdn_stripe -grid core -layer M7 -width $m7_strap_width -pitch $supply_pitch -offset $m7_offset \
     -spacing $m7_spacing -starts_with POWER -extend_to_boundary
 
+# A second pair half a pitch east doubles the vertical M7 conductance. It
+# stops at the core edge, so only the 12 um pairs end in supply pins, where
+# the top-level grid meets them, and M6 feeds the inner pairs from them.
+add_pdn_stripe -grid core -layer M7 -width $m7_strap_width -pitch $supply_pitch \
+    -offset [expr {$m7_offset + $supply_pitch / 2.0}] -spacing $m7_spacing -starts_with POWER
+
+# The M6 pattern leaves VSS 6 um from the south edge and VDD 6.5 um from the
+# north edge, so every amp of those rails ran that far along its M7 strap
+# ends before it met the mesh. One more stripe of each rail right at its
+# far edge ties the mesh to the strap ends.
+add_pdn_stripe -grid core -layer M6 -width $m6_strap_width -pitch $supply_pitch -number_of_straps 1 \
+    -offset [expr {4.0 * $m6_strap_width}] -nets VSS
+add_pdn_stripe -grid core -layer M6 -width $m6_strap_width -pitch $supply_pitch -number_of_straps 1 \
+    -offset [expr {[dbu_um [[$block getCoreArea] dy]] - 1.5 * $m6_strap_width}] -nets VDD
+
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}

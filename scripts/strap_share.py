@@ -121,18 +121,25 @@ def main():
         failed |= value > limit
         print("strap_share: %s %5.1f%% of tracks (limit %.0f%%) %s" % (layer, 100 * value, 100 * limit, verdict))
 
-    # Strap pairs repeat every 12 um from the west die edge
+    # Strap pairs that reach both die edges carry the supply pins and must
+    # repeat every 12 um from the west die edge. Inner straps stop short of
+    # the edges, so the top level cannot meet them.
     misplaced = 0
     pairs = {"VDD": 0, "VSS": 0}
+    inner = {"VDD": 0, "VSS": 0}
     for net, layer, width, x1, y1, x2, y2 in stripes:
         if layer != "M7" or x1 != x2 or net not in pairs:
+            continue
+        if min(y1, y2) > die[1] or max(y1, y2) < die[3]:
+            inner[net] += 1
             continue
         pairs[net] += 1
         offset = ((x1 - die[0]) / units) % SUPPLY_PITCH
         if abs(offset - SUPPLY_CENTRES[net]) > 0.001 or abs(width / units - M7_WIDTH) > 0.001:
             misplaced += 1
             print("strap_share: %s strap at x %.3f um, width %.3f um, off its place" % (net, x1 / units, width / units))
-    print("strap_share: M7 straps VDD %d, VSS %d, misplaced %d" % (pairs["VDD"], pairs["VSS"], misplaced))
+    print("strap_share: M7 edge-to-edge straps VDD %d, VSS %d, misplaced %d; inner straps VDD %d, VSS %d"
+          % (pairs["VDD"], pairs["VSS"], misplaced, inner["VDD"], inner["VSS"]))
     if misplaced or not pairs["VDD"] or pairs["VDD"] != pairs["VSS"]:
         failed = True
 
