@@ -612,7 +612,8 @@ The die is organized in three bands.
   register logic, between the state register files.
 - The stream band along the south edge holds the capture and egress registers
   under their lanes and the seven delay-line macros 10.8 um above the core
-  edge, each over the lanes whose bits it stores (DL3 over the control group).
+  edge, each over the lanes whose bits it stores (DL3 over the control group)
+  and centred under the nearest M7 supply pair.
 
 13.3 Pins
 ---------
@@ -634,27 +635,45 @@ vertical M7 straps. No layer lies above M7, so the block's supply pins are the
 ends of the M7 straps on the north and south edges, where the top-level grid
 meets them, and the static drop is judged with each rail fed there alone.
 
+The table below gives each layer of the grid.
+
 =========== ========= =============== ===========================================
 Layer       Width     Pitch           Use
 =========== ========= =============== ===========================================
 M7          0.544 um  12 um per pair  VDD at 12k + 5.4 um, VSS at 12k + 6.6 um
-                                      from the west edge, 10.8% of tracks
-M6          0.288 um  10.8 um         horizontal, 7.1% of tracks
+                                      from the west edge, edge to edge, with the
+                                      supply pins at their ends
+M7          0.544 um  12 um per pair  inner pairs 6 um east of those, ending at
+                                      the core edge, so not pins (all M7 straps
+                                      20.9% of tracks)
+M6          0.288 um  10.8 um         horizontal, with one more VSS stripe at the
+                                      south edge and VDD at the north edge (7.7%
+                                      of tracks)
 M5          0.312 um  5.4 um, 2.7 um  vertical conductance beside M7, twice as
-                      over the macros dense over the macro row
+                      over the macros dense over the macros
 M1, M2      rails     0.27 um rows    standard-cell rails
 =========== ========= =============== ===========================================
 
-The straps are sized from the drop budget of 3% of 0.7 V, 21 mV. An M7 strap
-of 0.544 um at 0.40 ohm per square is 0.74 ohm/um, 94 ohm over the 128 um
-die, and a strap fed at both ends drops ``I R / 8`` at its middle for a
+The straps were first sized from the drop budget of 3% of 0.7 V, 21 mV. An M7
+strap of 0.544 um at 0.40 ohm per square is 0.74 ohm/um, 94 ohm over the
+128 um die, and a strap fed at both ends drops ``I R / 8`` at its middle for a
 current ``I`` spread along it. The macros alone (41 mW, 58.6 mA over 27 VDD
-straps) give 2.2 mA per strap and 25.5 mV, over the budget. M5 straps of
-0.312 um at 0.46 ohm per square and 10.8 um per rail add 1.3 ohm/um per 12 um
-of width in parallel, which brings the strap resistance to 0.47 ohm/um and the
-macro share of the drop to about 16 mV. M5 is doubled over the macro row,
-where the macro current enters. These are estimates on the macros' stated
-powers; the sign-off drop check on the workload's power decides.
+straps) give 2.2 mA per strap and 25.5 mV, over the budget, so M5 was added in
+parallel.
+
+The first sign-off drop analyses (run table, R09 to R11) showed three more
+causes. The macro clock pins draw their Liberty energy on every edge, which
+made the workload's power 150 mW, so the macro clocks are now gated (section
+1.1). Every amp of a rail also ran along its pin strap from the first M6
+stripe of that rail to the die edge, which lay 6 to 6.5 um inside for VSS at
+the south and VDD at the north, and the cells beside the south edge already
+read 9 to 20 mV. The extra edge stripes of M6 remove that. Finally the
+delay-line register files, clocked in every cycle of traffic, sat between M7
+pairs and fed their current sideways along M6. Each delay-line slice is now
+centred under the nearest M7 pair, at most 6 um from the centre of its lanes,
+and the inner M7 pairs double the vertical conductance. The drop that the
+sign-off check measures on the final layout is in the run table; the 3% limit
+is not met yet.
 
 15 Clocking and Timing Budgets
 ==============================

@@ -35,6 +35,10 @@ R09  both modes, pclk delay, ports    final           +91        0         +6.3 
 R10  gated macro clocks (new RTL)     sign-off        +59        0         +9.6   161       0     7,530
 R11  crossings and latches listed     sign-off        +72        0         +8.9   161       0     7,639
 R12  M2 reserve 0.15, upper 0.05      global route    +35        0         +10.8  69        ---   ---
+R13a inner M7 pairs, slices under M7  final           +53 (GR)   0         +7.4   ---       0     ---
+R13b edge M6 stripes, dense M6 on DL  final           +70 (GR)   0         +9.6   ---       0     ---
+R13c edge M6 stripes, no DL grid      final           see R14    0         ---    ---       0     ---
+R14  grid of R13c, whole sign-off     sign-off        +89        0         +9.1   4         0     7,565
 ==== ================================ =============== ========== ========= ====== ========= ===== ===========
 
 2 R01 and R02: Cell Count and the Parse Window
@@ -265,3 +269,63 @@ router closes it with no marker. Smaller reserves (R12) still left 69 tracks
 there, with the tightest gcell at 123% of what the router can fill, so they
 were taken back. The column needs room in the floorplan rather than a
 thinner reserve.
+
+10 R13: Drop Study on the Grid
+==============================
+
+R11 left the drop at 5.4% on VDD and 7.1% on VSS. The drop map of its VSS
+rail, as the maximum in bins of 20 x 16 um, showed the cause in three parts:
+the die centre at 25 to 33 mV, the delay-line slices at 38 to 49 mV, and
+cells in the first two micrometres of the south edge, right beside the feed
+points, already at 9 to 20 mV. The last figure comes from the M6 pattern,
+whose first VSS stripe lay 7 um from the south edge (and the last VDD stripe
+6.5 um from the north edge), so the whole current of a rail ran that far
+along the ends of its pin straps. VDD, whose stripe lay 1.6 um from the south
+edge, read 5.4% against 7.1% for VSS.
+
+Three grids were built through the final stage and judged with the sign-off
+drop script run again on their layouts, with the instance powers of the R11
+workload (the figures below are from that script, not from a whole sign-off
+run):
+
+============ ============================================= ========= =========
+Run          Grid                                          VDD       VSS
+============ ============================================= ========= =========
+R11          as specified                                  5.40%     7.06%
+R13a         inner M7 pairs, slices centred under M7       4.55%     6.22%
+R13b         R13a, edge M6 stripes, dense M6 over slices   7.26%     8.56%
+R13c         R13a, edge M6 stripes                         4.25%     5.54%
+============ ============================================= ========= =========
+
+The edge stripes took the edge cells from 9 to 20 mV down to 8 to 12 mV and
+the centre to 24 to 26 mV. The dense M6 grid over the delay-line slices in
+R13b made the slices worse (55 to 60 mV), as in the earlier try: its stripes
+replace the core grid's M6 over each slice and connect to less than they cut
+off. R13c keeps the rest and is the grid of R14. The slices remain the worst
+points at 33 to 39 mV on VSS, since each draws about 5.6 mW in every cycle of
+traffic from an area of 6 x 17 um.
+
+11 R14: Whole Sign-Off on the New Grid
+======================================
+
+R14 is the layout of R13c run whole with ``make signoff`` (16.5 minutes).
+Every check passes but the drop, which stays on the pending list:
+
+.. code-block:: text
+
+   OPEN  ir  drop/VDD: 4.284 % (at most 3), 30 mV at u_delay_line.g_dl[2]
+             drop/VSS: 5.578 % (at most 3), 39 mV at u_delay_line.g_dl[2]
+   SIGNOFF OPEN vouzela_fw (not signed off): 27 passed; open: ir
+
+Setup slack is +89 ps at SS and hold +9 ps (FF, both modes), the port
+registers sit within 14 ps of the mean clock arrival, clock slew is 27 ps,
+the router leaves no marker and global routing ends with 4 tracks over the
+adjusted capacity, against 161 in R11: the inner M7 pairs moved the slices
+of the delay line, and with them the congested column. The workload draws
+100.3 mW, 84.4 mW of it in the macros. The strap shares are 7.7% of M6 and
+20.9% of M7 tracks. All own checks pass (reset check on the RTL and both
+netlists, 16 chains of 496 to 497 flops, no SLVT cell, no shape on M8, M9,
+V7 or V8). The drop is at the delay-line slices, whose clocks must run in
+every cycle of traffic. What is left to try is a grid that brings more M7 or
+M5 to the slices, or a slice arrangement that spreads their current.
+
