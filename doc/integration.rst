@@ -9,7 +9,7 @@ Vouzela-FW Integration Notes
 1 Block
 =======
 
-``vouzela_fw`` is a hard block of 319.7 x 128.0 um in ASAP7 with the metal
+``vouzela_fw`` is a hard block of 332.64 x 133.11 um in ASAP7 with the metal
 stack cut to M7. It sits beside the switch core, with which it shares its long
 south edge, and takes its APB, clocks, resets and test signals from the north.
 Its ports and registers are described in the interface description, and its
@@ -80,8 +80,9 @@ block's Liberty gives.
 =======
 
 The block's supply pins are the north and south ends of its M7 straps, VDD at
-12k + 5.4 um and VSS at 12k + 6.6 um from the west edge. The top-level grid
-must meet every strap end on both edges. No layer lies above the block, so
+12k + 5.4 um and VSS at 12k + 6.6 um from the west edge (28 pairs). The
+top-level grid must meet every strap end on both edges. The block's inner M7
+pairs, 6 um east of those, stop short of the edges and carry no pins. No layer lies above the block, so
 the grid cannot feed the straps along their length. The block's own static
 drop, with the rails fed at those ends alone, is held within the 3% limit of
 the specification. The top level's drop adds to it, so the chip's drop budget

@@ -591,10 +591,21 @@ macros                     12,091       24
 standard cells, with scan  6,286        35,098  synthesis at 160 bytes
 ========================== ============ ======= ==================
 
-At 46%, 18,377 um2 of cells and macros need 39,950 um2 of core. With a
-1.08 um margin on each side and a 2.5:1 die, the outline is 319.7 x 128.0 um
-(core 317.5 x 125.8 um), as the first placed run gave (run table, R03). The outline is fixed at RTL
-freeze from the placed design and is kept from then on.
+At 46%, 18,377 um2 of cells and macros needed 39,950 um2 of core. With a
+1.08 um margin on each side and a 2.5:1 die, the first outline was
+319.7 x 128.0 um (core 317.5 x 125.8 um), as the first placed run gave (run
+table, R03).
+
+The outline was fixed at RTL freeze from the placed and routed design of the
+first full pass (run table, R14), which holds the clock tree, the repair
+buffers and the taps. Its cells, taps and macros take 19,906 um2 (7,565 um2
+of cells, 250 um2 of taps and 12,091 um2 of macros, 49.8% of that core). At
+46% they need 43,274 um2 of core. With the 1.08 um margin and the core snapped
+to whole rows (0.27 um) and sites (0.432 um), the frozen die is
+332.64 x 133.11 um, a ratio of 2.499 and a die area of 44,278 um2. The
+floorplan keeps this outline from then on.
+
+
 
 13.2 Bands
 ----------

@@ -70,9 +70,10 @@ set aspect_ratio      2.5
 set core_margin       1.08
 set row_height        0.270
 
-# Die width and height in um, fixed from RTL freeze on; while empty the
-# outline follows the synthesized area.
-set frozen_die_size   {}
+# Die width and height in um, fixed at RTL freeze: 2.5:1 at 46% of the
+# cells, taps and macros of the placed and routed design of that pass
+# (19,906 um2), with the core snapped to rows and sites.
+set frozen_die_size   {332.64 133.11}
 
 # Macro origins on a grid common to the sites and the M4 and M5 tracks
 set macro_grid_x      0.432
