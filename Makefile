@@ -21,7 +21,7 @@ SDC        := constraints/func.sdc constraints/shift.sdc
 .PHONY: ci ci-flow function cases-check checks-selftest xcheck-rtl model
 .PHONY: all kit synth floorplan scan_swap pdn place_global scan_stitch place_detail place \
         cts route_global route_detail route eco final views gds signoff quick-signoff \
-        ci check_floorplan check_floorplan_bad strap_share early equivalence picture clean FORCE
+        ci check_floorplan check_floorplan_bad strap_share strap_share_bad early equivalence picture clean FORCE
 
 all: final check_floorplan strap_share
 
@@ -217,6 +217,14 @@ check_floorplan_bad: $(KIT_OUT)
 strap_share: $(BUILD)/pdn/$(TOP).odb
 	$(PYTHON) scripts/strap_share.py --def $(BUILD)/pdn/$(TOP).def --lef $(BUILD)/kit/tech.lef
 
+# The bad case puts a pin strap off its place and covers 31% of M7
+strap_share_bad: $(KIT_OUT)
+	@if $(PYTHON) scripts/strap_share.py --def tests/cases/strap_share/bad.def --lef $(BUILD)/kit/tech.lef; then \
+		echo "strap_share_bad: the check passed a bad grid"; exit 1; \
+	else \
+		echo "strap_share_bad: failed as expected"; \
+	fi
+
 early: $(PLACED_DEF)
 	$(SIGNOFF) run signoff/$(TOP).toml --early $(PLACED_DEF)
 
@@ -230,7 +238,7 @@ picture: $(LAYOUT_PNG)
 
 # The CI flow hands over the DEF after global placement with the chains
 # stitched, and legalizes a copy for the floorplan check.
-ci-flow: $(PLACED_DEF) check_floorplan check_floorplan_bad strap_share early equivalence
+ci-flow: $(PLACED_DEF) check_floorplan check_floorplan_bad strap_share strap_share_bad early equivalence
 
 # ============================================================================
 # Sign-off
