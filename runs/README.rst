@@ -39,6 +39,7 @@ R13a inner M7 pairs, slices under M7  final           +53 (GR)   0         +7.4 
 R13b edge M6 stripes, dense M6 on DL  final           +70 (GR)   0         +9.6   ---       0     ---
 R13c edge M6 stripes, no DL grid      final           see R14    0         ---    ---       0     ---
 R14  grid of R13c, whole sign-off     sign-off        +89        0         +9.1   4         0     7,565
+R15  frozen outline, whole sign-off   sign-off        +63        0         +7.7   6         0     7,528
 ==== ================================ =============== ========== ========= ====== ========= ===== ===========
 
 2 R01 and R02: Cell Count and the Parse Window
@@ -320,12 +321,50 @@ Every check passes but the drop, which stays on the pending list:
 Setup slack is +89 ps at SS and hold +9 ps (FF, both modes), the port
 registers sit within 14 ps of the mean clock arrival, clock slew is 27 ps,
 the router leaves no marker and global routing ends with 4 tracks over the
-adjusted capacity, against 161 in R11: the inner M7 pairs moved the slices
-of the delay line, and with them the congested column. The workload draws
+adjusted capacity, against 161 in R11, since centring the delay-line slices
+under M7 pairs moved them and the column that they congested. The workload draws
 100.3 mW, 84.4 mW of it in the macros. The strap shares are 7.7% of M6 and
 20.9% of M7 tracks. All own checks pass (reset check on the RTL and both
 netlists, 16 chains of 496 to 497 flops, no SLVT cell, no shape on M8, M9,
 V7 or V8). The drop is at the delay-line slices, whose clocks must run in
 every cycle of traffic. What is left to try is a grid that brings more M7 or
 M5 to the slices, or a slice arrangement that spreads their current.
+
+12 R15: RTL Freeze and the Frozen Outline
+=========================================
+
+The RTL was frozen after R14: from then on an RTL change needs a reason from
+a report, a review or a failing test. The outline was derived from R14's
+placed and routed design, whose cells (7,565 um2), taps (250 um2) and macros
+(12,091 um2) took 49.8% of its core. At 46% and 2.5:1, with the core snapped
+to rows and sites, the floorplan now fixes the die at 332.64 x 133.11 um
+(44,278 um2; the specification's floorplan section gives the derivation).
+
+R15 is the whole ``make signoff`` on that outline (17 minutes). The verdict is
+again open on the drop alone:
+
+.. code-block:: text
+
+   OPEN  ir  drop/VDD: 4.3476 % (at most 3), 30.4 mV at u_delay_line.g_dl[5]
+             drop/VSS: 5.8891 % (at most 3), 41.2 mV at u_delay_line.g_dl[2]
+   SIGNOFF OPEN vouzela_fw (not signed off): 27 passed; open: ir
+
+============================ ============ ============
+Figure                       R14          R15
+============================ ============ ============
+die (um)                     319.7 x 128  332.6 x 133.1
+utilization                  49.8%        45.9%
+setup slack, SS              +89 ps       +63 ps
+hold slack (worst mode)      +9.1 ps      +7.7 ps
+port register skew           13.8 ps      14.7 ps
+clock slew, TT               26.8 ps      24.5 ps
+workload power               100.3 mW     100.8 mW
+drop VDD / VSS               4.28 / 5.58% 4.35 / 5.89%
+global-route overflow        4 tracks     6 tracks
+router markers               0            0
+============================ ============ ============
+
+The taller die lengthens the straps by 4%, which shows in the drop. The own
+checks pass as in R14 (47,975 placed cells, 16 chains, 28 strap pairs, M6
+7.4% and M7 20.7% of tracks, no shape above M7).
 

@@ -10,42 +10,50 @@ the tables and reads the drop counters over APB. The block is one flat level,
 `vouzela_fw`, in ASAP7 with the metal stack cut to M7, at 850 MHz, with 24
 SRAM macros.
 
-![Placed layout](doc/layout.png)
+![Routed layout](doc/layout.png)
 
-The picture shows the placed block (supply straps hidden): key and policy
-banks along the north edge, the state register files at the centre, the
-delay-line macros above their lanes in the south band, and the stream pins on
-the south edge.
+The picture shows the routed block with the supply straps hidden: key and
+policy banks along the north edge, the state register files and the
+displacement table at the centre, the seven delay-line slices above their
+lanes in the south band, and the stream pins on the south edge.
 
 ## Targets and results
 
-The design is **not signed off**. It has reached placement at the real clock.
-Open items stand in `signoff/pending`. Each figure names the run that made
-it, recorded in `runs/`.
+The design is **not signed off**. The whole sign-off run on the frozen
+outline (`make signoff`, run R15 in `runs/`, on the RTL of commit 67c7fd8, frozen since)
+ends SIGNOFF OPEN: 27 checks pass and the static IR drop fails, as
+`signoff/pending` lists. The RTL is frozen: from now on an RTL change needs a
+reason from a report, a review or a failing test. Figures resting on the
+SRAM and register-file views are estimates, since those views are typical
+only.
 
-| Target | Goal | Measured | Run |
+| Target | Goal | Measured (R15 unless named) | Status |
 |---|---|---|---|
-| Core clock, SS with 5% OCV | 850 MHz (1.176 ns) | WNS -7 ps after global placement, +92 ps after repair and legalization (ideal clocks) | `runs/` R03 |
-| Throughput | 425 Mframes/s | 425.17 Mframes/s | bench `workload` |
-| First beat in to first beat out | at most 20 cycles | 19 cycles | bench `workload` |
-| Cells | about 50,000 | 35,098 synthesized; 39,954 placed with scan and repair | R02, R03 |
-| SLVT share | at most 32% | 0% | R03 |
-| Outline | 2.5:1 at 46% | 319.7 x 128.0 um, 48.0% after legalization | R03 |
-| Scan chains | 16, within 10% of mean | 16 chains of 496 to 497 flops | R03 |
-| M7 and M6 strap tracks | at most 30% and 20% | 10.8% and 7.1% | R03 |
-| Static IR drop | at most 3% per rail | not measured yet | |
-| Timing at FF (hold), shift mode | met | not measured yet | |
-| Mutants | 26 of 30 | 22 of 30 | CI |
-| Coverage | 90% lines and branches | passed | CI |
+| Core clock, SS with 5% OCV | 1.176 ns (850 MHz) | setup slack +63 ps, extracted, both modes | met |
+| Hold, SS, TT and FF | 0 or more | +7.7 ps worst | met |
+| Throughput | 425 Mframes/s | 425.17 Mframes/s (bench `workload`) | met |
+| First beat in to first beat out | at most 20 cycles | 19 cycles (bench `workload`) | met |
+| Cells | about 50,000 | 35,406 synthesized, 47,975 placed with scan, tree and repair | window at its 160-byte maximum (R01, R02) |
+| SLVT share | at most 32% | 0% | met |
+| Outline | 2.5:1 at 46% | 332.64 x 133.11 um, 45.9% | frozen at R14 |
+| Scan chains | 16 within 10% of mean | 16 chains of 496 to 497 flops, all shift | met |
+| Static IR drop | at most 3% per rail | VDD 4.35%, VSS 5.89% | **open** |
+| Strap tracks | M7 at most 30%, M6 at most 20% | M7 20.7%, M6 7.4% | met |
+| No shape on M8, M9, V7, V8 | none | none | met |
+| Port register skew | 40 ps of the mean | 14.7 ps | met |
+| DRC, LVS, routing | clean | clean, 0 router markers | met |
+| Coverage | 90% lines and branches | 100% and 100% | met |
+| Mutants | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 | met |
 
 ## Use
 
 | Command | What it does |
 |---|---|
 | `make ci` | the test command: function checks (lock, design, bench, coverage, mutants), own-check self-tests, the four-state reset check on the RTL, and the flow through global placement with the floorplan check, strap shares, early sign-off and equivalence |
-| `make place` | synthesis, floorplan, scan swap, power grid, global placement, chain stitching, repair and legalization |
+| `make final` | the whole flow to GDS and the hand-off views (abstract LEF, Liberty for SS, TT and FF, netlist, SPEF, SDC by mode, pin order, picture) |
+| `make signoff` | `make final`, then the whole sign-off run and every own check |
 | `make model` | the Murphi models of the flow-state rules (outside CI, needs the `rumur` package) |
-| `make picture` | the layout picture |
+| `make picture` | the README's layout picture from the final layout |
 
 The build folder `build/` is made by the flow. Every result can be rebuilt
 from the committed files.
