@@ -82,3 +82,9 @@ min    = 425.0
 [[goal]]
 figure = "bench_latency_cycles"
 max    = 20
+
+# Outline fixed at RTL freeze: 332.64 x 133.11 um, 2.5:1 at 46% utilization
+
+[[goal]]
+figure = "die_area_um2"
+max    = 44278
