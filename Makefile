@@ -20,7 +20,7 @@ SDC        := constraints/func.sdc constraints/shift.sdc
 
 .PHONY: ci ci-flow function cases-check checks-selftest xcheck-rtl model
 .PHONY: all kit synth floorplan scan_swap pdn place_global scan_stitch place_detail place \
-        cts route_global route_detail route eco final views gds signoff quick-signoff \
+        cts route_global route_detail route eco final views gds signoff quick-signoff ir-decompose \
         ci check_floorplan check_floorplan_bad strap_share strap_share_bad early equivalence picture clean FORCE
 
 all: final check_floorplan strap_share
@@ -255,6 +255,11 @@ signoff: final check_floorplan
 	$(PYTHON_EXE) scripts/gds_layers.py --gds $(FINAL_GDS) || status=1; \
 	$(PYTHON) scripts/strap_share.py --def $(BUILD)/pdn/$(TOP).def --lef $(BUILD)/kit/tech.lef || status=1; \
 	exit $$status
+
+# Drop split by grid part and load, from a sign-off run: make ir-decompose RUN=build/signoff/NAME
+RUN ?= $(BUILD)/signoff/signoff
+ir-decompose:
+	$(PYTHON) scripts/ir_decompose.py --run $(RUN) --out $(BUILD)/ir/$(notdir $(RUN))
 
 # Timing and layout alone, for a layout between full runs: make quick-signoff NAME=run
 quick-signoff: final
