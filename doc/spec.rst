@@ -621,10 +621,11 @@ The die is organized in three bands.
   logic for the hold buffers of the macro pins. Each macro has a 1.08 um halo.
 - The centre band holds the crossbar, hash, lookup, flow-state, aging and
   register logic, between the state register files.
-- The stream band along the south edge holds the capture and egress registers
-  under their lanes and the seven delay-line macros 10.8 um above the core
-  edge, each over the lanes whose bits it stores (DL3 over the control group)
-  and centred under the nearest M7 supply pair.
+- The stream band along the south edge holds the seven delay-line macros on
+  the core edge, clear of it by their 1.08 um halo, each over the lanes whose
+  bits it stores (DL3 over the control group) and centred under the nearest
+  M7 supply pair. The capture and egress registers of each lane sit beside
+  and above the macros, within about 20 um of their pins.
 
 13.3 Pins
 ---------
@@ -643,8 +644,12 @@ hand-off view.
 
 The grid uses M1 and M2 rails, vertical M5 straps, horizontal M6 straps and
 vertical M7 straps. No layer lies above M7, so the block's supply pins are the
-ends of the M7 straps on the north and south edges, where the top-level grid
-meets them, and the static drop is judged with each rail fed there alone.
+ends of the M7 strap pairs on the north and south edges, where the top-level
+grid meets them, and the static drop is judged with each rail fed there
+alone.
+
+14.1 Layers
+-----------
 
 The table below gives each layer of the grid.
 
@@ -657,34 +662,127 @@ M7          0.544 um  12 um per pair  VDD at 12k + 5.4 um, VSS at 12k + 6.6 um
 M7          0.544 um  12 um per pair  inner pairs 6 um east of those, ending at
                                       the core edge, so not pins (all M7 straps
                                       20.9% of tracks)
-M6          0.288 um  10.8 um         horizontal, with one more VSS stripe at the
-                                      south edge and VDD at the north edge (7.7%
-                                      of tracks)
-M5          0.312 um  5.4 um, 2.7 um  vertical conductance beside M7, twice as
-                      over the macros dense over the macros
+M6          0.416 um  10.8 um         horizontal, VDD 0.5 um inside both core
+                                      edges, and one more VSS stripe 0.64 um
+                                      inside the outermost VDD stripe at each
+                                      edge
+M6          0.288 um  2.16 um         the lowest 25.9 um of the core, over the
+                                      delay-line slices (all M6 straps 15.4% of
+                                      tracks)
+M5          0.6 um    5.4 um          vertical conductance beside M7, at 2.7 um
+                                      over the macros
+M5          0.6 um    1.35 um         three of each rail over each delay-line
+                                      slice, VSS on the slice's centre column and
+                                      VDD 0.675 um to each side
 M1, M2      rails     0.27 um rows    standard-cell rails
 =========== ========= =============== ===========================================
 
-The straps were first sized from the drop budget of 3% of 0.7 V, 21 mV. An M7
-strap of 0.544 um at 0.40 ohm per square is 0.74 ohm/um, 94 ohm over the
-128 um die, and a strap fed at both ends drops ``I R / 8`` at its middle for a
-current ``I`` spread along it. The macros alone (41 mW, 58.6 mA over 27 VDD
-straps) give 2.2 mA per strap and 25.5 mV, over the budget, so M5 was added in
-parallel.
+Each crossing of a 0.416 um M6 stripe and an M7 strap has ten V6 cuts, at the
+0.34 x 0.08 um cut pitch that the V6 spacing rule needs, and a 0.288 um
+stripe six.
 
-The first sign-off drop analyses (run table, R09 to R11) showed three more
-causes. The macro clock pins draw their Liberty energy on every edge, which
-made the workload's power 150 mW, so the macro clocks are now gated (section
-1.1). Every amp of a rail also ran along its pin strap from the first M6
-stripe of that rail to the die edge, which lay 6 to 6.5 um inside for VSS at
-the south and VDD at the north, and the cells beside the south edge already
-read 9 to 20 mV. The extra edge stripes of M6 remove that. Finally the
-delay-line register files, clocked in every cycle of traffic, sat between M7
-pairs and fed their current sideways along M6. Each delay-line slice is now
-centred under the nearest M7 pair, at most 6 um from the centre of its lanes,
-and the inner M7 pairs double the vertical conductance. The drop that the
-sign-off check measures on the final layout is in the run table; the 3% limit
-is not met yet.
+14.2 Budget
+-----------
+
+The limit is 3% of 0.7 V, 21 mV per rail. The workload draws 101 mW, 144 mA
+per rail, of which the macros take 84 mW: 40 mW in the seven delay-line slices
+(5.7 mW each on 6.1 x 16.8 um, since they are clocked in every cycle of
+traffic), 18 mW in the eight state register files and 27 mW in the key,
+policy and displacement macros.
+
+For a load spread evenly over a die of height H = 133.1 um and width
+W = 332.6 um, fed along both long edges, the worst drop is
+``I R H / (8 W)``, 7.2 mV for each ohm per square of the vertical metal of one
+rail. M7 gives each rail 2 x 0.544 um in 12 um (9.1%, 4.4 ohm/sq at
+0.401 ohm/sq). M5 at 0.6 um in 5.4 um gives 11.1% (4.2 ohm/sq at
+0.463 ohm/sq), so the two together are 2.15 ohm/sq and the even part of the
+load drops about 15.5 mV. With the first M5 width of 0.312 um they were
+2.85 ohm/sq and 20.5 mV, which left no room for the macros.
+
+14.3 First Sign-off Drop
+------------------------
+
+The first full sign-off on the frozen outline (run table, R15) measured
+30.4 mV on VDD and 41.2 mV on VSS. The drop was split with
+``scripts/ir_decompose.py``, which solves the run's own resistive network
+with the run's instance powers (it agrees with the run within 0.004 mV) and
+gives, by reciprocity, each resistor's share of the drop at a probe node. The
+table below gives the shares in mV at the worst point of each rail and at
+the worst point above the stream band. The feed region is the M7 within
+6 um of the north and south edges.
+
+=================== ============== ============== ================
+Part                VDD, DL5       VSS, DL2       VSS, state bank
+=================== ============== ============== ================
+M7 feed region      6.1            8.1            9.4
+M7 run              6.0            9.4            9.0
+M6                  8.2            10.0           5.5
+M5                  3.3            5.8            3.6
+V6                  2.5            2.3            1.9
+V4, V5              1.8            1.8            0.5
+macro pins (M4)     1.9            3.0            0.8
+cell rails and V1   0.6            0.8            0.7
+total               30.4           41.2           31.4
+=================== ============== ============== ================
+
+The delay-line slices caused 24.5 mV of the VDD figure and 31.3 mV of the VSS
+figure. Each slice sat 10.8 um above the core edge, so its 8 mA rode M7 from
+12 to 29 um above the south pins, and it reached the M7 pairs sideways on two
+0.288 um M6 stripes of each rail. VSS read 11 mV more than VDD for three
+reasons. The M6 pattern puts VDD 0.5 um inside both core edges, but the
+outermost VSS stripe at the north edge lay 7.3 um inside it, so the north VSS
+current rode its pin straps that far alone (the extra edge stripe of that
+edge had been given to VDD, which already had one). Over the slices the VSS
+M6 stripes crossed at 17.8 and 28.6 um, the VDD stripes at 12.4 and 23.2 um,
+so the VSS current rode M7 5.4 um further. Finally the analysis draws a
+macro's current from its M4 stripes at the macro's centre column, where VDD
+had an M5 strap 0.04 um away and VSS had its nearest 1.31 um away along M4.
+
+14.4 Grid Design
+----------------
+
+Each change below answers one part of that table.
+
+- The delay-line slices sit on the core edge, so that their current meets M7
+  within 19 um of the south pins. The capture and egress registers sit above
+  and beside them.
+- The lowest 25.9 um of the core carries M6 of both rails at 2.16 um, five
+  times the core pitch, which spreads each slice's current over three or four
+  M7 pairs before it reaches the pins.
+- Over each slice VSS runs on M5 at the centre column and VDD 0.675 um to each
+  side, so neither rail rides M4 to its strap.
+- One VSS stripe sits 0.64 um inside the outermost VDD stripe at each edge.
+- M5 is 0.6 um wide, which takes the vertical metal from 2.85 to 2.15 ohm/sq.
+- The core M6 stripes are 0.416 um wide with ten V6 cuts at each M7 crossing,
+  for the current that the macros in the macro row spread sideways to the
+  pairs.
+
+The table below gives the expected shares in mV from a study of the routed
+layout with the powers of R15 (``ir_decompose.py --layout``), at the worst
+slice and at the worst point, a state register file in the inner columns.
+
+=================== ============ ============ =============== ===============
+Part                VDD, DL5     VSS, DL2     VDD, state      VSS, state
+                                              bank 5          bank 3
+=================== ============ ============ =============== ===============
+M7 feed region      5.6          5.9          4.5             5.6
+M7 run              0.5          0.4          3.0             3.1
+M6                  3.2          2.6          3.9             4.0
+M5                  0.9          0.8          3.0             2.4
+V6                  1.2          1.2          1.4             1.2
+V4, V5              0.6          0.8          0.5             0.5
+macro pins (M4)     1.3          0.6          1.0             0.6
+cell rails and V1   0.2          0.2          0.4             0.5
+total               13.5         12.4         17.6            17.9
+=================== ============ ============ =============== ===============
+
+Two other levers were weighed in the same study. A third M7 strap in every
+12 um period, VDD and VSS in turn, took the M7 share to 25.9% and gave 19.0
+and 19.2 mV with 0.288 um M6, against 17.6 and 17.9 mV for the wider M6 at
+20.9% of M7, so the M7 tracks stay free for the buses. The standard cells
+give 2.5 to 3.7 mV at the worst point, so the logic centre keeps its
+density. The drop that the sign-off check measures on the final layout is in
+the run table.
 
 15 Clocking and Timing Budgets
 ==============================

@@ -51,14 +51,25 @@ add_pdn_stripe -grid core -layer M7 -width $m7_strap_width -pitch $supply_pitch 
 add_pdn_stripe -grid core -layer M7 -width $m7_strap_width -pitch $supply_pitch \
     -offset [expr {$m7_offset + $supply_pitch / 2.0}] -spacing $m7_spacing -starts_with POWER
 
-# The M6 pattern leaves VSS 6 um from the south edge and VDD 6.5 um from the
-# north edge, so every amp of those rails ran that far along its M7 strap
-# ends before it met the mesh. One more stripe of each rail right at its
-# far edge ties the mesh to the strap ends.
+# The M6 pattern puts VDD 0.5 um inside both core edges, but VSS 5.9 um
+# inside the south edge and 7.3 um inside the north edge, so every amp of VSS
+# ran that far along its M7 strap ends before it met the mesh. One more VSS
+# stripe near each edge, 0.64 um inside the outermost VDD stripe, ties the
+# mesh to the strap ends.
+set core_dy    [dbu_um [[$block getCoreArea] dy]]
+set vdd_last   [expr {0.513 + $m6_strap_pitch * floor(($core_dy - 0.513) / $m6_strap_pitch)}]
+set edge_gap   0.639
 add_pdn_stripe -grid core -layer M6 -width $m6_strap_width -pitch $supply_pitch -number_of_straps 1 \
-    -offset [expr {4.0 * $m6_strap_width}] -nets VSS
+    -offset [expr {0.513 + $edge_gap}] -nets VSS
 add_pdn_stripe -grid core -layer M6 -width $m6_strap_width -pitch $supply_pitch -number_of_straps 1 \
-    -offset [expr {[dbu_um [[$block getCoreArea] dy]] - 1.5 * $m6_strap_width}] -nets VDD
+    -offset [expr {$vdd_last - $edge_gap}] -nets VSS
+
+# Stream band: the delay-line slices draw 8 mA each from 6 x 17 um. M6 at a
+# fifth of the core pitch spreads that current over several M7 pairs and
+# puts it on M7 close to the south strap ends.
+set band_count [expr {int(floor($m6_band_height / $m6_band_pitch))}]
+add_pdn_stripe -grid core -layer M6 -width $m6_band_width -pitch $m6_band_pitch -offset 0.513 \
+    -spacing [expr {$m6_band_pitch / 2.0 - $m6_band_width}] -number_of_straps $band_count -starts_with POWER
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
@@ -71,8 +82,20 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch $m6_m7_cut_pitch
 # Macro grid
 # ============================================================================
 
-# Denser M5 over every macro, joined to its M4 supply stripes below and to
-# the core grid's M6 above.
+# The drop analysis draws a macro's current from its M4 stripes at the
+# macro's centre column. Over the delay-line slices VSS runs on M5 exactly
+# there, with VDD 0.675 um to each side, so that neither rail rides M4 to
+# its strap.
+set slice_centre [expr {[dbu_um [[[ord::get_db] findMaster fakeregfile_32x46] getWidth]] / 2.0}]
+define_pdn_grid -name delay_line -macro -cells fakeregfile_32x46 -voltage_domains CORE
+add_pdn_stripe -grid delay_line -layer M5 -width $m5_strap_width -pitch $m5_slice_pitch \
+    -offset [expr {$slice_centre - $m5_slice_pitch}] -spacing [expr {$m5_slice_pitch / 2.0 - $m5_strap_width}] \
+    -number_of_straps 3 -starts_with GROUND
+add_pdn_connect -grid delay_line -layers {M4 M5}
+add_pdn_connect -grid delay_line -layers {M5 M6}
+
+# Denser M5 over every other macro, joined to its M4 supply stripes below and
+# to the core grid's M6 above.
 define_pdn_grid -name macros -macro -default -voltage_domains CORE
 add_pdn_stripe -grid macros -layer M5 -width $m5_strap_width -pitch $m5_macro_pitch -offset 0.300 \
     -spacing [expr {$m5_macro_pitch / 2.0 - $m5_strap_width}] -starts_with POWER

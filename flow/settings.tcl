@@ -85,8 +85,9 @@ set macro_halo        1.08
 set pin_channel       5.4
 set state_gap         2.16
 
-# Delay-line macros sit in the stream band this far above the core edge.
-set delay_line_y      10.8
+# Delay-line macros sit on the south edge of the stream band, just clear of
+# the core edge by their halo.
+set delay_line_y      1.08
 
 # Pins
 set pin_layer         M5
@@ -115,11 +116,15 @@ set supply_pitch      12.0
 set vdd_offset        5.4
 set vss_offset        6.6
 set m7_strap_width    0.544
-set m6_strap_width    0.288
+set m6_strap_width    0.416
 set m6_strap_pitch    10.8
-set m5_strap_width    0.312
+set m5_strap_width    0.6
 set m5_strap_pitch    5.4
 set m5_macro_pitch    2.7
+set m5_slice_pitch    1.35
+set m6_band_pitch     2.16
+set m6_band_width     0.288
+set m6_band_height    25.92
 set m6_m7_cut_pitch   {0.34 0.08}
 
 # ============================================================================
