@@ -16,19 +16,36 @@ M7_WIDTH = 0.544
 def lef_rules(path):
     rules = {}
     layer = None
+    in_table = False
     with open(path) as handle:
         for line in handle:
-            words = line.split()
+            words = line.replace(";", " ; ").split()
             if words[:1] == ["LAYER"] and len(words) == 2:
                 layer = words[1]
-                rules.setdefault(layer, {})
+                rules.setdefault(layer, {"table": []})
             elif words[:1] == ["END"] and layer and words[1:2] == [layer]:
                 layer = None
-            elif layer and words[:1] in (["WIDTH"], ["SPACING"]) and len(words) >= 2:
+            elif layer and words[:1] == ["SPACINGTABLE"]:
+                in_table = True
+            elif layer and in_table:
+                # Spacing by the width of the wider wire, at any parallel run
+                if words[:1] == ["WIDTH"] and len(words) >= 3:
+                    rules[layer]["table"].append((float(words[1]), float(words[2])))
+                if ";" in words:
+                    in_table = False
+            elif layer and words[:1] in (["WIDTH"], ["SPACING"]) and len(words) >= 3 and words[2] == ";":
                 rules[layer].setdefault(words[0].lower(), float(words[1]))
             elif layer and words[:1] == ["DIRECTION"]:
                 rules[layer]["direction"] = words[1]
     return rules
+
+
+def wide_spacing(rule, width):
+    spacing = rule["spacing"]
+    for table_width, table_spacing in rule["table"]:
+        if width >= table_width:
+            spacing = max(spacing, table_spacing)
+    return spacing
 
 
 def read_def(path):
@@ -84,7 +101,6 @@ def share(layer, rules, units, die, tracks, stripes):
     axis = "X" if vertical else "Y"
     start, count, step = tracks[layer][axis]
     track_width = rules[layer]["width"] * units
-    spacing = rules[layer]["spacing"] * units
     length = (die[3] - die[1]) if vertical else (die[2] - die[0])
     blocked = 0
     for index in range(count):
@@ -99,6 +115,7 @@ def share(layer, rules, units, die, tracks, stripes):
                 centre, low, high = y1, min(x1, x2), max(x1, x2)
             else:
                 continue
+            spacing = wide_spacing(rules[layer], width / float(units)) * units
             if abs(position - centre) < width / 2 + spacing + track_width / 2:
                 intervals.append((low, high))
         blocked += merged_length(intervals)
