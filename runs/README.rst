@@ -9,15 +9,15 @@ Vouzela-FW Runs
 1 Table of Runs
 ===============
 
-Each run below was made with the flow at 8 threads. Setup is taken at the
-slow corner (SS, 5% OCV, 35 ps setup uncertainty) and hold at the fast one
-(FF, 8 ps hold uncertainty). R01 to R03 have ideal clocks, so no hold,
-overflow or DRC figure exists for them. From R04 on, slacks are those of the
-router's own extraction after detailed routing where the run got there, and
-of global routing otherwise. Overflow counts the tracks over the derated
-capacity at the end of global routing, and DRC the detailed router's markers.
-Areas are standard cells plus macros as synthesis reports them up to R03,
-and the movable cells at global routing after that.
+Each run below was made with the flow at 8 threads, but for R16a to R16e at 4.
+Setup is taken at the slow corner (SS, 5% OCV, 35 ps setup uncertainty) and
+hold at the fast one (FF, 8 ps hold uncertainty). R01 to R03 have ideal
+clocks, so no hold, overflow or DRC figure exists for them. From R04 on,
+slacks are those of the router's own extraction after detailed routing where
+the run got there, and of global routing otherwise. Overflow counts the tracks
+over the derated capacity at the end of global routing, and DRC the detailed
+router's markers. Areas are standard cells plus macros as synthesis reports
+them up to R03, and the movable cells at global routing after that.
 
 ==== ================================ =============== ========== ========= ====== ========= ===== ===========
 Run  Change                           Stage reached   WNS (ps)   TNS (ps)  Hold   Overflow  DRC   Area (um2)
@@ -40,6 +40,13 @@ R13b edge M6 stripes, dense M6 on DL  final           +70 (GR)   0         +9.6 
 R13c edge M6 stripes, no DL grid      final           see R14    0         ---    ---       0     ---
 R14  grid of R13c, whole sign-off     sign-off        +89        0         +9.1   4         0     7,565
 R15  frozen outline, whole sign-off   sign-off        +63        0         +7.7   6         0     7,528
+R16a slices on the core edge, band M6 final           +50        0         +8.7   2         0     ---
+R16b R16a with slices at 10.8 um      final           +55        0         +9.0   11        0     ---
+R16c R16a with M5 0.6 um              final           +59        0         +8.7   11        0     ---
+R16d R16c with core M6 0.416 um       final           +81        0         +9.6   12        0     ---
+R16e R16c with a third M7 strap       final           +40        0         +10.4  15        0     ---
+R17  grid of R16d, power and drop     final, sign-off +81        0         +9.6   12        0     ---
+R18  R17 from a clean build, whole    sign-off        +97        0         +7.2   12        0     7,561
 ==== ================================ =============== ========== ========= ====== ========= ===== ===========
 
 2 R01 and R02: Cell Count and the Parse Window
@@ -367,4 +374,93 @@ router markers               0            0
 The taller die lengthens the straps by 4%, which shows in the drop. The own
 checks pass as in R14 (47,975 placed cells, 16 chains, 28 strap pairs, M6
 7.4% and M7 20.7% of tracks, no shape above M7).
+
+13 R16: Grid Designed from the Drop Decomposition
+=================================================
+
+The drop of R15 was split with ``scripts/ir_decompose.py``, which solves the
+run's own resistive network with its instance powers (within 0.004 mV of the
+run) and gives each resistor's share of the drop at a probe node. The
+specification's power grid section gives the tables. At the worst slice the
+drop was M6 8 to 10 mV, M7 12 to 17 mV, M5 3 to 6 mV, and 24.5 to 31.3 mV of
+it came from the slices' own load. VSS read 11 mV more than VDD because its
+outermost north M6 stripe lay 7.3 um inside the edge, its M6 stripes crossed
+the slices 5.4 um further north, and the analysis draws a macro's current at
+its centre column, where only VDD had an M5 strap.
+
+Five layouts were built to the final stage at 4 threads from that
+decomposition and studied with the powers of R15 (``--layout``). All routed
+with no marker. The strap shares are those of the strap share script as it
+counts since R19, with the 0.072 um spacing next to wide wires.
+
+==== ================================================= ========= ========= ====== ======
+Run  Grid and floorplan                                VDD (mV)  VSS (mV)  M6     M7
+==== ================================================= ========= ========= ====== ======
+R16a slices on the core edge, M6 at 2.16 um over the   22.8      22.1      15.8%  22.9%
+     lowest 25.9 um, VSS on M5 at each slice's
+     centre column, VSS edge stripes at both edges
+R16b R16a with the slices at 10.8 um (band 36.7 um)    24.7      24.1      18.5%  22.9%
+R16c R16a with M5 0.6 um                               19.7      19.8      15.8%  22.9%
+R16d R16c with core M6 0.416 um                        17.6      17.9      18.0%  23.0%
+R16e R16c with a third M7 strap in every period        19.0      19.2      15.8%  28.5%
+==== ================================================= ========= ========= ====== ======
+
+Moving the slices to the core edge took their own drop from 21.7 to 13.6 mV
+(R16b against R16a), and after that the worst point moved to the state
+register files of the inner columns, which M5 and M6 width serve more than a
+third M7 strap. R16d is the grid that the flow now builds.
+
+14 R17: Power and Drop on the New Grid
+======================================
+
+R17 is R16d built at 8 threads (the same layout to the picosecond: setup
++80.6 ps at SS, hold +9.6 ps at FF, 12 tracks of global-route overflow, no
+marker) and judged with ``signoff run --only power,ir``:
+
+.. code-block:: text
+
+   PASS  power        4 of 4 items passed, 508 s
+   ir: drop/VDD 2.49% (17.5 mV), drop/VSS 2.55% (17.8 mV)
+   fail pending/drop/VDD: nothing fails under the pending row vouzela_fw:ir:drop/VDD: remove the row
+   figures: power_mw=100.51
+
+The two pending rows were removed. The study of R16d had given 17.6 and
+17.9 mV with the powers of R15, against 17.5 and 17.8 mV measured.
+
+15 R18: Whole Sign-Off from a Clean Build
+=========================================
+
+R18 is ``make signoff`` from an empty build folder on the grid of R17 (20.5
+minutes, synthesis to GDS and every check). It is the first SIGNOFF PASS:
+
+.. code-block:: text
+
+   PASS  ir           2 of 2 items passed
+         drop/VDD: 2.495 % (at most 3), 17.5 mV at u_flow_state.g_state_bank[5]
+         drop/VSS: 2.5486 % (at most 3), 17.8 mV at u_flow_state.g_state_bank[3]
+   PASS  slack        36 of 36 items passed
+         setup/func/SS 0.097406 ns, hold/func/SS 0.02453 ns
+   PASS  clocks       port_skew/func/SS/clk 0.014852 ns (at most 0.0588), slew 25.09 ps
+   PASS  drc          ran 258 rules
+   SIGNOFF PASS vouzela_fw: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+============================ ============ ============
+Figure                       R15          R18
+============================ ============ ============
+setup slack, SS              +63 ps       +97 ps
+hold slack (worst mode)      +7.7 ps      +7.2 ps
+port register skew           14.7 ps      14.9 ps
+clock slew, TT               24.5 ps      25.1 ps
+workload power               100.8 mW     100.5 mW
+drop VDD / VSS               4.35 / 5.89% 2.50 / 2.55%
+strap share M6 / M7          7.4 / 20.7%  18.0 / 23.0%
+global-route overflow        6 tracks     12 tracks
+router markers               0            0
+============================ ============ ============
+
+The strap shares of R15 were counted with the minimum spacing, those of R18
+with the wide-wire spacing (0.072 um). The own checks pass: no unknown control
+output after either reset in three runs, 16 chains of 496 to 497 flops shift,
+no SLVT among 48,395 cells, no shape on M8, M9, V7 or V8, and the strap shares
+within their limits.
 

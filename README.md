@@ -14,33 +14,32 @@ SRAM macros.
 
 The picture shows the routed block with the supply straps hidden: key and
 policy banks along the north edge, the state register files and the
-displacement table at the centre, the seven delay-line slices above their
-lanes in the south band, and the stream pins on the south edge.
+displacement table at the centre, the seven delay-line slices on the south
+core edge above their lanes, and the stream pins on the south edge.
 
 ## Targets and results
 
-The design is **not signed off**. The whole sign-off run on the frozen
-outline (`make signoff`, run R15 in `runs/`, on the RTL of commit 67c7fd8, frozen since)
-ends SIGNOFF OPEN: 27 checks pass and the static IR drop fails, as
-`signoff/pending` lists. The RTL is frozen: from now on an RTL change needs a
-reason from a report, a review or a failing test. Figures resting on the
-SRAM and register-file views are estimates, since those views are typical
-only.
+The whole sign-off run from a clean build (`make signoff`, run R18 in
+`runs/`, on the RTL of commit 67c7fd8, frozen since) ends **SIGNOFF PASS**
+with 28 checks passed, and every own script passes. `signoff/pending` is
+empty. The RTL is frozen: from now on an RTL change needs a reason from a
+report, a review or a failing test. Figures resting on the SRAM and
+register-file views are estimates, since those views are typical only.
 
-| Target | Goal | Measured (R15 unless named) | Status |
+| Target | Goal | Measured (R18 unless named) | Status |
 |---|---|---|---|
-| Core clock, SS with 5% OCV | 1.176 ns (850 MHz) | setup slack +63 ps, extracted, both modes | met |
-| Hold, SS, TT and FF | 0 or more | +7.7 ps worst | met |
+| Core clock, SS with 5% OCV | 1.176 ns (850 MHz) | setup slack +97 ps, extracted, both modes | met |
+| Hold, SS, TT and FF | 0 or more | +7.2 ps worst | met |
 | Throughput | 425 Mframes/s | 425.17 Mframes/s (bench `workload`) | met |
 | First beat in to first beat out | at most 20 cycles | 19 cycles (bench `workload`) | met |
-| Cells | about 50,000 | 35,406 synthesized, 47,975 placed with scan, tree and repair | window at its 160-byte maximum (R01, R02) |
+| Cells | about 50,000 | 35,406 synthesized, 48,395 placed with scan, tree and repair | window at its 160-byte maximum (R01, R02) |
 | SLVT share | at most 32% | 0% | met |
 | Outline | 2.5:1 at 46% | 332.64 x 133.11 um, 45.9% | frozen at R14 |
 | Scan chains | 16 within 10% of mean | 16 chains of 496 to 497 flops, all shift | met |
-| Static IR drop | at most 3% per rail | VDD 4.35%, VSS 5.89% | **open** |
-| Strap tracks | M7 at most 30%, M6 at most 20% | M7 20.7%, M6 7.4% | met |
+| Static IR drop | at most 3% per rail | VDD 2.50%, VSS 2.55% (17.5 and 17.8 mV) | met |
+| Strap tracks | M7 at most 30%, M6 at most 20% | M7 23.0%, M6 18.0% | met |
 | No shape on M8, M9, V7, V8 | none | none | met |
-| Port register skew | 40 ps of the mean | 14.7 ps | met |
+| Port register skew | 40 ps of the mean | 14.9 ps | met |
 | DRC, LVS, routing | clean | clean, 0 router markers | met |
 | Coverage | 90% lines and branches | 100% and 100% | met |
 | Mutants | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 | met |
@@ -54,6 +53,7 @@ only.
 | `make signoff` | `make final`, then the whole sign-off run and every own check |
 | `make model` | the Murphi models of the flow-state rules (outside CI, needs the `rumur` package) |
 | `make picture` | the README's layout picture from the final layout |
+| `make ir-decompose RUN=build/signoff/NAME` | the static drop of a sign-off run split by grid part and by load (a study, `scripts/README.rst`) |
 
 The build folder `build/` is made by the flow. Every result can be rebuilt
 from the committed files.
@@ -67,6 +67,7 @@ from the committed files.
   versions, commands and the steps that each runs are in `tools/README.rst`.
 - OpenROAD (pictures), Verilator (bench), Python 3, GNU make, and the ASAP7
   platform of OpenROAD-flow-scripts in `$FLOW_HOME`.
+- SciPy, for the drop decomposition study (`make ir-decompose`) alone.
 
 ## Layout of the repository
 
