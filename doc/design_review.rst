@@ -14,6 +14,11 @@ led to the fix given, which the specification now states. The last column
 names the testbench run, check or flow step that covers it (testbench runs are
 described in the testbench's own notes).
 
+The floorplan and grid that closed the static drop (specification, sections
+Bands and Power Grid) changed the plan, and were reviewed the same way by one
+reader with the requirements and the changed plan alone. Findings G-1 to G-6
+are that review's.
+
 1 Findings
 ==========
 
@@ -81,26 +86,55 @@ The table lists each finding with its severity.
    * - R-2
      - A tagged frame shares the untagged profile, but its fields lie four bytes later, so the key takes the wrong bytes.
      - high
-     - Each selector has a tag shift bit run ``mixed``: tagged and untagged that adds 4 to its offset in a tagged frame, in the RTL, the model and the table compiler.
-     - frames of one profile
+     - Each selector has a tag shift bit that adds 4 to its offset in a tagged frame, in the RTL, the model and the table compiler.
+     - run ``mixed``: tagged and untagged frames of one profile
    * - R-3
      - A frame of one EtherType whose selected bytes equal another profile's stored key hits it and updates its state.
      - high
-     - The policy word holds the profile run ``mixed``: profile mismatch frame number, and a hit requires it to equal the frame's.
-     - with an equal key
+     - The policy word holds the profile number, and a hit requires it to equal the frame's.
+     - run ``mixed``: profile mismatch with an equal key
    * - R-4
      - One lost egress cycle holds ingress ready low for about 18 cycles and halves throughput.
      - high
-     - Ingress ready counts the beats ahead of a new beat, so each lost stall egress cycle costs one ingress cycle.
-     - run ``stalls``: ready cycles lost per
+     - Ingress ready counts the beats ahead of a new beat, so each lost egress cycle costs one ingress cycle.
+     - run ``stalls``: ready cycles lost per stall
    * - R-5
      - An asynchronously asserted reset reaches synchronously reset flops at different edges, so a table write can hit entry 0.
      - high
-     - Each reset passes two plain flops run ``resets``; sign-off ``timing`` before it drives any register, so and ``crossings`` on the reset paths both edges are timed. The raw port only closes the handshake outputs.
-     -
+     - Each reset passes two plain flops before it drives any register, so both edges are timed. The raw port only closes the handshake outputs.
+     - run ``resets``; sign-off ``timing`` and ``crossings`` on the reset paths
    * - R-6
      - The first drop analysis read 9.9% on VDD at the state register files, with 150 mW of which 134 mW in the macros: each macro clock pin draws its Liberty energy on every edge, enabled or not, and every lookup, policy and state macro was clocked in every cycle.
      - high
      - The wrappers gate each SRAM clock and each register-file port clock with the access enable, which cuts the macro clock power by about half at full traffic. The delay-line register files, used in every cycle of traffic, keep a free clock. The grid is strengthened for the rest.
      - sign-off ``power`` and ``ir`` on the bench's workload; bench runs on RTL and gate-level simulation
-
+   * - G-1
+     - The requirements list the drop among the targets at SS, 0.63 V, where 3% is 18.9 mV. If the 101 mW of the workload were drawn at 0.63 V, the worst point of the grid study (17.9 mV at 0.7 V) would reach 19.9 mV.
+     - high
+     - The locked limits judge the drop at the typical corner with that corner's workload power, and the macros have typical views only. The V6 cuts of G-4 took the worst point of the study to 16.9 mV, so even the bound of G-1 (all power drawn at 0.63 V) stays at 18.8 mV, within 18.9 mV. The specification states the bound.
+     - sign-off ``ir``; grid study of the final layout
+   * - G-2
+     - The requirements' macro figures sum to 41 mW, but the grid is sized for 84 mW of macro power, 5.7 mW per delay-line slice instead of 1 mW.
+     - med.
+     - None to the grid: the locked limits add each figure to the macro's Liberty power, which the sign-off power check computes. The specification now states that basis and the corrected sums.
+     - sign-off ``power`` and ``ir``
+   * - G-3
+     - The strap shares were counted with the 0.032 um minimum spacing, but the kit wants 0.072 um next to wires wider than 0.032 um, so M6 is at about 18% and M7 at about 23.5%, not 15.4% and 20.9%.
+     - med.
+     - The strap share script reads the spacing table and counts a track as taken within half the strap width plus that spacing: M6 18.0% and M7 23.0%, within 20% and 30%.
+     - strap share script in CI and ``make signoff``, with its bad grid
+   * - G-4
+     - The 0.34 x 0.08 um V6 cut pitch put 10 cuts on a 0.416 x 0.544 um crossing, where the 45 nm V6 spacing allows far more, so V6 took 1.2 to 1.4 mV.
+     - low
+     - Cut pitch 0.08 um both ways: 35 cuts on each such crossing and 21 on a 0.288 um stripe. V6 now takes 0.4 mV at the worst point.
+     - sign-off ``drc`` and ``ir`` on the final layout
+   * - G-5
+     - The delay-line macros on the core edge seem to have no hold-buffer channel in front of their pin edge, with their registers a few um away.
+     - low
+     - None: the floorplan keeps the 5.4 um soft channel in front of the pin edge of every macro, the delay-line macros included. The specification now says so.
+     - sign-off hold at the fast corner in both modes
+   * - G-6
+     - The M5 pattern over a slice was described two ways, six straps or three, which blocks 86 or 44 of the 126 M5 tracks over it.
+     - low
+     - The specification gives the six strap positions. The stream pins below a slice reach their registers over it on the M5 tracks between the straps.
+     - sign-off ``routing`` and ``drc``; the router's marker count

@@ -624,8 +624,10 @@ The die is organized in three bands.
 - The stream band along the south edge holds the seven delay-line macros on
   the core edge, clear of it by their 1.08 um halo, each over the lanes whose
   bits it stores (DL3 over the control group) and centred under the nearest
-  M7 supply pair. The capture and egress registers of each lane sit beside
-  and above the macros, within about 20 um of their pins.
+  M7 supply pair. Like every macro they keep a 5.4 um channel free of logic
+  in front of their pin edge. The capture and egress registers of each lane
+  sit beside and above the macros, within about 20 um of their pins, and the
+  pins below a macro reach them over it on M5.
 
 13.3 Pins
 ---------
@@ -661,34 +663,41 @@ M7          0.544 um  12 um per pair  VDD at 12k + 5.4 um, VSS at 12k + 6.6 um
                                       supply pins at their ends
 M7          0.544 um  12 um per pair  inner pairs 6 um east of those, ending at
                                       the core edge, so not pins (all M7 straps
-                                      20.9% of tracks)
+                                      23.0% of tracks)
 M6          0.416 um  10.8 um         horizontal, VDD 0.5 um inside both core
                                       edges, and one more VSS stripe 0.64 um
                                       inside the outermost VDD stripe at each
                                       edge
 M6          0.288 um  2.16 um         the lowest 25.9 um of the core, over the
-                                      delay-line slices (all M6 straps 15.4% of
+                                      delay-line slices (all M6 straps 18.0% of
                                       tracks)
 M5          0.6 um    5.4 um          vertical conductance beside M7, at 2.7 um
                                       over the macros
-M5          0.6 um    1.35 um         three of each rail over each delay-line
-                                      slice, VSS on the slice's centre column and
-                                      VDD 0.675 um to each side
+M5          0.6 um    1.35 um         over each delay-line slice, VSS at 1.69,
+                                      3.04 (the centre column) and 4.39 um and
+                                      VDD at 2.365, 3.715 and 5.065 um from the
+                                      slice's west edge
 M1, M2      rails     0.27 um rows    standard-cell rails
 =========== ========= =============== ===========================================
 
-Each crossing of a 0.416 um M6 stripe and an M7 strap has ten V6 cuts, at the
-0.34 x 0.08 um cut pitch that the V6 spacing rule needs, and a 0.288 um
-stripe six.
+A track counts as taken by a strap when a minimum-width wire on it would
+come closer to the strap than the spacing rule allows, which is 0.072 um next
+to any wire wider than 0.032 um on M6 and M7. Each crossing of a 0.416 um M6
+stripe and an M7 strap has 35 V6 cuts, and a 0.288 um stripe 21, at a
+0.08 um cut pitch that keeps the cuts 48 nm apart against the 45 nm of the V6
+spacing rule.
 
 14.2 Budget
 -----------
 
-The limit is 3% of 0.7 V, 21 mV per rail. The workload draws 101 mW, 144 mA
-per rail, of which the macros take 84 mW: 40 mW in the seven delay-line slices
-(5.7 mW each on 6.1 x 16.8 um, since they are clocked in every cycle of
-traffic), 18 mW in the eight state register files and 27 mW in the key,
-policy and displacement macros.
+The drop is judged at the typical corner, where the limit is 3% of 0.7 V,
+21 mV per rail, with the power of the testbench's workload. Each macro draws
+its Liberty power plus the requirements' figure for its kind (3, 2, 1.5 and
+1 mW), which the sign-off limits add to it. The workload then draws 101 mW,
+144 mA per rail, of which the macros take 84.4 mW: 40.0 mW in the seven
+delay-line slices (5.7 mW each on 6.1 x 16.8 um, since they are clocked in
+every cycle of traffic), 17.7 mW in the eight state register files and
+26.7 mW in the key, policy and displacement macros.
 
 For a load spread evenly over a die of height H = 133.1 um and width
 W = 332.6 um, fed along both long edges, the worst drop is
@@ -753,36 +762,43 @@ Each change below answers one part of that table.
   side, so neither rail rides M4 to its strap.
 - One VSS stripe sits 0.64 um inside the outermost VDD stripe at each edge.
 - M5 is 0.6 um wide, which takes the vertical metal from 2.85 to 2.15 ohm/sq.
-- The core M6 stripes are 0.416 um wide with ten V6 cuts at each M7 crossing,
-  for the current that the macros in the macro row spread sideways to the
-  pairs.
+- The core M6 stripes are 0.416 um wide, for the current that the macros in
+  the macro row spread sideways to the pairs, and each M6 and M7 crossing has
+  35 V6 cuts.
 
 The table below gives the expected shares in mV from a study of the routed
-layout with the powers of R15 (``ir_decompose.py --layout``), at the worst
-slice and at the worst point, a state register file in the inner columns.
+layout with the powers of its own power-and-drop run (``ir_decompose.py
+--layout``, run table R17 and R19), at the worst slice and at the worst point,
+a state register file in the inner columns.
 
 =================== ============ ============ =============== ===============
 Part                VDD, DL5     VSS, DL2     VDD, state      VSS, state
-                                              bank 5          bank 3
+                                              bank 3          bank 3
 =================== ============ ============ =============== ===============
-M7 feed region      5.6          5.9          4.5             5.6
-M7 run              0.5          0.4          3.0             3.1
-M6                  3.2          2.6          3.9             4.0
-M5                  0.9          0.8          3.0             2.4
-V6                  1.2          1.2          1.4             1.2
-V4, V5              0.6          0.8          0.5             0.5
-macro pins (M4)     1.3          0.6          1.0             0.6
-cell rails and V1   0.2          0.2          0.4             0.5
-total               13.5         12.4         17.6            17.9
+M7 feed region      5.5          5.7          4.3             5.4
+M7 run              0.5          0.3          2.8             3.1
+M6                  3.0          2.5          3.9             4.0
+M5                  1.0          0.8          3.2             2.5
+V6                  0.4          0.4          0.4             0.4
+V4, V5              0.7          0.8          0.4             0.5
+macro pins (M4)     1.3          0.7          0.9             0.7
+cell rails and V1   0.1          0.1          0.5             0.5
+total               12.5         11.3         16.5            16.9
 =================== ============ ============ =============== ===============
 
-Two other levers were weighed in the same study. A third M7 strap in every
-12 um period, VDD and VSS in turn, took the M7 share to 25.9% and gave 19.0
-and 19.2 mV with 0.288 um M6, against 17.6 and 17.9 mV for the wider M6 at
-20.9% of M7, so the M7 tracks stay free for the buses. The standard cells
-give 2.5 to 3.7 mV at the worst point, so the logic centre keeps its
-density. The drop that the sign-off check measures on the final layout is in
-the run table.
+Two other levers were weighed in the same way (run table, R16). A third M7
+strap in every 12 um period, VDD and VSS in turn, took M7 to 28.5% of its
+tracks and gained less than the wider M6, so the M7 tracks stay free for the
+buses. The standard cells give 2 to 3.5 mV at the worst point, so the logic
+centre keeps its density.
+
+The slow corner (0.63 V) has no drop analysis of its own, since the macros'
+views are typical only. Its dynamic current scales with the supply, which
+keeps the drop near the same fraction of it. As a bound, if every milliwatt of
+the typical workload were drawn at 0.63 V, the current would rise by 11% and
+the worst point of the study would reach 18.8 mV, within 3% of 0.63 V
+(18.9 mV). The drop that the sign-off check measures on the final layout is
+in the run table.
 
 15 Clocking and Timing Budgets
 ==============================

@@ -75,7 +75,8 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
-# Default via arrays between M6 and M7 break the V6 spacing rule
+# Default via arrays between M6 and M7 put their cuts 34 nm apart, and the
+# V6 spacing rule wants 45 nm, so the cuts go on a 0.08 um pitch both ways.
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch $m6_m7_cut_pitch
 
 # ============================================================================

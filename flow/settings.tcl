@@ -125,7 +125,7 @@ set m5_slice_pitch    1.35
 set m6_band_pitch     2.16
 set m6_band_width     0.288
 set m6_band_height    25.92
-set m6_m7_cut_pitch   {0.34 0.08}
+set m6_m7_cut_pitch   {0.08 0.08}
 
 # ============================================================================
 # Scan
