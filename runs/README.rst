@@ -47,6 +47,8 @@ R16d R16c with core M6 0.416 um       final           +81        0         +9.6 
 R16e R16c with a third M7 strap       final           +40        0         +10.4  15        0     ---
 R17  grid of R16d, power and drop     final, sign-off +81        0         +9.6   12        0     ---
 R18  R17 from a clean build, whole    sign-off        +97        0         +7.2   12        0     7,561
+R19  V6 cuts on a 0.08 um pitch       final           +81        0         ---    12        0     ---
+R20  R19 from a clean build, whole    sign-off        +80        0         +4.9   14        0     7,553
 ==== ================================ =============== ========== ========= ====== ========= ===== ===========
 
 2 R01 and R02: Cell Count and the Parse Window
@@ -463,4 +465,62 @@ with the wide-wire spacing (0.072 um). The own checks pass: no unknown control
 output after either reset in three runs, 16 chains of 496 to 497 flops shift,
 no SLVT among 48,395 cells, no shape on M8, M9, V7 or V8, and the strap shares
 within their limits.
+
+16 R19: V6 Cuts
+===============
+
+The review of the changed plan (design review, G-1 to G-6) found that the
+0.34 x 0.08 um cut pitch between M6 and M7 gave 10 cuts on a 0.416 x 0.544 um
+crossing, while the V6 spacing rule (45 nm) allows a 0.08 um pitch both ways.
+R19 is the grid of R17 with that pitch, built to the final stage at 4 threads
+and studied with the powers of R17. Each crossing now has 35 cuts (21 on a
+0.288 um stripe), and V6 takes 0.4 mV at the worst point instead of 1.2 to
+1.4 mV:
+
+======================== ============ ============
+Worst point              R17 (run)    R19 (study)
+======================== ============ ============
+VDD, state bank 5 or 3   17.5 mV      16.5 mV
+VSS, state bank 3        17.8 mV      16.9 mV
+======================== ============ ============
+
+The review also asked for the drop at the slow corner, where 3% of 0.63 V is
+18.9 mV. The macros have typical views only, so sign-off judges the typical
+corner, but even with every milliwatt of the typical workload drawn at
+0.63 V the VSS figure of R19 would rise by 11% to 18.8 mV.
+
+17 R20: Whole Sign-Off on the Final Grid
+========================================
+
+R20 is ``make signoff`` from an empty build folder on the grid of R19
+(19.5 minutes). It passes, with the drop 1 mV lower on each rail than in R18,
+as the study of R19 had given:
+
+.. code-block:: text
+
+   PASS  ir           2 of 2 items passed
+         drop/VDD: 2.3503 % (at most 3), 16.5 mV at u_flow_state.g_state_bank[3]
+         drop/VSS: 2.4153 % (at most 3), 16.9 mV at u_flow_state.g_state_bank[3]
+   PASS  drc          3 of 3 items passed
+   SIGNOFF PASS vouzela_fw: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+============================ ============ ============
+Figure                       R18          R20
+============================ ============ ============
+setup slack, SS              +97 ps       +80 ps
+hold slack (worst mode)      +7.2 ps      +4.9 ps
+port register skew           14.9 ps      14.8 ps
+clock slew, TT               25.1 ps      25.0 ps
+workload power               100.5 mW     100.5 mW
+drop VDD / VSS               2.50 / 2.55% 2.35 / 2.42%
+strap share M6 / M7          18.0 / 23.0% 18.0 / 23.0%
+global-route overflow        12 tracks    14 tracks
+router markers               0            0
+placed standard cells        48,395       48,571
+============================ ============ ============
+
+The worst hold path is now in shift mode at TT (u_csr.resp_rdata[12] to
+u_apb_if.apb_prdata[12], +4.9 ps). The own checks pass as in R18. With all
+workload power drawn at 0.63 V, the bound that the specification states, the
+worst point would read 18.8 mV, within 3% of 0.63 V.
 

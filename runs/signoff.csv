@@ -4,16 +4,16 @@ vouzela_fw,bench_frame_rate_mfps,425.17
 vouzela_fw,bench_latency_cycles,19
 vouzela_fw,bench_traffic_end_ns,19290.5
 vouzela_fw,bench_traffic_start_ns,14564.2
-vouzela_fw,cell_area_um2,7561.04
+vouzela_fw,cell_area_um2,7552.96
 vouzela_fw,core_area_um2,43276.4
 vouzela_fw,die_area_um2,44277.7
 vouzela_fw,excepted_endpoints,14918
 vouzela_fw,exceptions,17
-vouzela_fw,hold_slack_ns,0.007166
+vouzela_fw,hold_slack_ns,0.004941
 vouzela_fw,max_delays_ns,11.176
 vouzela_fw,period_ns,1.176
-vouzela_fw,power_mw,100.514
-vouzela_fw,setup_slack_ns,0.097406
+vouzela_fw,power_mw,100.495
+vouzela_fw,setup_slack_ns,0.080001
 vouzela_fw,synth_cells,35406
 vouzela_fw,timed_endpoints,36838
-vouzela_fw,wire_length_um,790657
+vouzela_fw,wire_length_um,791552

@@ -19,27 +19,27 @@ core edge above their lanes, and the stream pins on the south edge.
 
 ## Targets and results
 
-The whole sign-off run from a clean build (`make signoff`, run R18 in
+The whole sign-off run from a clean build (`make signoff`, run R20 in
 `runs/`, on the RTL of commit 67c7fd8, frozen since) ends **SIGNOFF PASS**
 with 28 checks passed, and every own script passes. `signoff/pending` is
 empty. The RTL is frozen: from now on an RTL change needs a reason from a
 report, a review or a failing test. Figures resting on the SRAM and
 register-file views are estimates, since those views are typical only.
 
-| Target | Goal | Measured (R18 unless named) | Status |
+| Target | Goal | Measured (R20 unless named) | Status |
 |---|---|---|---|
-| Core clock, SS with 5% OCV | 1.176 ns (850 MHz) | setup slack +97 ps, extracted, both modes | met |
-| Hold, SS, TT and FF | 0 or more | +7.2 ps worst | met |
+| Core clock, SS with 5% OCV | 1.176 ns (850 MHz) | setup slack +80 ps, extracted, both modes | met |
+| Hold, SS, TT and FF | 0 or more | +4.9 ps worst | met |
 | Throughput | 425 Mframes/s | 425.17 Mframes/s (bench `workload`) | met |
 | First beat in to first beat out | at most 20 cycles | 19 cycles (bench `workload`) | met |
-| Cells | about 50,000 | 35,406 synthesized, 48,395 placed with scan, tree and repair | window at its 160-byte maximum (R01, R02) |
+| Cells | about 50,000 | 35,406 synthesized, 48,571 placed with scan, tree and repair | window at its 160-byte maximum (R01, R02) |
 | SLVT share | at most 32% | 0% | met |
 | Outline | 2.5:1 at 46% | 332.64 x 133.11 um, 45.9% | frozen at R14 |
 | Scan chains | 16 within 10% of mean | 16 chains of 496 to 497 flops, all shift | met |
-| Static IR drop | at most 3% per rail | VDD 2.50%, VSS 2.55% (17.5 and 17.8 mV) | met |
+| Static IR drop | at most 3% per rail | VDD 2.35%, VSS 2.42% (16.5 and 16.9 mV) | met |
 | Strap tracks | M7 at most 30%, M6 at most 20% | M7 23.0%, M6 18.0% | met |
 | No shape on M8, M9, V7, V8 | none | none | met |
-| Port register skew | 40 ps of the mean | 14.9 ps | met |
+| Port register skew | 40 ps of the mean | 14.8 ps | met |
 | DRC, LVS, routing | clean | clean, 0 router markers | met |
 | Coverage | 90% lines and branches | 100% and 100% | met |
 | Mutants | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 | met |
