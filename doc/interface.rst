@@ -157,7 +157,7 @@ result is that of one order or the other, never a mix.
    * - ``rst_n`` during an APB access
      - Performed before ``rst_n``: completes without error. Reaching the core in reset: ends with ``apb_pslverr``, no effect.
    * - ``rst_n`` during stream traffic
-     - ``s_axis_tready`` and ``m_axis_tvalid`` fall at once and no transfer completes while ``rst_n`` is low. The egress frame in progress ends without ``tlast``. Frames inside are lost.
+     - ``s_axis_tready`` and ``m_axis_tvalid`` fall at once and no transfer completes while ``rst_n`` is low. The egress frame in progress ends without ``tlast``. Frames inside are lost. A frame's state update is written only if its write-back edge comes before the edge at which the core enters reset (the third ``clk`` edge with ``rst_n`` low), so a frame whose write-back falls on that edge or later leaves its entry unchanged.
    * - ``presetn`` during an APB access
      - ``apb_pready`` falls at once. The access is abandoned and its effect in the core, if it was performed, stays.
    * - ``presetn`` during stream traffic

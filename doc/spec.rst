@@ -62,14 +62,17 @@ Unit                Function
 1.2 Parameter
 -------------
 
-``PARSE_WINDOW_BYTES`` sets the parse window. It is a multiple of 32 from 96 to
-160. It was planned at 128 and is set to 160, the value that comes nearest the
-planned 50,000 cells: the first synthesis gave 32,281 cells at 128 bytes and
-35,319 at 160 (records in the run table). The count stays short of the plan at
-the end of the range, while the standard-cell area (5,347 um2) matches the
-planned 5,500 um2. The window holds ``W = PARSE_WINDOW_BYTES /
-32`` beats, and the fixed delay is ``L = 14 + W`` cycles (18 at 128 bytes, 19 at
-160 bytes).
+``PARSE_WINDOW_BYTES`` sets the parse window. It is a multiple of 32 from 96
+to 160. It was planned at 128 and is set to 160, the value that comes nearest
+the planned 50,000 cells: the first synthesis gave 32,281 cells at 128 bytes
+and 35,319 at 160 (records in the run table). The count stays short of the
+plan at the end of the range, while the standard-cell area (5,347 um2) matches
+the planned 5,500 um2, so the plan counted the same logic in smaller cells
+(0.11 um2 a cell on average, against 0.15 um2 in the synthesized netlist). The
+planned count is therefore corrected to the design's own at 160 bytes: 35,400
+cells after synthesis and 48,400 placed with scan, the clock tree and repair
+(run table, R18). The window holds ``W = PARSE_WINDOW_BYTES / 32`` beats, and
+the fixed delay is ``L = 14 + W`` cycles (18 at 128 bytes, 19 at 160 bytes).
 
 2 Frame Stream
 ==============
@@ -539,6 +542,9 @@ Reset       Minimum      Effect alone
                          inside are lost. An egress frame in progress ends with
                          ``m_axis_tvalid`` low and no ``tlast``, and the receiver
                          discards it. The table macros keep their contents.
+                         A state update is written only if its write-back edge
+                         comes before the edge at which the core enters reset
+                         (the third ``clk`` edge with ``rst_n`` low).
                          APB accesses that reach the core while it is in reset
                          end with ``apb_pslverr`` and have no effect. An access
                          already performed completes normally.

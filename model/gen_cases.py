@@ -22,7 +22,8 @@ from fw_model import (CTRL_AGE_ENABLE, CTRL_ENABLE, CTRL_MONITOR, ID_VALUE, REG_
                       REG_AGE_POINTER, REG_AGE_TIMEOUT, REG_CTRL, REG_TIME_NOW,
                       REG_HASH_SEED, REG_ID, REG_STAGE, REG_TABLE_CMD,
                       REG_TIME_PRESCALE, TABLE_DISP, TABLE_KEY, TABLE_POLICY, TABLE_STATE,
-                      CLOSED, MISS, PASS, RATE, TICK_HALF, PARSE_WINDOW_BYTES, WINDOW_BEATS,
+                      CLOSED, ENTRIES, MISS, PASS, RATE, TICK_CYCLES, TICK_HALF,
+                      PARSE_WINDOW_BYTES, WINDOW_BEATS,
                       Frame, Policy, Profile, State, hash_key, parse, reg_count, reg_match,
                       reg_sel, table_cmd)
 from fw_traffic import (Traffic, flow_from_frame, ipv4_fields, load_states,
@@ -1562,7 +1563,86 @@ def resets():
     case.write(REG_HASH_SEED, tables.seed)
     case.test_mode(0)
     case.read(REG_HASH_SEED)
+
+    reset_edge_updates(case, rng, traffic, profiles, tables, reinit)
     return case
+
+
+# Two-beat frames back to back: the second one's last beat transfers at edge
+# 3, and each takes its state slot at edge 8 after its first beat and writes
+# back two edges later. rst_n falls a quarter cycle after the stream reaches
+# a reset record, and the core enters reset at the third edge after that.
+PAIR_LAST_EDGE   = 3
+PAIR_SLOT_EDGE   = 8
+WRITE_BACK_EDGES = 2
+RESET_EDGES      = 3
+RESET_EDGE_TICK  = 4
+
+
+def restarted(state):
+    """State with absolute ticks after the first sweep visit behind a core
+    reset. NOW restarts at 0, so a tick field 1 to 1,024 ticks ahead reads
+    as 1,024 or more ticks old and is pinned to NOW - 1024."""
+    state = state.copy()
+    for field in ("wstart", "seen"):
+        if 1 <= getattr(state, field) <= TICK_HALF:
+            setattr(state, field, 2048 - TICK_HALF)
+    return state
+
+
+def reset_edge_updates(case, rng, traffic, profiles, tables, reinit):
+    """A frame on entry 0 whose state write-back falls on the edge at which
+    the core enters reset leaves the entry unchanged, and one written back
+    an edge earlier is kept. In the lost case the sweep visits entry 0 in
+    the slot after the frame and a second frame on it takes the next slot,
+    so that the update stage and the bypass hold entry 0 alone as the reset
+    ends."""
+    fields, key, bucket = same_index_key(traffic, rng, profiles, tables, 0)
+    if case.model.disp[bucket // 4] is None:
+        case.table_write(TABLE_DISP, bucket // 4, tables.displacement_words()[bucket // 4])
+    policy = plain_policy(0x3E, conn=1, opener=1, fresh=1)
+    policy.profile = 0
+    case.table_write(TABLE_KEY, 0, key)
+    case.table_write(TABLE_POLICY, 0, policy.word())
+    stored = State(last=0x100, count=7, last_valid=1)
+
+    # The sweep visits entry 0 in cycle 0 of tick 0 and steps in every free
+    # cycle. A beat placed at cycle o of tick t transfers at the end of the
+    # next cycle, so the first frame's slot is cycle 850 t + o + 9, which
+    # must be a whole number of sweeps.
+    offset = -(TICK_CYCLES * RESET_EDGE_TICK + 1 + PAIR_SLOT_EDGE) % ENTRIES
+    assert offset + PAIR_SLOT_EDGE + WRITE_BACK_EDGES < TICK_CYCLES
+
+    for kept in (True, False):
+        case.table_write(TABLE_STATE, 0, stored)
+        case.stream_after_apb()
+        case.core_reset(note="to restart the sweep and the ticks")
+        case.apb_after_stream()
+        case.tick_base(0)
+        reinit()
+        case.stream_after_apb()
+
+        # Pair on entry 0 and the reset
+        first = traffic.ipv4(fields, sequence=0x200)
+        second = traffic.ipv4(fields, sequence=0x300)
+        write_back = PAIR_SLOT_EDGE + WRITE_BACK_EDGES
+        reset_edge = write_back + (1 if kept else 0)
+        place = "before the reset" if kept else "as the core enters reset"
+        case.stream_at(RESET_EDGE_TICK, offset)
+        case.beats(first, comment="written back " + place)
+        case.beats(second, comment="lost in the reset")
+        case.stream_op(S_IDLE, reset_edge - RESET_EDGES - PAIR_LAST_EDGE)
+        trial = case.model.copy()
+        assert trial.judge(first, RESET_EDGE_TICK).code == PASS
+        case.core_reset(note="entered at edge %d of the pair" % reset_edge)
+
+        # Entry 0 after the first sweep visit
+        case.model.state[0] = restarted(trial.state[0] if kept else stored)
+        case.apb_after_stream()
+        case.table_check(TABLE_STATE, 0, comment="frame update " + ("kept" if kept else "lost"))
+
+    case.timed = False
+    case.now = None
 
 
 # ============================================================================
