@@ -47,10 +47,8 @@ report_checks -path_delay max -group_path_count 5 -scenes SS > $final_dir/setup.
 report_checks -path_delay min -group_path_count 5 -scenes FF > $final_dir/hold.rpt
 
 # ============================================================================
-# Constraints and pins
+# Pin order
 # ============================================================================
 
-foreach file [glob constraints/*.sdc] {
-    file copy -force $file $final_dir/views/[file tail $file]
-}
+# The hand-off constraints are written from the routed block afterwards
 file copy -force $build_dir/floorplan/pin_order.txt $final_dir/views/pin_order.txt
