@@ -182,7 +182,11 @@ $(LAYOUT_PNG): $(FINAL)/$(TOP).odb flow/picture.tcl
 	PICTURE_DEF=$(FINAL_DEF) PICTURE_PNG=$@ $(VIEWER) flow/picture.tcl > $(FINAL)/picture.log 2>&1 \
 		|| { tail -20 $(FINAL)/picture.log; exit 1; }
 
-final: $(FINAL_GDS) $(TIMING_VIEWS) $(LAYOUT_PNG)
+# Checks of the hand-off views: constraints read back, abstract, pin order and
+# the Liberty views against flat timing
+include flow/handoff.mk flow/views_check.mk flow/model_check.mk
+
+final: $(FINAL_GDS) $(TIMING_VIEWS) $(LAYOUT_PNG) handoff_sdc_check lef_check pin_order_check timing_model_check
 
 PLACED_DEF := $(BUILD)/place/$(TOP).def
 

@@ -67,5 +67,71 @@ expect FAIL slvt_unread    $python scripts/slvt_share.py --netlist $cases/scan_s
 expect FAIL gds_bad        $python scripts/gds_layers.py --gds $cases/gds_layers/bad_layers.gds.txt
 expect FAIL gds_missing    $python scripts/gds_layers.py --gds $cases/gds_layers/missing.gds
 
+# ============================================================================
+# Abstract LEF
+# ============================================================================
+
+# Each bad abstract holds one fault against the case's cut layer stack
+lef_cases=$cases/lef_check
+expect PASS lef_good       $python scripts/lef_check.py --lef $lef_cases/good.lef \
+                               --pin-order $lef_cases/pin_order.txt --tech $lef_cases/tech.lef
+for lef in $lef_cases/bad_*.lef; do
+    label=lef_$(basename $lef .lef | sed 's/^bad_//')
+    expect FAIL $label     $python scripts/lef_check.py --lef $lef \
+                               --pin-order $lef_cases/pin_order.txt --tech $lef_cases/tech.lef
+done
+expect FAIL lef_missing    $python scripts/lef_check.py --lef $lef_cases/missing.lef \
+                               --pin-order $lef_cases/pin_order.txt --tech $lef_cases/tech.lef
+
+# ============================================================================
+# Pin order
+# ============================================================================
+
+# Two lanes. A bad file without a DEF of its own is read against good.def.
+pin_cases=$cases/pin_order
+for order in $pin_cases/good_pin_order.txt $pin_cases/bad_*_pin_order.txt; do
+    name=$(basename $order _pin_order.txt)
+    def=$pin_cases/$name.def
+    [ -f $def ] || def=$pin_cases/good.def
+    outcome=FAIL
+    [ $name = good ] && outcome=PASS
+    expect $outcome pins_${name#bad_} $python scripts/pin_order_check.py --lanes 2 --pin-order $order --def $def
+done
+expect FAIL pins_missing   $python scripts/pin_order_check.py --lanes 2 --pin-order $pin_cases/good_pin_order.txt \
+                               --def $pin_cases/missing.def
+
+# ============================================================================
+# Hand-off SDC
+# ============================================================================
+
+# A small netlist on the kit's slow cells. The good case holds shift on, so it
+# passes only with the clock gate arcs mended.
+handoff_cases=$cases/handoff_sdc
+handoff_libs=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/lib/NLDM
+handoff_check() {
+    $python scripts/handoff_sdc.py check --sdc $1 --netlist $handoff_cases/block.v --top handoff_block \
+        --liberty $handoff_libs/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib \
+        --liberty $handoff_libs/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz \
+        --liberty $handoff_libs/asap7sc7p5t_SIMPLE_RVT_SS_nldm_211120.lib.gz
+}
+for sdc in $handoff_cases/good.sdc $handoff_cases/bad_*.sdc; do
+    name=$(basename $sdc .sdc)
+    outcome=FAIL
+    [ $name = good ] && outcome=PASS
+    expect $outcome handoff_${name#bad_} handoff_check $sdc
+done
+expect FAIL handoff_missing handoff_check $handoff_cases/missing.sdc
+
+# ============================================================================
+# Timing model
+# ============================================================================
+
+expect PASS model_good     $python scripts/timing_model_check.py --liberty "$cases/timing_model/good_{corner}.lib" \
+                               --flat "$cases/timing_model/flat_{corner}.tsv" --corner SS
+expect FAIL model_shifted  $python scripts/timing_model_check.py --liberty "$cases/timing_model/shifted_{corner}.lib" \
+                               --flat "$cases/timing_model/flat_{corner}.tsv" --corner SS
+expect FAIL model_removed  $python scripts/timing_model_check.py --liberty "$cases/timing_model/removed_{corner}.lib" \
+                               --flat "$cases/timing_model/flat_{corner}.tsv" --corner SS
+
 echo "selftest: $passed passed, $failed failed"
 [ $failed -eq 0 ]
