@@ -13,26 +13,48 @@ Vouzela-FW Integration Notes
 stack cut to M7. It sits beside the switch core, with which it shares its long
 south edge, and takes its APB, clocks, resets and test signals from the north.
 Its ports and registers are described in the interface description, and its
-function in the specification.
+function in the specification. Every figure below names the run of the run
+table that measured it. Release 1.0 is the commit that the README names.
 
 2 Views
 =======
 
-The block is handed over as the views below, all built by ``make`` from the
-routed database.
+The block is handed over as the views below. ``make final`` builds them from
+the routed database under ``build/final/`` (the views in ``views/``) and
+checks the constraints, the abstract, the Liberty views and the pin order as
+listed. ``make signoff`` adds the checks of the GDS and the netlist.
 
-=================== ======================================================
-View                Use
-=================== ======================================================
-GDS                 merged layout, no shape on M8, M9, V7 or V8
-abstract LEF        placement and routing at the top, obstructions up to M7
-Liberty (SS, TT,    timing at the top; each corner written in a session of
-FF)                 its own, from constraints without a driving cell
-Verilog netlist     final netlist with scan
-SPEF (SS, TT, FF)   parasitics of the final layout
-SDC (func, shift)   the block's constraints by mode
-pin order           edge, layer and position of every pin
-=================== ======================================================
+=================== ============================== ==============================
+View                File                           Check
+=================== ============================== ==============================
+GDS                 ``vouzela_fw.gds``             no shape on M8, M9, V7 or V8
+abstract LEF        ``views/vouzela_fw.lef``       nothing above M7, every signal
+                                                   pin on the edge and at the
+                                                   place that the pin-order view
+                                                   gives, supply pins exactly the
+                                                   M7 strap ends
+Liberty             ``views/vouzela_fw_SS.lib``,   port arcs against the flat
+                    ``_TT.lib``, ``_FF.lib``       timing of the routed block at
+                                                   SS and FF (section 4.3)
+Verilog netlist     ``vouzela_fw.v``               equivalence with the RTL
+SPEF                ``views/vouzela_fw_SS.spef``,  extracted from the final
+                    ``_TT.spef``, ``_FF.spef``     layout
+SDC                 ``views/vouzela_fw_func.sdc``, read back with the netlist,
+                    ``views/vouzela_fw_shift.sdc`` SPEF and Liberty: every
+                                                   object matches and no endpoint
+                                                   is unconstrained
+pin order           ``views/pin_order.txt``        against the routed DEF and the
+                                                   lane order of section 6
+=================== ============================== ==============================
+
+Each Liberty view is written in a session that holds its corner alone, from
+constraints without driving cells, so that the fast view keeps the fast
+clock-to-output and no driver counts into its arcs. The kit has one set of
+RC rules, so the three SPEF files hold the same parasitics under their
+corner's name. The hand-off SDC files hold plain SDC
+commands only. The port delays refer to one register clock pin of the routed
+block per clock, the one whose arrival lies nearest the mean arrival of all
+registers of that clock, so that they follow the block's own clock latency.
 
 The SRAM and register-file macros have a typical-corner Liberty only, which
 the block's timing derates by 10%. Every timing figure that rests on them,
@@ -43,16 +65,96 @@ including the block's Liberty at SS and FF, is therefore an estimate.
 
 ``clk`` (850 MHz) and ``pclk`` (100 MHz) are asynchronous. Both must run while
 either reset is asserted. ``rst_n`` must stay low for at least 4 ``clk``
-cycles and ``presetn`` for at least 4 ``pclk`` cycles. A reset of one domain
-alone leaves the other running, as the specification describes.
+cycles and ``presetn`` for at least 4 ``pclk`` cycles. The resets may be
+released in either order, because each domain's reset passes its own
+two-flop synchronizer and an APB access that reaches the core while the core
+is still in reset ends with ``apb_pslverr`` and has no effect. A reset of one
+domain alone leaves the other running, as the specification describes.
 
 When ``rst_n`` asserts, ``s_axis_tready`` and ``m_axis_tvalid`` fall at once,
-through logic from the port. An egress frame in progress then ends without
-``tlast``, and the switch core must discard such a partial frame. A frame cut
-on the ingress side is not resumed: the switch core restarts its stream at a
-frame boundary after the reset.
+through logic from the port, and ``apb_pready`` falls with ``presetn``. An
+egress frame in progress then ends without ``tlast``, and the switch core must
+discard such a partial frame. A frame cut on the ingress side is not resumed:
+the switch core restarts its stream at a frame boundary after the reset.
 
-4 Start-up
+The table below gives the mean clock arrival at the block's registers, from
+the clock pin, at each corner (run table, R20). Every ``clk`` port register
+arrives within 14.8 ps of that mean and every ``pclk`` port register within
+1.5 ps. The top-level tree balances the block's clock pins against the switch
+core's registers by these figures, which the block's Liberty also carries.
+
+======== ============ ============ ============
+Clock    SS (ns)      TT (ns)      FF (ns)
+======== ============ ============ ============
+``clk``  0.407        0.289        0.223
+``pclk`` 0.431        0.300        0.225
+======== ============ ============ ============
+
+4 Timing Budgets
+================
+
+4.1 Functional mode
+-------------------
+
+In ``func`` mode ``test_mode`` and ``scan_en`` are held low. The budgets below
+are at SS with 5% OCV, 10% on the macros, 35 ps setup and 8 ps hold
+uncertainty, a ``BUFx2_ASAP7_75t_R`` driving each input and 10 fF on each
+output. Delays count from the block's mean clock arrival.
+
+================================ ======== ================ ================
+Ports                            Clock    Input delay      Output delay
+================================ ======== ================ ================
+``s_axis_*``, ``m_axis_tready``  ``clk``  0 to 470 ps      ---
+``m_axis_*``, ``s_axis_tready``  ``clk``  ---              0 to 470 ps
+``scan_in[*]``, ``scan_out[*]``  ``clk``  0 to 470 ps      0 to 470 ps
+``apb_*`` inputs                 ``pclk`` 0 to 5.5 ns      ---
+``apb_prdata``, ``apb_pready``,  ``pclk`` ---              0 to 5.5 ns
+``apb_pslverr``
+``rst_n``                        ---      at most 1.176 ns to every register
+                                          and to ``s_axis_tready`` and
+                                          ``m_axis_tvalid``, no hold check
+``presetn``                      ---      at most 10 ns to every register and
+                                          to ``apb_pready``, no hold check
+================================ ======== ================ ================
+
+The paths between ``clk`` and ``pclk`` are bounded to one ``clk`` period with
+no hold check, since every crossing passes a two-flop synchronizer or is held
+stable while its request or acknowledge is up.
+
+4.2 Shift mode
+--------------
+
+In ``shift`` mode ``test_mode`` and ``scan_en`` are held high and both clocks
+run at 10 ns from their own ports, in phase. The stream and scan ports take
+0 to 4 ns of input and output delay against ``clk``, and the APB ports 0 to
+5.5 ns against ``pclk``.
+
+4.3 Liberty views
+-----------------
+
+The port arcs of each Liberty view are compared with the flat timing of the
+routed block at SS and FF, as section 2 lists.
+An arc passes when the view and the flat figure differ by at most 5 ps plus
+1% of the path span (the data and capture clock paths of an input, or the
+clock-to-output delay). On R20 the largest difference was 8.1 ps against a
+limit of 10.7 ps, at the hold arc of ``m_axis_tready`` at SS, whose one gate
+drives a load below its table's first index, where the two timers differ.
+
+The setup and hold arcs of the views include the block's own derates (5%, 10%
+on the macros), but the clock-to-output arcs are plain cell delays. The level
+above must derate the block's delay arcs like its own cells and add its own
+clock uncertainty, which the views leave out. The arcs are compared at the
+slews and the load of the stated drivers and loads only. The TT view, the
+clock latency arcs, the reset arcs and the scan ports are not compared.
+
+The hand-off SDC holds ``set_propagated_clock [all_clocks]``, since its port
+delays refer to register clock pins of the routed tree. In shift mode the
+kit's clock gates have a falling-only arc whose condition holds while SE is
+high, and OpenSTA then drops their default arc, so that 6,380 endpoints are
+left unclocked. A timing session of shift mode must read a copy of the gate's
+Liberty without that condition, as the read-back check of section 2 does.
+
+5 Start-up
 ==========
 
 The tables are not reset. After power-up software must load the displacement,
@@ -62,38 +164,141 @@ then set ``CTRL.ENABLE``. Until then every frame of two beats or more is
 dropped and counted as disabled. The table compiler in ``model/`` produces
 the displacement and key tables and the hash seed from a list of flows.
 
-5 Physical Interface
+6 Physical Interface
 ====================
 
-The stream pins lie on the south edge in lane order from the west, each lane's
-ingress and egress bytes side by side, with the stream control group between
-lanes 15 and 16. The switch core's lane order must match, so that the buses
-run straight across the boundary.
+The stream pins lie on the south edge on M5 at a 0.48 um pitch, in lane order
+from the west, each lane's ingress and egress bytes side by side, with the
+stream control group between lanes 15 and 16. The switch core's lane order
+must match, so that the buses run straight across the boundary. The APB,
+clock, reset and test pins form one group at the centre of the north edge.
 
-The port budgets assume the switch core launches and captures within 470 ps of
-the block's mean clock arrival at SS. The block's port registers sit within
-40 ps of its mean ``clk`` arrival, so the top-level tree must balance the
-block's clock pin against the switch core's registers by the latency that the
-block's Liberty gives.
+The pin-order view ``pin_order.txt`` lists every signal pin with its edge and
+its place along that edge, one pin a line, in fields separated by white
+space. Its first line is the header ``pin edge position_um``, and its columns
+are given in the table below.
 
-6 Power
+================ ==============================================================
+Column           Content
+================ ==============================================================
+``pin``          port name as in the netlist and the abstract LEF, bus bits in
+                 square brackets (``s_axis_tdata[0]``)
+``edge``         ``south`` (y = 0, the edge shared with the switch core) or
+                 ``north`` (y = 133.11 um)
+``position_um``  x of the pin's centre in um from the west die edge, three
+                 decimals
+================ ==============================================================
+
+South pins come first, then north pins, each from west to east. The south
+edge therefore reads lane 0 to lane 15, the stream control group and lanes 16
+to 31, and each lane is its ingress byte and keep bit followed by its egress
+byte and keep bit. Every signal pin is on M5 and 0.48 um deep. The supply
+pins are not listed, since they are the M7 strap ends of section 7. Every
+position agrees with the abstract LEF and the routed DEF within 0.005 um.
+
+7 Power
 =======
 
-The block's supply pins are the north and south ends of its M7 straps, VDD at
-12k + 5.4 um and VSS at 12k + 6.6 um from the west edge (28 pairs). The
-top-level grid must meet every strap end on both edges. The block's inner M7
-pairs, 6 um east of those, stop short of the edges and carry no pins. No layer lies above the block, so
-the grid cannot feed the straps along their length. The block's own static
-drop, with the rails fed at those ends alone, is held within the 3% limit of
-the specification. The top level's drop adds to it, so the chip's drop budget
-must be shared between the levels.
+7.1 Supply pins
+---------------
 
-7 Test
+The block's supply pins are the north and south ends of its M7 straps,
+0.544 um wide and 0.544 um deep, VDD at 12k + 5.4 um and VSS at 12k + 6.6 um
+from the west edge (28 pairs). The top-level grid must meet every strap end
+on both edges. The block's inner M7 pairs, 6 um east of those, stop short of
+the edges and carry no pins. No layer lies above the block, so the grid
+cannot feed the straps along their length.
+
+7.2 Current and drop
+--------------------
+
+With the testbench's workload the block draws 100.5 mW at the typical corner
+(run table, R20). Each macro counts its Liberty power plus the figure that
+the specification assumes for its kind, as the table below gives.
+
+=========================== ===== ============== ===================
+Macro                       Count Assumed (mW)   Workload (mW, all)
+=========================== ===== ============== ===================
+``fakeregfile_32x46``       7     1.0 each       40.0
+``fakeregfile_128x64``      8     1.5 each       17.7
+``fakeram_256x128``         4     3.0 each       13.7
+``fakeram_256x64``          5     2.0 each       13.0
+standard cells              ---   ---            16.2
+=========================== ===== ============== ===================
+
+With each rail fed at its strap ends alone, the block's own static drop is
+16.5 mV on VDD (2.35%) and 16.9 mV on VSS (2.42%), both at a state register
+file of the inner columns. That is the part of the 3% budget that the block
+uses, and the top level's drop adds to it. The table below gives the current
+of each strap end in mA, pair 0 at the west edge, from the drop analysis of
+R20 (``make ir-decompose``).
+
+====== ========== ========== ========== ==========
+Pair   VDD south  VDD north  VSS south  VSS north
+====== ========== ========== ========== ==========
+0      0.96       2.36       0.99       2.55
+1      1.28       2.28       1.26       2.06
+2      1.89       2.52       2.01       2.63
+3      3.25       2.12       4.05       2.12
+4      2.53       3.53       2.30       3.07
+5      2.65       2.33       2.46       2.31
+6      3.79       3.19       4.46       3.02
+7      2.85       3.37       2.63       3.39
+8      2.46       3.15       2.28       3.16
+9      2.84       2.45       2.64       2.40
+10     3.93       1.83       4.55       1.85
+11     2.81       1.64       2.52       1.73
+12     2.24       1.59       2.13       1.72
+13     2.52       2.59       2.40       2.62
+14     3.69       2.29       4.32       2.07
+15     2.81       1.62       2.39       1.54
+16     2.28       1.48       2.23       1.61
+17     2.69       1.69       2.58       1.80
+18     3.97       3.08       4.59       3.27
+19     3.17       3.17       2.67       3.05
+20     2.86       2.79       2.79       2.90
+21     3.83       4.23       4.69       3.63
+22     2.86       2.44       2.56       2.42
+23     2.66       2.86       2.43       2.63
+24     3.40       2.25       3.99       2.28
+25     2.10       2.31       1.91       2.16
+26     1.28       2.05       1.19       2.05
+27     0.96       1.80       0.82       1.65
+total  74.6       69.0       75.8       67.7
+====== ========== ========== ========== ==========
+
+8 Test
 ======
 
 In test mode (``test_mode`` high) the reset ports reach the registers directly
 and ``scan_en`` opens every clock gate. Sixteen chains run from ``scan_in[i]``
 to ``scan_out[i]``, and hops between the clock domains pass through lockup
-latches. The chains invert where the scan flop has only an inverted output,
-so the chain report that the flow writes gives each chain's length and
-polarity for the tester.
+latches. The chains invert where the scan flop has only an inverted output.
+The table below gives each chain as the scan shift check traced and
+simulated it on the final netlist (run table, R20). The chain report that the
+flow writes (``build/place/chains.txt``) lists every element in shift order.
+
+======== ======= ============ ========= =======================
+Chains   Flops   Output       Lockups   Shift
+======== ======= ============ ========= =======================
+0 to 5   497     inverted     0         ``clk``
+6        496     true         2         ``clk`` and ``pclk``
+7 to 15  496     true         0         ``clk``
+======== ======= ============ ========= =======================
+
+9 Open Items
+============
+
+The items below are open or rest on estimates. None of them is a failing
+check.
+
+- The SRAM and register-file macros have typical views only. Their timing at
+  SS and FF is derated, and the power and static drop rest on their typical
+  Liberty power plus the specification's figures, so these are estimates.
+- The drop is analysed at the typical corner, where sign-off judges it. At the
+  slow corner only a bound is given (specification, section Power Grid).
+- The crossing of ``rst_n`` is listed in the sign-off configuration with its
+  reason and is not verified by the crossing check, because the test-mode
+  bypass of the reset synchronizer joins the raw port to the core's reset net.
+- Scan shift is checked by simulation of every chain on the final netlist.
+  No ATPG pattern set is delivered.
