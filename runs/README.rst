@@ -49,6 +49,7 @@ R17  grid of R16d, power and drop     final, sign-off +81        0         +9.6 
 R18  R17 from a clean build, whole    sign-off        +97        0         +7.2   12        0     7,561
 R19  V6 cuts on a 0.08 um pitch       final           +81        0         ---    12        0     ---
 R20  R19 from a clean build, whole    sign-off        +80        0         +4.9   14        0     7,553
+R21  release 1.0, clean checkout      sign-off        +80        0         +4.9   14        0     7,553
 ==== ================================ =============== ========== ========= ====== ========= ===== ===========
 
 2 R01 and R02: Cell Count and the Parse Window
@@ -523,4 +524,40 @@ The worst hold path is now in shift mode at TT (u_csr.resp_rdata[12] to
 u_apb_if.apb_prdata[12], +4.9 ps). The own checks pass as in R18. With all
 workload power drawn at 0.63 V, the bound that the specification states, the
 worst point would read 18.8 mV, within 3% of 0.63 V.
+
+18 R21: Release 1.0
+===================
+
+R21 is the release run of commit 865adef: a clean checkout with an empty
+build folder, ``make signoff`` once, then ``signoff run
+signoff/vouzela_fw.toml --release`` on the same build (42.7 minutes in all).
+The verdicts are as printed:
+
+.. code-block:: text
+
+   make signoff:
+   CHECK handoff_sdc PASS vouzela_fw_func.sdc at SS: 0 unmatched objects, 0 unconstrained or unclocked, ...
+   CHECK handoff_sdc PASS vouzela_fw_shift.sdc at FF: 0 unmatched objects, 0 unconstrained or unclocked, ...
+   CHECK lef_check PASS 0 failures, 750 pins and 112 supply shapes on 332.640 x 133.110 um
+   CHECK pin_order_check PASS 0 failures, 625 south and 123 north pins, 32 lanes
+   CHECK timing_model PASS 5680 arcs at SS and FF, 2 resting on macro views, largest difference 8.1 ps ...
+   SIGNOFF PASS vouzela_fw: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   CHECK xcheck_reset PASS 0 unknown samples in 3 runs
+   CHECK scan_shift PASS 16 of 16 chains shift, 7942 flops, 496 to 497 long
+   CHECK slvt_share PASS 0.0% SLVT of 48571 standard cells (limit 32%)
+   CHECK gds_layers PASS 0 shapes on M8, M9, V7, V8 in 205 cells
+   strap_share: M6  18.0% of tracks (limit 20%) pass
+   strap_share: M7  23.0% of tracks (limit 30%) pass
+
+   signoff run --release:
+   PASS  record       20 of 20 items passed
+   SIGNOFF PASS vouzela_fw: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The floorplan check passed as well (0 failures). Every figure equals R20's,
+since the layout stages did not change after it: setup +80 ps at SS, hold
++4.9 ps (shift mode, TT), port register skew 14.8 ps, clock slew 25.0 ps,
+workload power 100.5 mW, drop 2.35% on VDD and 2.42% on VSS, 48,571 placed
+standard cells, coverage 100% of lines and branches, and mutants 30 of 30
+and 20 of 20. The recorded figures in ``signoff.csv`` are unchanged, and the
+release compared them with the committed ones (``record``, 20 of 20).
 

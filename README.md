@@ -19,37 +19,42 @@ core edge above their lanes, and the stream pins on the south edge.
 
 ## Targets and results
 
-The whole sign-off run from a clean build (`make signoff`, run R20 in
-`runs/`, on the RTL of commit 67c7fd8, frozen since) ends **SIGNOFF PASS**
-with 28 checks passed, and every own script passes. `signoff/pending` is
-empty. The RTL is frozen: from now on an RTL change needs a reason from a
-report, a review or a failing test. Figures resting on the SRAM and
-register-file views are estimates, since those views are typical only.
+This is **release 1.0**, commit 865adef. The design is **signed off**: from a
+clean checkout with an empty build folder, `make signoff` (run R21 in
+`runs/`) ends SIGNOFF PASS with 28 checks passed, every own script and every
+check of the hand-off views passes, and `signoff run --release` on the same
+build ends SIGNOFF PASS with 29. `signoff/pending` is empty. The RTL has been
+frozen since commit 67c7fd8: an RTL change needs a reason from a report, a
+review or a failing test. Figures resting on the SRAM and
+register-file views (timing through them, power and drop) are estimates,
+since those views are typical only. Every figure below is from R21 on commit
+865adef unless the row names another run.
 
-| Target | Goal | Measured (R20 unless named) | Status |
+| Target | Goal | Measured | Status |
 |---|---|---|---|
 | Core clock, SS with 5% OCV | 1.176 ns (850 MHz) | setup slack +80 ps, extracted, both modes | met |
 | Hold, SS, TT and FF | 0 or more | +4.9 ps worst | met |
 | Throughput | 425 Mframes/s | 425.17 Mframes/s (bench `workload`) | met |
 | First beat in to first beat out | at most 20 cycles | 19 cycles (bench `workload`) | met |
-| Cells | about 50,000 | 35,406 synthesized, 48,571 placed with scan, tree and repair | window at its 160-byte maximum (R01, R02) |
+| Cells | about 50,000 | 35,406 synthesized, 48,571 placed with scan, tree and repair | planned count corrected to the design's own (R01, R02) |
 | SLVT share | at most 32% | 0% | met |
-| Outline | 2.5:1 at 46% | 332.64 x 133.11 um, 45.9% | frozen at R14 |
+| Outline | 2.5:1 at 46% | 332.64 x 133.11 um (44,278 um2), 45.9% | frozen at R14 |
 | Scan chains | 16 within 10% of mean | 16 chains of 496 to 497 flops, all shift | met |
 | Static IR drop | at most 3% per rail | VDD 2.35%, VSS 2.42% (16.5 and 16.9 mV) | met |
 | Strap tracks | M7 at most 30%, M6 at most 20% | M7 23.0%, M6 18.0% | met |
-| No shape on M8, M9, V7, V8 | none | none | met |
+| No shape on M8, M9, V7, V8 | none | none in the GDS and the abstract LEF | met |
 | Port register skew | 40 ps of the mean | 14.8 ps | met |
 | DRC, LVS, routing | clean | clean, 0 router markers | met |
 | Coverage | 90% lines and branches | 100% and 100% | met |
-| Mutants | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 | met |
+| Mutants | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | met |
+| Hand-off views | each checked | SDC read back, LEF, pin order, Liberty within 8.1 ps of flat timing | met |
 
 ## Use
 
 | Command | What it does |
 |---|---|
 | `make ci` | the test command: function checks (lock, design, bench, coverage, mutants), own-check self-tests, the four-state reset check on the RTL, and the flow through global placement with the floorplan check, strap shares, early sign-off and equivalence |
-| `make final` | the whole flow to GDS and the hand-off views (abstract LEF, Liberty for SS, TT and FF, netlist, SPEF, SDC by mode, pin order, picture) |
+| `make final` | the whole flow to GDS and the hand-off views (abstract LEF, Liberty for SS, TT and FF, netlist, SPEF per corner, plain SDC by mode, pin order, picture), with the checks of the SDC, LEF, pin order and Liberty views (`doc/integration.rst`) |
 | `make signoff` | `make final`, then the whole sign-off run and every own check |
 | `make model` | the Murphi models of the flow-state rules (outside CI, needs the `rumur` package) |
 | `make picture` | the README's layout picture from the final layout |
