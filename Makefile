@@ -3,19 +3,7 @@
 # ----------------------------------------------------------------------------
 
 include tools/tools.mk
-
-TOP        := vouzela_fw
-BUILD      := build
-FLOW_HOME  ?= /opt/orfs/flow
-PLATFORM   := $(FLOW_HOME)/platforms/asap7
-STAMPS     := $(BUILD)/stamps
-PYTHON     := python3
-PYTHON_EXE ?= python3
-SIGNOFF    := signoff
-VIEWER     := QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit
-
-SETTINGS   := flow/settings.tcl flow/checks.tcl $(BUILD)/kit/kit.tcl
-SDC        := constraints/func.sdc constraints/shift.sdc
+include flow/common.mk
 
 
 .PHONY: ci ci-flow function cases-check checks-selftest xcheck-rtl model
@@ -41,8 +29,6 @@ endef
 # Kit
 # ============================================================================
 
-KIT_OUT := $(BUILD)/kit/kit.tcl
-
 kit: $(KIT_OUT)
 
 $(STAMPS)/kit: FORCE
@@ -56,29 +42,20 @@ $(KIT_OUT): $(STAMPS)/kit
 # Sources
 # ============================================================================
 
-# The RTL's file list comes from design.json; until it exists a development
-# stub under build/dev stands in.
-DESIGN_JSON ?= design.json
+# The RTL's file list comes from design.json
+DESIGN_JSON := design.json
 SOURCES_F   := $(BUILD)/synth/sources.f
-ifneq ($(wildcard $(DESIGN_JSON)),)
-RTL_FILES := $(DESIGN_JSON) $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
-else
-RTL_FILES := $(wildcard $(BUILD)/dev/*.v)
-endif
+RTL_FILES   := $(DESIGN_JSON) $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
 
 $(STAMPS)/sources: FORCE
 	$(call stamp,$(RTL_FILES),$(RTL_FILES))
 
 $(SOURCES_F): $(STAMPS)/sources
 	@mkdir -p $(@D)
-	@if [ -f $(DESIGN_JSON) ]; then \
-		$(PYTHON) -c 'import json; design = json.load(open("$(DESIGN_JSON)")); \
+	@$(PYTHON) -c 'import json; design = json.load(open("$(DESIGN_JSON)")); \
 		[print("+incdir+" + folder) for folder in design.get("inc") or []]; \
 		[print("+define+" + name) for name in design.get("defines") or []]; \
-		[print(name) for name in design["files"]]' > $@; \
-	else \
-		printf '%s\n' $(RTL_FILES) > $@; \
-	fi
+		[print(name) for name in design["files"]]' > $@
 
 # ============================================================================
 # Synthesis
@@ -145,48 +122,17 @@ route: route_detail
 # Final views
 # ============================================================================
 
-FINAL       := $(BUILD)/final
-FINAL_DEF   := $(FINAL)/$(TOP).def
-FINAL_NET   := $(FINAL)/$(TOP).v
-FINAL_GDS   := $(FINAL)/$(TOP).gds
-CORNERS     := SS TT FF
-TIMING_VIEWS := $(foreach corner,$(CORNERS),$(FINAL)/views/$(TOP)_$(corner).lib)
-
-CELL_LEFS   := $(PLATFORM)/lef/asap7sc7p5t_28_R_1x_220121a.lef $(PLATFORM)/lef/asap7sc7p5t_28_L_1x_220121a.lef
-CELL_GDS    := $(PLATFORM)/gds/asap7sc7p5t_28_R_220121a.gds $(PLATFORM)/gds/asap7sc7p5t_28_L_220121a.gds
-MACRO_LEFS  := $(foreach macro,fakeram_256x128 fakeram_256x64 fakeregfile_128x64 fakeregfile_32x46,$(PLATFORM)/lef/$(macro).lef)
+FINAL := $(BUILD)/final
 
 $(eval $(call layout_stage,final,$(BUILD)/eco/$(TOP).odb,))
 
-$(FINAL_DEF) $(FINAL_NET): $(FINAL)/$(TOP).odb
+$(FINAL)/$(TOP).def $(FINAL)/$(TOP).v: $(FINAL)/$(TOP).odb
 
-# Each corner's Liberty view comes from a session of its own
-views: $(TIMING_VIEWS)
+include flow/views.mk
 
-$(FINAL)/views/$(TOP)_%.lib: $(FINAL)/$(TOP).odb flow/timing_model.tcl
-	VIEW_CORNER=$* $(call pnr_stage,flow/timing_model.tcl,$(FINAL)/timing_model_$*.log) > /dev/null \
-		|| { tail -30 $(FINAL)/timing_model_$*.log; exit 1; }
+final: final-views
 
-# The macros have no layout in the kit and stay black boxes in the GDS
-gds: $(FINAL_GDS)
-
-$(FINAL_GDS): $(FINAL)/$(TOP).odb flow/gds_merge.py $(KIT_OUT)
-	$(PYTHON) flow/gds_merge.py --def $(FINAL_DEF) --top $(TOP) --lyt $(BUILD)/kit/asap7.lyt \
-		--lef $(BUILD)/kit/tech.lef $(CELL_LEFS) $(MACRO_LEFS) --gds $(CELL_GDS) \
-		--allow-empty 'fake.*' --out $@ > $(FINAL)/gds_merge.log || { tail -20 $(FINAL)/gds_merge.log; exit 1; }
-	@tail -1 $(FINAL)/gds_merge.log
-
-LAYOUT_PNG  := $(FINAL)/views/layout.png
-
-$(LAYOUT_PNG): $(FINAL)/$(TOP).odb flow/picture.tcl
-	PICTURE_DEF=$(FINAL_DEF) PICTURE_PNG=$@ $(VIEWER) flow/picture.tcl > $(FINAL)/picture.log 2>&1 \
-		|| { tail -20 $(FINAL)/picture.log; exit 1; }
-
-# Checks of the hand-off views: constraints read back, abstract, pin order and
-# the Liberty views against flat timing
-include flow/handoff.mk flow/views_check.mk flow/model_check.mk
-
-final: $(FINAL_GDS) $(TIMING_VIEWS) $(LAYOUT_PNG) handoff_sdc_check lef_check pin_order_check timing_model_check
+include flow/eco1.mk
 
 PLACED_DEF := $(BUILD)/place/$(TOP).def
 

@@ -1,0 +1,48 @@
+#!/usr/bin/env python3
+# ----------------------------------------------------------------------------
+# design_json.py  design description of a patched copy of the sources
+# ----------------------------------------------------------------------------
+#
+# The patched copy keeps the repository's layout under its own folder. Paths
+# in the description are relative to the project's root, so every file that
+# the copy holds is named by its place in the copy, and the rest (bench, test
+# cases, documents) by its place in the repository.
+
+import argparse
+import json
+import os
+import sys
+
+
+def moved(path, copy):
+    candidate = os.path.join(copy, path)
+    return candidate if os.path.exists(candidate) else path
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--copy", required=True, help="folder of the patched copy, from the project's root")
+    parser.add_argument("--out", required=True)
+    args = parser.parse_args()
+
+    source = os.path.join(args.copy, "design.json")
+    design = json.load(open(source))
+    design["files"] = [moved(name, args.copy) for name in design["files"]]
+    design["inc"] = [moved(name, args.copy) for name in design.get("inc") or []]
+    flow = design.get("flow") or {}
+    if "sdc" in flow:
+        flow["sdc"] = [moved(name, args.copy) for name in flow["sdc"]]
+    missing = [name for name in design["files"] + flow.get("sdc", []) if not os.path.isfile(name)]
+    if missing:
+        print("design_json: no file %s" % ", ".join(missing), file=sys.stderr)
+        return 1
+    with open(args.out, "w") as handle:
+        json.dump(design, handle, indent=2)
+        handle.write("\n")
+    print("design_json: wrote %s, %d files, %d from the copy" % (
+        args.out, len(design["files"]), sum(name.startswith(args.copy) for name in design["files"])))
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
