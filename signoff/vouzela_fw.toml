@@ -1,8 +1,8 @@
 # ----------------------------------------------------------------------------
-# vouzela_fw.toml  sign-off configuration of the flat block
+# vouzela_fw.toml  sign-off configuration of release 1.0 of the flat block
 # ----------------------------------------------------------------------------
 
-include = "signoff/vouzela_fw.limits.toml"
+include = ["signoff/vouzela_fw.limits.toml", "signoff/vouzela_fw.common.toml"]
 design  = "design.json"
 
 # ============================================================================
@@ -13,16 +13,6 @@ design  = "design.json"
 synth = "build/synth/vouzela_fw.v"
 def   = "build/final/vouzela_fw.def"
 gds   = "build/final/vouzela_fw.gds"
-
-# ============================================================================
-# Power
-# ============================================================================
-
-# The workload's traffic window, as the bench prints it. Each rail is fed at
-# its block pins, the M7 strap ends on the north and south edges.
-[power]
-from_ns = "traffic_start_ns"
-to_ns   = "traffic_end_ns"
 
 # ============================================================================
 # Modes
@@ -37,78 +27,8 @@ name = "shift"
 sdc  = ["constraints/shift.sdc"]
 
 # ============================================================================
-# Platform with the metal stack cut to M7
+# Crossing of the core reset
 # ============================================================================
-
-[platform]
-lef = ["build/kit/tech.lef",
-       "$FLOW_HOME/platforms/asap7/lef/asap7sc7p5t_28_R_1x_220121a.lef",
-       "$FLOW_HOME/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef"]
-
-# ============================================================================
-# Macros
-# ============================================================================
-
-[[macro]]
-name  = "fakeram_256x64"
-model = ["macros/fakeram_256x64.v"]
-
-[[macro]]
-name  = "fakeram_256x128"
-model = ["macros/fakeram_256x128.v"]
-
-[[macro]]
-name  = "fakeregfile_128x64"
-model = ["macros/fakeregfile_128x64.v"]
-
-[[macro]]
-name  = "fakeregfile_32x46"
-model = ["macros/fakeregfile_32x46.v"]
-
-# ============================================================================
-# Scan
-# ============================================================================
-
-[[inserted]]
-hold   = { scan_en = 0, test_mode = 0 }
-ports  = ["scan_in*", "scan_out*"]
-stage  = "layout"
-reason = "scan flops, chains and lockup latches are inserted after the floorplan"
-
-# A lockup latch of the launching clock holds the bit for half a cycle on
-# each hop between clk and pclk flops of a chain
-[[allow]]
-what   = "latch"
-names  = ["scan_lockup_*"]
-reason = "scan lockup latches between the clk and pclk flops of a chain"
-
-# ============================================================================
-# Clock domain crossings
-# ============================================================================
-
-[[crossing]]
-scheme = "synchroniser"
-from   = ["u_apb_if.req", "u_csr.ack"]
-reason = "request and acknowledge of the four-phase APB handshake, each through a two-flop synchronizer"
-
-[[crossing]]
-scheme = "qualified"
-from   = ["u_apb_if.req_write", "u_apb_if.req_wdata", "u_apb_if.req_addr"]
-to     = ["u_csr.access_write", "u_csr.access_wdata", "u_csr.access_addr"]
-reason = "direction, write data and address are held in pclk registers while the request is up, and the core loads them on the synchronized request"
-
-[[crossing]]
-scheme = "qualified"
-from   = ["u_csr.resp_error", "u_csr.resp_rdata"]
-to     = ["u_apb_if.apb_pslverr", "u_apb_if.apb_prdata"]
-reason = "the error flag and read data are held in clk registers while the acknowledge is up, and the APB side loads them on the synchronized acknowledge"
-
-[[crossing]]
-scheme = "reset"
-from   = ["presetn"]
-to     = ["u_apb_reset_sync.stage_first"]
-modes  = ["func"]
-reason = "the APB reset enters through its two-flop reset synchronizer"
 
 # The bypass gate of the synchronizer joins rst_n to the core's reset net in
 # the netlist. In functional mode test_mode holds it on the second stage.
@@ -117,61 +37,3 @@ scheme = "other"
 from   = ["rst_n"]
 modes  = ["func"]
 reason = "with test_mode low the core reset reaches the registers only through its two-flop reset synchronizer, and otherwise gates the stream handshake outputs"
-
-[[crossing]]
-scheme = "reset"
-from   = ["u_core_reset_sync.stage_second"]
-to     = ["u_core_state_sync.stage_first"]
-reason = "the core's internal reset reaches the APB side through a two-flop synchronizer, so that accesses during a core reset end with an error"
-
-# ============================================================================
-# Port budgets beyond the specification's
-# ============================================================================
-
-# Scan ports take the stream budget in functional mode, where they are idle
-[[timing.port]]
-name      = "scan_*"
-modes     = ["func"]
-input_ns  = [0.0, 0.47]
-output_ns = [0.0, 0.47]
-driver    = "BUFx2_ASAP7_75t_R"
-load_ff   = 10
-
-# Shift mode runs every clock at 10 ns, so the tester's budget is 4 ns
-[[timing.port]]
-name      = "scan_*"
-modes     = ["shift"]
-input_ns  = [0.0, 4.0]
-output_ns = [0.0, 4.0]
-driver    = "BUFx2_ASAP7_75t_R"
-load_ff   = 10
-
-[[timing.port]]
-name      = "s_axis_*"
-modes     = ["shift"]
-input_ns  = [0.0, 4.0]
-output_ns = [0.0, 4.0]
-driver    = "BUFx2_ASAP7_75t_R"
-load_ff   = 10
-
-[[timing.port]]
-name      = "m_axis_*"
-modes     = ["shift"]
-input_ns  = [0.0, 4.0]
-output_ns = [0.0, 4.0]
-driver    = "BUFx2_ASAP7_75t_R"
-load_ff   = 10
-
-[[timing.port]]
-name      = "apb_*"
-modes     = ["shift"]
-input_ns  = [0.0, 5.5]
-output_ns = [0.0, 5.5]
-driver    = "BUFx2_ASAP7_75t_R"
-load_ff   = 10
-
-# Clocks, resets and test controls
-[[timing.port]]
-name      = "*"
-driver    = "BUFx2_ASAP7_75t_R"
-load_ff   = 10
