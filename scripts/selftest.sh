@@ -133,5 +133,20 @@ expect FAIL model_shifted  $python scripts/timing_model_check.py --liberty "$cas
 expect FAIL model_removed  $python scripts/timing_model_check.py --liberty "$cases/timing_model/removed_{corner}.lib" \
                                --flat "$cases/timing_model/flat_{corner}.tsv" --corner SS
 
+# ============================================================================
+# Reset reach
+# ============================================================================
+
+# The raw resets with test_mode held low, through the kit's TT cell functions.
+# Bad cases: the consensus OA222 bypass of release 1.0, the raw reset in one
+# register's D logic, an unknown cell on the path, the first stage not fed.
+reach_cases=$cases/reset_reach
+expect PASS reach_good      $python scripts/reset_reach.py --netlist $reach_cases/good.v
+expect FAIL reach_consensus $python scripts/reset_reach.py --netlist $reach_cases/consensus.v
+expect FAIL reach_direct    $python scripts/reset_reach.py --netlist $reach_cases/direct.v
+expect FAIL reach_unknown   $python scripts/reset_reach.py --netlist $reach_cases/unknown.v
+expect FAIL reach_no_first  $python scripts/reset_reach.py --netlist $reach_cases/no_first.v
+expect FAIL reach_missing   $python scripts/reset_reach.py --netlist $reach_cases/missing.v
+
 echo "selftest: $passed passed, $failed failed"
 [ $failed -eq 0 ]
