@@ -194,9 +194,9 @@ ci-flow: $(PLACED_DEF) check_floorplan check_floorplan_bad strap_share strap_sha
 # Sign-off
 # ============================================================================
 
-# The whole sign-off run and the own checks on the final layout. Every check
-# runs, and the target fails if any of them did.
-signoff: final check_floorplan
+# The whole sign-off runs of releases 1.0 and 1.1, one after the other, each
+# with its own checks. Every check runs, and the target fails if any did.
+signoff: final check_floorplan eco1-views
 	@status=0; \
 	$(SIGNOFF) run signoff/$(TOP).toml --record --out $(BUILD)/signoff/signoff || status=1; \
 	$(PYTHON) scripts/xcheck_reset.py --rtl --netlist $(SYNTH_NET) --netlist $(FINAL_NET) || status=1; \
@@ -204,6 +204,8 @@ signoff: final check_floorplan
 	$(PYTHON) scripts/slvt_share.py --netlist $(FINAL_NET) || status=1; \
 	$(PYTHON_EXE) scripts/gds_layers.py --gds $(FINAL_GDS) || status=1; \
 	$(PYTHON) scripts/strap_share.py --def $(BUILD)/pdn/$(TOP).def --lef $(BUILD)/kit/tech.lef || status=1; \
+	$(SIGNOFF) run signoff/$(TOP)_eco1.toml --record --out $(BUILD)/signoff/eco1 || status=1; \
+	$(MAKE) --no-print-directory eco1-checks || status=1; \
 	exit $$status
 
 # Drop split by grid part and load, from a sign-off run: make ir-decompose RUN=build/signoff/NAME
@@ -234,9 +236,10 @@ xcheck-rtl:
 model:
 	murphi/run.sh
 
-# Continuous integration: function checks, the flow through global placement
-# with its own checks, early sign-off and equivalence
-ci: function cases-check checks-selftest xcheck-rtl ci-flow
+# Continuous integration: function checks of 1.0 and of the patched 1.1 RTL,
+# the flow through global placement with its own checks, early sign-off and
+# equivalence
+ci: function eco1-function cases-check checks-selftest xcheck-rtl ci-flow
 
 clean:
 	rm -rf $(BUILD)/kit $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/scan_swap $(BUILD)/pdn \

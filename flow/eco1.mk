@@ -8,7 +8,7 @@
 # which holds links to the flow, scripts, tools and the 1.0 kit, floorplan and
 # scan chains, the patched constraints, and a build link to itself.
 
-.PHONY: eco1-src eco1-synth eco1 eco1-final eco1-views
+.PHONY: eco1-src eco1-synth eco1 eco1-final eco1-views eco1-checks eco1-function
 
 ECO1         := $(BUILD)/eco1
 ECO1_SRC     := $(ECO1)/src
@@ -91,3 +91,36 @@ eco1-final: $(ECO1_FINAL)/$(TOP).odb
 # GDS, Liberty views, picture, hand-off SDC and the same view checks as 1.0
 eco1-views: $(ECO1_FINAL)/$(TOP).odb
 	$(MAKE) -C $(ECO1) -f flow/variant.mk final-views
+
+# ============================================================================
+# Own checks of release 1.1
+# ============================================================================
+
+# The floorplan is 1.0's and the frozen check holds it, so only the final
+# grid's strap shares are read again. The reset reach check must pass on 1.1
+# and fail on the 1.0 netlist, its bad input, for rst_n's reach.
+ECO1_CHECKS := $(ECO1)/checks
+REACH_BAD   := ^CHECK reset_reach FAIL .*rst_n: [0-9]+ endpoints not permitted
+
+eco1-checks: $(ECO1_FINAL)/$(TOP).odb
+	@mkdir -p $(ECO1_CHECKS); status=0; \
+	$(PYTHON) scripts/xcheck_reset.py --rtl --design $(ECO1_DESIGN) --netlist $(ECO1_SYNTH) --netlist $(ECO1_NET) \
+		--work $(ECO1_CHECKS)/xcheck_reset || status=1; \
+	$(PYTHON) scripts/scan_shift.py --netlist $(ECO1_NET) --chains $(BUILD)/place/chains.txt \
+		--work $(ECO1_CHECKS)/scan_shift || status=1; \
+	$(PYTHON) scripts/slvt_share.py --netlist $(ECO1_NET) || status=1; \
+	$(PYTHON_EXE) scripts/gds_layers.py --gds $(ECO1_FINAL)/$(TOP).gds || status=1; \
+	$(PYTHON) scripts/strap_share.py --def $(ECO1_FINAL)/$(TOP).def --lef $(BUILD)/kit/tech.lef || status=1; \
+	$(PYTHON) scripts/reset_reach.py --netlist $(ECO1_NET) || status=1; \
+	$(PYTHON) scripts/reset_reach.py --netlist $(FINAL_NET) > $(ECO1_CHECKS)/reset_reach_1.0.log 2>&1; code=$$?; \
+	tail -n 1 $(ECO1_CHECKS)/reset_reach_1.0.log; \
+	if [ $$code -eq 1 ] && tail -n 1 $(ECO1_CHECKS)/reset_reach_1.0.log | grep -Eq '$(REACH_BAD)'; then \
+		echo "reset_reach: the 1.0 netlist fails on rst_n, as it must"; \
+	else \
+		echo "reset_reach: the 1.0 netlist did not fail on rst_n"; status=1; \
+	fi; \
+	exit $$status
+
+# Function checks of the patched RTL, for continuous integration
+eco1-function: $(ECO1_DESIGN)
+	$(SIGNOFF) run signoff/$(TOP)_eco1.toml --only lock,design,bench -j 8 --out $(BUILD)/signoff/eco1_function
