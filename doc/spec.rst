@@ -57,6 +57,8 @@ Unit                Function
 ``fw_clock_gate``   wrapper of the clock gate cell
 ``fw_sync``         two-flop synchronizer
 ``fw_reset_sync``   reset synchronizer with test bypass
+``fw_reset_bypass`` test bypass of a reset synchronizer from kit cells
+                    (release 1.1)
 =================== ===========================================================
 
 1.2 Parameter
@@ -559,6 +561,22 @@ The acknowledge side of the handshake is cleared by the handshake and not by
 ``rst_n``, so an access that the core performed just before ``rst_n`` asserts
 still completes without error. The response of the core to a request carries
 whether the access was performed.
+
+In ``shift`` mode ``test_mode`` passes each reset port straight to the
+domain's registers, past both stages. From release 1.1 this select is drawn
+from two kit cells in ``fw_reset_bypass``, as the clock gate is: an INVx1 for
+the inverted ``test_mode`` and an AO22x1 whose output is the domain's
+active-low reset, ``test_mode & reset_n_in | ~test_mode & ~stage_second``.
+With ``test_mode`` at 0 the product on the port's input is 0, so no timing
+arc leads from the port through the cell and the port reaches the registers
+only through the synchronizer. In release 1.0 the select was written as a
+multiplexer in RTL, and synthesis built the core's from one OA222 with a
+consensus term, ``(rst_n | stage_second_n)``, through which ``rst_n`` kept an
+arc to all 3,677 reset endpoints of the core in functional mode, although the
+function did not depend on it. Case analysis cannot remove such an arc, so the
+raw port was timed to those registers under its exception and the crossing
+check could not take the reset as synchronized. Fixed cells keep the
+structure through synthesis and any later change of the netlist.
 
 11.3 Modes
 ----------
