@@ -8,7 +8,7 @@
 # which holds links to the flow, scripts, tools and the 1.0 kit, floorplan and
 # scan chains, the patched constraints, and a build link to itself.
 
-.PHONY: eco1-src eco1-synth eco1 eco1-final eco1-views eco1-checks eco1-function
+.PHONY: eco1-src eco1-synth eco1 eco1-final eco1-views eco1-picture eco1-checks eco1-function
 
 ECO1         := $(BUILD)/eco1
 ECO1_SRC     := $(ECO1)/src
@@ -91,6 +91,17 @@ eco1-final: $(ECO1_FINAL)/$(TOP).odb
 # GDS, Liberty views, picture, hand-off SDC and the same view checks as 1.0
 eco1-views: $(ECO1_FINAL)/$(TOP).odb
 	$(MAKE) -C $(ECO1) -f flow/variant.mk final-views
+
+# Close-up of the new cells with the wires of their nets, for the README
+ECO1_PICTURE := $(ECO1_FINAL)/views/eco1_cells.png
+
+$(ECO1_PICTURE): $(ECO1_FINAL)/$(TOP).odb flow/eco1_picture.tcl
+	cd $(ECO1) && PICTURE_DEF=final/$(TOP).def PICTURE_PNG=final/views/eco1_cells.png \
+		$(VIEWER) flow/eco1_picture.tcl > final/eco1_picture.log 2>&1 \
+		|| { tail -20 $(CURDIR)/$(ECO1_FINAL)/eco1_picture.log; exit 1; }
+
+eco1-picture: $(ECO1_PICTURE)
+	convert $(ECO1_PICTURE) -resize x900 -colors 64 PNG8:doc/eco1_cells.png
 
 # ============================================================================
 # Own checks of release 1.1
