@@ -108,9 +108,11 @@ eco1-picture: $(ECO1_PICTURE)
 # ============================================================================
 
 # The floorplan is 1.0's and the frozen check holds it, so only the final
-# grid's strap shares are read again. The reset reach check must pass on 1.1
-# and fail on the 1.0 netlist, its bad input, for rst_n's reach.
+# grid's strap shares are read again. The abstract and the pin order must
+# equal 1.0's. The reset reach check must pass on 1.1 and fail on the 1.0
+# netlist, its bad input, for rst_n's reach.
 ECO1_CHECKS := $(ECO1)/checks
+ECO1_BASE   ?= $(FINAL)
 REACH_BAD   := ^CHECK reset_reach FAIL .*rst_n: [0-9]+ endpoints not permitted
 
 eco1-checks: $(ECO1_FINAL)/$(TOP).odb
@@ -123,7 +125,14 @@ eco1-checks: $(ECO1_FINAL)/$(TOP).odb
 	$(PYTHON_EXE) scripts/gds_layers.py --gds $(ECO1_FINAL)/$(TOP).gds || status=1; \
 	$(PYTHON) scripts/strap_share.py --def $(ECO1_FINAL)/$(TOP).def --lef $(BUILD)/kit/tech.lef || status=1; \
 	$(PYTHON) scripts/reset_reach.py --netlist $(ECO1_NET) || status=1; \
-	$(PYTHON) scripts/reset_reach.py --netlist $(FINAL_NET) > $(ECO1_CHECKS)/reset_reach_1.0.log 2>&1; code=$$?; \
+	for view in $(TOP).lef pin_order.txt; do \
+		if cmp -s $(ECO1_BASE)/views/$$view $(ECO1_FINAL)/views/$$view; then \
+			echo "views: $$view of 1.1 equals that of 1.0"; \
+		else \
+			echo "views: $$view of 1.1 differs from that of 1.0"; status=1; \
+		fi; \
+	done; \
+	$(PYTHON) scripts/reset_reach.py --netlist $(ECO1_BASE)/$(TOP).v > $(ECO1_CHECKS)/reset_reach_1.0.log 2>&1; code=$$?; \
 	tail -n 1 $(ECO1_CHECKS)/reset_reach_1.0.log; \
 	if [ $$code -eq 1 ] && tail -n 1 $(ECO1_CHECKS)/reset_reach_1.0.log | grep -Eq '$(REACH_BAD)'; then \
 		echo "reset_reach: the 1.0 netlist fails on rst_n, as it must"; \
