@@ -14,15 +14,19 @@ stack cut to M7. It sits beside the switch core, with which it shares its long
 south edge, and takes its APB, clocks, resets and test signals from the north.
 Its ports and registers are described in the interface description, and its
 function in the specification. Every figure below names the run of the run
-table that measured it. Release 1.0 is the commit that the README names.
+table that measured it. Releases 1.0 and 1.1 are the commits that the README
+names. Release 1.1 is release 1.0 changed by an ECO on its routed database,
+and section 9 lists what the change means for the level above.
 
 2 Views
 =======
 
-The block is handed over as the views below. ``make final`` builds them from
-the routed database under ``build/final/`` (the views in ``views/``) and
-checks the constraints, the abstract, the Liberty views and the pin order as
-listed. ``make signoff`` adds the checks of the GDS and the netlist.
+The block is handed over as the views below. ``make final`` builds those of
+release 1.0 from the routed database under ``build/final/`` (the views in
+``views/``) and checks the constraints, the abstract, the Liberty views and
+the pin order as listed. ``make eco1-views`` builds and checks those of
+release 1.1 in the same way under ``build/eco1/final/``. ``make signoff`` adds
+the checks of the GDS and the netlist for both.
 
 =================== ============================== ==============================
 View                File                           Check
@@ -110,11 +114,13 @@ Ports                            Clock    Input delay      Output delay
 ``apb_*`` inputs                 ``pclk`` 0 to 5.5 ns      ---
 ``apb_prdata``, ``apb_pready``,  ``pclk`` ---              0 to 5.5 ns
 ``apb_pslverr``
-``rst_n``                        ---      at most 1.176 ns to every register
-                                          and to ``s_axis_tready`` and
+``rst_n``                        ---      at most 1.176 ns to the first
+                                          stage of its synchronizer and to
+                                          ``s_axis_tready`` and
                                           ``m_axis_tvalid``, no hold check
-``presetn``                      ---      at most 10 ns to every register and
-                                          to ``apb_pready``, no hold check
+``presetn``                      ---      at most 10 ns to the first stage of
+                                          its synchronizer and to
+                                          ``apb_pready``, no hold check
 ================================ ======== ================ ================
 
 The paths between ``clk`` and ``pclk`` are bounded to one ``clk`` period with
@@ -286,8 +292,47 @@ Chains   Flops   Output       Lockups   Shift
 7 to 15  496     true         0         ``clk``
 ======== ======= ============ ========= =======================
 
-9 Open Items
-============
+9 Release 1.1
+=============
+
+Release 1.1 draws the test bypass of both reset synchronizers from two kit
+cells, an INVx1 and an AO22x1 (specification, section Resets). In release 1.0
+synthesis had built the core's bypass from an OA222 whose consensus term kept
+a timing arc from ``rst_n`` to every register of the core with ``test_mode``
+low. The change was made by ECO on the routed 1.0 database: the two bypass
+gates and the inverter that only they read were removed, the four new cells
+took their places, no other cell moved, and the 11 nets on those cells were
+routed again (run table, R22). The function of the block is unchanged. The
+views compare with those of release 1.0 as below.
+
+=================== ==========================================================
+View                Release 1.1 against 1.0
+=================== ==========================================================
+abstract LEF        equal, byte for byte (checked by ``make eco1-checks``)
+pin order           equal, byte for byte (checked by ``make eco1-checks``)
+Liberty             rebuilt from the 1.1 database. ``rst_n`` has a setup arc
+                    against ``clk`` only, to the first synchronizer stage:
+                    -194 ps at SS, against 586 ps in 1.0, where it reached
+                    every register of the core. Its setup arc against ``pclk``
+                    is gone. The arcs from ``rst_n`` to ``s_axis_tready`` and
+                    ``m_axis_tvalid`` are up to 11.5 ps faster, and every
+                    other table is within 13.4 ps of 1.0's
+netlist, GDS, SPEF  four cells added, three removed, 11 nets routed again
+SDC                 the same constraints. The ``pclk`` port delays refer to
+                    ``u_apb_if.req_wdata[13]`` in place of ``req_wdata[18]``,
+                    a register of the same mean arrival (432.01 ps at SS). The
+                    reason given for the shift-mode reset exception now says
+                    that the bypass drives every register from the port and
+                    that the resets are held still while the chains shift
+=================== ==========================================================
+
+A top level that balanced its tree or closed its timing on the 1.0 views
+needs no change for 1.1: pins, outline, clock tree and the clock arrivals of
+section 3 are those of 1.0, and the sign-off timing figures of the block are
+unchanged to 0.1 ps (R22).
+
+10 Open Items
+=============
 
 The items below are open or rest on estimates. None of them is a failing
 check.
@@ -297,8 +342,9 @@ check.
   Liberty power plus the specification's figures, so these are estimates.
 - The drop is analysed at the typical corner, where sign-off judges it. At the
   slow corner only a bound is given (specification, section Power Grid).
-- The crossing of ``rst_n`` is listed in the sign-off configuration with its
-  reason and is not verified by the crossing check, because the test-mode
-  bypass of the reset synchronizer joins the raw port to the core's reset net.
+- In release 1.0 the crossing of ``rst_n`` is listed in the sign-off
+  configuration with its reason and is not verified by the crossing check,
+  because the bypass gate joins the raw port to the core's reset net. In
+  release 1.1 the crossing check verifies it as a reset synchronizer.
 - Scan shift is checked by simulation of every chain on the final netlist.
   No ATPG pattern set is delivered.

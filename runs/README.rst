@@ -50,6 +50,7 @@ R18  R17 from a clean build, whole    sign-off        +97        0         +7.2 
 R19  V6 cuts on a 0.08 um pitch       final           +81        0         ---    12        0     ---
 R20  R19 from a clean build, whole    sign-off        +80        0         +4.9   14        0     7,553
 R21  release 1.0, clean checkout      sign-off        +80        0         +4.9   14        0     7,553
+R22  ECO 1 on R21, both releases    ECO, sign-off   +80        0         +4.9   ---       0     7,553
 ==== ================================ =============== ========== ========= ====== ========= ===== ===========
 
 2 R01 and R02: Cell Count and the Parse Window
@@ -560,4 +561,93 @@ workload power 100.5 mW, drop 2.35% on VDD and 2.42% on VSS, 48,571 placed
 standard cells, coverage 100% of lines and branches, and mutants 30 of 30
 and 20 of 20. The recorded figures in ``signoff.csv`` are unchanged, and the
 release compared them with the committed ones (``record``, 20 of 20).
+
+19 R22: ECO 1, the Reset Bypass from Kit Cells
+==============================================
+
+The functional-mode setup report at SS of release 1.0 opens with paths from
+``rst_n`` to the core's registers under the port's 1.176 ns max-delay
+exception, all through one gate, ``_37426_``. Synthesis had built the core
+synchronizer's bypass from an OA222, ``(~test_mode | rst_n) & (test_mode |
+stage_second_n) & (rst_n | stage_second_n)``. With ``test_mode`` at 0 its
+output equals ``stage_second_n``, but the consensus term keeps an arc from
+``rst_n`` that case analysis cannot remove, so the raw port reached the reset
+logic of every core register. The APB synchronizer's bypass had come out as
+an AO32 (``_63314_``), which case analysis does block.
+
+Release 1.1 draws the select from an INVx1 and an AO22x1 in
+``fw_reset_bypass``, whose A1 input is ``test_mode``, so that with
+``test_mode`` at 0 no arc leads from the port past the cell. The change is a
+patch to a copy of the 1.0 sources, and the ECO stage ``flow/eco1.tcl`` made
+it on the routed 1.0 database: it removed both bypass gates and the
+``test_mode`` inverter that only they read, put the new cells in their places
+(one 1-site filler beside ``_63314_`` gave way, since the AO22x1 is a site
+wider than the AO32x1), legalized with every other cell locked, and routed
+only the nets whose pins changed. The detailed router closed with no marker
+and no antenna fault.
+
+.. code-block:: text
+
+   eco1: 4 cells removed: _37426_ (OA222x2_ASAP7_75t_R), _63314_ (AO32x1_ASAP7_75t_R), _37425_ (INVx1_ASAP7_75t_R), FILLER_436_2768 (FILLERxp5_ASAP7_75t_R)
+   eco1: 4 cells added: u_core_reset_sync.u_bypass.u_select, u_core_reset_sync.u_bypass.u_test_mode_n, u_apb_reset_sync.u_bypass.u_select, u_apb_reset_sync.u_bypass.u_test_mode_n; 0 fillers added
+   eco1: 0 cells of the start moved
+   eco1: 10 nets routed again: _07860_, _07897_, _09832_, _36079_, net371, net6393, net6394, test_mode, u_apb_reset_sync.u_bypass.test_mode_n, u_core_reset_sync.u_bypass.test_mode_n
+
+R22 is ``make signoff`` on the development build of these commits: the 1.0
+sign-off run, its own checks, then the 1.1 run and its own checks. The frozen
+check of 1.1 against the routed 1.0 DEF counts the same change (it does not
+count fillers, and it counts the removed net ``_09831_`` among the 11 nets):
+
+.. code-block:: text
+
+   figures: cells_added=4 cells_removed=3 cells_resized=0 cells_moved=0 nets_rerouted=11
+   SIGNOFF PASS vouzela_fw: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS vouzela_fw_eco1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   CHECK reset_reach PASS 2 reset ports in 1 netlist reach only their 7 permitted endpoints (test_mode=0)
+   CHECK reset_reach FAIL build/final/vouzela_fw.v rst_n: 3677 endpoints not permitted; ...
+   views: vouzela_fw.lef of 1.1 equals that of 1.0
+   views: pin_order.txt of 1.1 equals that of 1.0
+
+The sign-off slacks of each mode and corner are those of the 1.0 run to
+0.1 ps, since the changed nets carry no timed path but the reset's:
+
+====== ====== ============ ============ ============ ============
+Mode   Corner Setup 1.0    Setup 1.1    Hold 1.0     Hold 1.1
+====== ====== ============ ============ ============ ============
+func   SS     +80.0 ps     +80.0 ps     +22.2 ps     +22.2 ps
+func   TT     +281.5 ps    +281.5 ps    +13.3 ps     +13.3 ps
+func   FF     +375.1 ps    +375.1 ps    +6.9 ps      +6.9 ps
+shift  SS     +3808.1 ps   +3808.2 ps   +8.7 ps      +8.7 ps
+shift  TT     +4023.5 ps   +4023.5 ps   +4.9 ps      +4.9 ps
+shift  FF     +4144.9 ps   +4144.9 ps   +5.8 ps      +5.8 ps
+====== ====== ============ ============ ============ ============
+
+The excepted endpoints, summed over the exceptions of each mode as the
+sign-off timing audit counts them at SS, fall by 7,354 in functional mode.
+The ``rst_n`` max-delay and hold exceptions now cover 4 endpoints each, where
+they covered 3,681. Shift mode keeps its count, because there the bypass
+still drives every register from the ports.
+
+====== ================ ================
+Mode   1.0              1.1
+====== ================ ================
+func   7,545            191
+shift  7,373            7,373
+total  14,918           7,564
+====== ================ ================
+
+The crossing check verifies the ``rst_n`` entry, now of scheme ``reset`` to
+``u_core_reset_sync.stage_first`` in functional mode, where 1.0 accepted it as
+``other`` on its reason:
+
+.. code-block:: text
+
+   1.0  other/rst_n   3678 crossings   (listed with a reason, and not verified)
+   1.1  reset/rst_n   1 crossings
+
+The first whole run of the 1.1 configuration (before R22) failed one check,
+``record``, since ``runs/signoff.csv`` had no row for it yet; R22 wrote them.
+An earlier try of the frozen table listed the added cells under ``except`` as
+well, and the check refused them as names that match no change, since an
+added cell changes none of the kept items. Only the removed cells are listed.
 

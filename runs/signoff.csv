@@ -17,3 +17,21 @@ vouzela_fw,setup_slack_ns,0.080001
 vouzela_fw,synth_cells,35406
 vouzela_fw,timed_endpoints,36838
 vouzela_fw,wire_length_um,791552
+vouzela_fw_eco1,bench_cycles,17351
+vouzela_fw_eco1,bench_frame_rate_mfps,425.17
+vouzela_fw_eco1,bench_latency_cycles,19
+vouzela_fw_eco1,bench_traffic_end_ns,19290.5
+vouzela_fw_eco1,bench_traffic_start_ns,14564.2
+vouzela_fw_eco1,cell_area_um2,7552.98
+vouzela_fw_eco1,core_area_um2,43276.4
+vouzela_fw_eco1,die_area_um2,44277.7
+vouzela_fw_eco1,excepted_endpoints,7564
+vouzela_fw_eco1,exceptions,17
+vouzela_fw_eco1,hold_slack_ns,0.004938
+vouzela_fw_eco1,max_delays_ns,11.176
+vouzela_fw_eco1,period_ns,1.176
+vouzela_fw_eco1,power_mw,100.495
+vouzela_fw_eco1,setup_slack_ns,0.080001
+vouzela_fw_eco1,synth_cells,38446
+vouzela_fw_eco1,timed_endpoints,36838
+vouzela_fw_eco1,wire_length_um,791537
