@@ -45,6 +45,13 @@ foreach net [$block getNets] {
     }
 }
 
+# Fillers would hide the rows' gaps, so they are left out too
+foreach inst [$block getInsts] {
+    if {[lsearch -exact $fill_cells [[$inst getMaster] getName]] >= 0} {
+        odb::dbInst_destroy $inst
+    }
+}
+
 set margin [um 6]
 set xs {}
 set ys {}
