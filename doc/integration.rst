@@ -114,14 +114,13 @@ Ports                            Clock    Input delay      Output delay
 ``apb_*`` inputs                 ``pclk`` 0 to 5.5 ns      ---
 ``apb_prdata``, ``apb_pready``,  ``pclk`` ---              0 to 5.5 ns
 ``apb_pslverr``
-``rst_n``                        ---      at most 1.176 ns to the first
-                                          stage of its synchronizer and to
-                                          ``s_axis_tready`` and
-                                          ``m_axis_tvalid``, no hold check
-``presetn``                      ---      at most 10 ns to the first stage of
-                                          its synchronizer and to
-                                          ``apb_pready``, no hold check
+``rst_n``, ``presetn``           ---      see below        ---
 ================================ ======== ================ ================
+
+The resets are asynchronous and have no hold check. ``rst_n`` is bounded to
+1.176 ns to the first stage of its synchronizer and to ``s_axis_tready`` and
+``m_axis_tvalid``, and ``presetn`` to 10 ns to the first stage of its
+synchronizer and to ``apb_pready``.
 
 The paths between ``clk`` and ``pclk`` are bounded to one ``clk`` period with
 no hold check, since every crossing passes a two-flop synchronizer or is held
@@ -301,8 +300,8 @@ synthesis had built the core's bypass from an OA222 whose consensus term kept
 a timing arc from ``rst_n`` to every register of the core with ``test_mode``
 low. The change was made by ECO on the routed 1.0 database: the two bypass
 gates and the inverter that only they read were removed, the four new cells
-took their places, no other cell moved, and the 11 nets on those cells were
-routed again (run table, R22). The function of the block is unchanged. The
+took their places, no other cell moved, and the 10 nets whose pins changed
+were routed again (run table, R22). The function of the block is unchanged. The
 views compare with those of release 1.0 as below.
 
 =================== ==========================================================
@@ -317,7 +316,8 @@ Liberty             rebuilt from the 1.1 database. ``rst_n`` has a setup arc
                     is gone. The arcs from ``rst_n`` to ``s_axis_tready`` and
                     ``m_axis_tvalid`` are up to 11.5 ps faster, and every
                     other table is within 13.4 ps of 1.0's
-netlist, GDS, SPEF  four cells added, three removed, 11 nets routed again
+netlist, GDS, SPEF  four cells added, three removed, 10 nets routed again and
+                    one removed
 SDC                 the same constraints. The ``pclk`` port delays refer to
                     ``u_apb_if.req_wdata[13]`` in place of ``req_wdata[18]``,
                     a register of the same mean arrival (432.01 ps at SS). The
