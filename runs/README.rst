@@ -50,7 +50,8 @@ R18  R17 from a clean build, whole    sign-off        +97        0         +7.2 
 R19  V6 cuts on a 0.08 um pitch       final           +81        0         ---    12        0     ---
 R20  R19 from a clean build, whole    sign-off        +80        0         +4.9   14        0     7,553
 R21  release 1.0, clean checkout      sign-off        +80        0         +4.9   14        0     7,553
-R22  ECO 1 on R21, both releases    ECO, sign-off   +80        0         +4.9   ---       0     7,553
+R22  ECO 1 on R21, both releases      ECO, sign-off   +80        0         +4.9   ---       0     7,553
+R23  release 1.1, clean checkout      sign-off        +80        0         +4.9   ---       0     7,553
 ==== ================================ =============== ========== ========= ====== ========= ===== ===========
 
 2 R01 and R02: Cell Count and the Parse Window
@@ -650,4 +651,55 @@ The first whole run of the 1.1 configuration (before R22) failed one check,
 An earlier try of the frozen table listed the added cells under ``except`` as
 well, and the check refused them as names that match no change, since an
 added cell changes none of the kept items. Only the removed cells are listed.
+
+20 R23: Release 1.1
+===================
+
+R23 is the release run of commit 6a93f86: a clean checkout with an empty
+build folder, ``make signoff`` once (61 minutes), then ``signoff run
+--release`` on ``signoff/vouzela_fw.toml`` and on
+``signoff/vouzela_fw_eco1.toml`` on the same build (107 minutes in all). The
+verdicts are as printed:
+
+.. code-block:: text
+
+   make signoff:
+   SIGNOFF PASS vouzela_fw: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   CHECK xcheck_reset PASS 0 unknown samples in 3 runs
+   CHECK scan_shift PASS 16 of 16 chains shift, 7942 flops, 496 to 497 long
+   CHECK slvt_share PASS 0.0% SLVT of 48571 standard cells (limit 32%)
+   CHECK gds_layers PASS 0 shapes on M8, M9, V7, V8 in 205 cells
+   SIGNOFF PASS vouzela_fw_eco1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   CHECK xcheck_reset PASS 0 unknown samples in 3 runs
+   CHECK scan_shift PASS 16 of 16 chains shift, 7942 flops, 496 to 497 long
+   CHECK slvt_share PASS 0.0% SLVT of 48572 standard cells (limit 32%)
+   CHECK gds_layers PASS 0 shapes on M8, M9, V7, V8 in 205 cells
+   CHECK reset_reach PASS 2 reset ports in 1 netlist reach only their 7 permitted endpoints (test_mode=0)
+   views: vouzela_fw.lef of 1.1 equals that of 1.0
+   views: pin_order.txt of 1.1 equals that of 1.0
+   CHECK reset_reach FAIL build/final/vouzela_fw.v rst_n: 3677 endpoints not permitted; ...
+   reset_reach: the 1.0 netlist fails on rst_n, as it must
+
+   signoff run signoff/vouzela_fw.toml --release:
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS vouzela_fw: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+   signoff run signoff/vouzela_fw_eco1.toml --release:
+   PASS  goals        6 of 6 items passed, 0 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS vouzela_fw_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Each build's view checks passed (hand-off SDC read back for both modes at SS
+and FF, abstract LEF, pin order, and the Liberty views within 8.1 ps of flat
+timing), and so did the strap shares (M6 18.0%, M7 23.0%) on both and the
+floorplan check of 1.0 (0 failures). The 1.0 database is bit for bit that of
+R21 and R22, and the ECO's DEF that of R22. The figures of both releases
+equal R22's: setup +80 ps at SS, hold +4.9 ps (shift mode, TT), port
+register skew 14.8 ps, clock slew 25.0 ps, workload power 100.5 mW, drop
+2.35% on VDD and 2.42% on VSS (16.5 and 16.9 mV at state bank 3), coverage
+100% of lines and branches, mutants 30 of 30 and 20 of 20, 48,571 placed
+standard cells in 1.0 and 48,572 in 1.1, and 14,918 excepted endpoints in
+1.0 against 7,564 in 1.1. The recorded figures in ``signoff.csv`` did not
+change, and each release run compared them with the committed ones
+(``record``).
 
