@@ -319,8 +319,9 @@ Liberty             rebuilt from the 1.1 database. ``rst_n`` has a setup arc
 netlist, GDS, SPEF  four cells added, three removed, 10 nets routed again and
                     one removed
 SDC                 the same constraints. The ``pclk`` port delays refer to
-                    ``u_apb_if.req_wdata[13]`` in place of ``req_wdata[18]``,
-                    a register of the same mean arrival (432.01 ps at SS). The
+                    ``u_apb_if.req_wdata[13]`` in place of ``req_wdata[18]``.
+                    Each is the register nearest the mean arrival of all
+                    ``pclk`` registers, 432.01 ps at SS in both releases. The
                     reason given for the shift-mode reset exception now says
                     that the bypass drives every register from the port and
                     that the resets are held still while the chains shift
