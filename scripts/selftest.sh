@@ -137,11 +137,12 @@ expect FAIL model_removed  $python scripts/timing_model_check.py --liberty "$cas
 # Reset reach
 # ============================================================================
 
-# The raw resets with test_mode held low, through the kit's TT cell functions.
+# The raw resets with test_mode held low, in the timer on the kit's TT cells.
 # Bad cases: the consensus OA222 bypass of release 1.0, the raw reset in one
 # register's D logic, an unknown cell on the path, the first stage not fed.
 reach_cases=$cases/reset_reach
 expect PASS reach_good      $python scripts/reset_reach.py --netlist $reach_cases/good.v
+expect PASS reach_good_slvt $python scripts/reset_reach.py --netlist $reach_cases/good_slvt.v
 expect FAIL reach_consensus $python scripts/reset_reach.py --netlist $reach_cases/consensus.v
 expect FAIL reach_direct    $python scripts/reset_reach.py --netlist $reach_cases/direct.v
 expect FAIL reach_unknown   $python scripts/reset_reach.py --netlist $reach_cases/unknown.v
