@@ -133,6 +133,7 @@ include flow/views.mk
 final: final-views
 
 include flow/eco1.mk
+include flow/grade.mk
 
 PLACED_DEF := $(BUILD)/place/$(TOP).def
 
@@ -194,9 +195,10 @@ ci-flow: $(PLACED_DEF) check_floorplan check_floorplan_bad strap_share strap_sha
 # Sign-off
 # ============================================================================
 
-# The whole sign-off runs of releases 1.0 and 1.1, one after the other, each
-# with its own checks. Every check runs, and the target fails if any did.
-signoff: final check_floorplan eco1-views
+# The whole sign-off runs of releases 1.0, 1.1 and 2.0 (the 1 GHz grade), one
+# after the other, each with its own checks. Every check runs, and the target
+# fails if any did.
+signoff: final check_floorplan eco1-views grade-final
 	@status=0; \
 	$(SIGNOFF) run signoff/$(TOP).toml --record --out $(BUILD)/signoff/signoff || status=1; \
 	$(PYTHON) scripts/xcheck_reset.py --rtl --netlist $(SYNTH_NET) --netlist $(FINAL_NET) || status=1; \
@@ -206,6 +208,8 @@ signoff: final check_floorplan eco1-views
 	$(PYTHON) scripts/strap_share.py --def $(BUILD)/pdn/$(TOP).def --lef $(BUILD)/kit/tech.lef || status=1; \
 	$(SIGNOFF) run signoff/$(TOP)_eco1.toml --record --out $(BUILD)/signoff/eco1 || status=1; \
 	$(MAKE) --no-print-directory eco1-checks || status=1; \
+	$(SIGNOFF) run $(GRADE_CONFIG) --record --out $(BUILD)/signoff/grade || status=1; \
+	$(MAKE) --no-print-directory grade-checks grade-paths || status=1; \
 	exit $$status
 
 # Drop split by grid part and load, from a sign-off run: make ir-decompose RUN=build/signoff/NAME
@@ -238,8 +242,9 @@ model:
 
 # Continuous integration: function checks of 1.0 and of the patched 1.1 RTL,
 # the flow through global placement with its own checks, early sign-off and
-# equivalence
-ci: function eco1-function cases-check checks-selftest xcheck-rtl ci-flow
+# equivalence, and the 1 GHz grade's function checks, placement, floorplan
+# check and early sign-off
+ci: function eco1-function cases-check checks-selftest xcheck-rtl ci-flow grade-ci
 
 clean:
 	rm -rf $(BUILD)/kit $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/scan_swap $(BUILD)/pdn \

@@ -23,6 +23,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--copy", required=True, help="folder of the patched copy, from the project's root")
     parser.add_argument("--out", required=True)
+    parser.add_argument("--local", help="also write the description with the copy's paths taken from the copy's parent folder")
     args = parser.parse_args()
 
     source = os.path.join(args.copy, "design.json")
@@ -39,6 +40,16 @@ def main():
     with open(args.out, "w") as handle:
         json.dump(design, handle, indent=2)
         handle.write("\n")
+    if args.local:
+        parent = os.path.dirname(os.path.normpath(args.copy))
+        local = dict(design)
+        local["files"] = [os.path.relpath(name, parent) if name.startswith(args.copy) else name
+                          for name in design["files"]]
+        local["inc"] = [os.path.relpath(name, parent) if name.startswith(args.copy) else name
+                        for name in design["inc"]]
+        with open(args.local, "w") as handle:
+            json.dump(local, handle, indent=2)
+            handle.write("\n")
     print("design_json: wrote %s, %d files, %d from the copy" % (
         args.out, len(design["files"]), sum(name.startswith(args.copy) for name in design["files"])))
     return 0

@@ -161,3 +161,14 @@ proc um {value} {
 proc dbu_um {value} {
     return [expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]}]
 }
+
+# ============================================================================
+# Variant
+# ============================================================================
+
+# A variant of the block (the 1 GHz grade) runs the same stage scripts from a
+# folder of its own, and names there its settings file, which overrides the
+# values above stage by stage.
+if {[info exists ::env(VARIANT_SETTINGS)] && $::env(VARIANT_SETTINGS) ne ""} {
+    source $::env(VARIANT_SETTINGS)
+}

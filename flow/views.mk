@@ -14,8 +14,9 @@ FINAL_GDS   := $(FINAL)/$(TOP).gds
 CORNERS     := SS TT FF
 TIMING_VIEWS := $(foreach corner,$(CORNERS),$(FINAL)/views/$(TOP)_$(corner).lib)
 
-CELL_LEFS   := $(PLATFORM)/lef/asap7sc7p5t_28_R_1x_220121a.lef $(PLATFORM)/lef/asap7sc7p5t_28_L_1x_220121a.lef
-CELL_GDS    := $(PLATFORM)/gds/asap7sc7p5t_28_R_220121a.gds $(PLATFORM)/gds/asap7sc7p5t_28_L_220121a.gds
+CELL_FLAVOURS ?= R L
+CELL_LEFS   := $(foreach flavour,$(CELL_FLAVOURS),$(PLATFORM)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef)
+CELL_GDS    := $(foreach flavour,$(CELL_FLAVOURS),$(PLATFORM)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
 MACRO_LEFS  := $(foreach macro,fakeram_256x128 fakeram_256x64 fakeregfile_128x64 fakeregfile_32x46,$(PLATFORM)/lef/$(macro).lef)
 
 # Each corner's Liberty view comes from a session of its own

@@ -379,12 +379,15 @@ def check_scan(design, settings, report):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_file", required=True)
-    parser.add_argument("--settings", required=True)
+    parser.add_argument("--settings", required=True, action="append",
+                        help="settings file; a later one overrides an earlier one")
     parser.add_argument("--lef", required=True)
     parser.add_argument("--kit", required=True)
     args = parser.parse_args()
 
-    settings = read_settings(args.settings)
+    settings = {}
+    for path in args.settings:
+        settings.update(read_settings(path))
     sizes = read_sizes(read_kit(args.kit, settings["cell_flavours"].split()))
     design = read_def(args.def_file)
     report = Report()

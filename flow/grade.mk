@@ -1,0 +1,124 @@
+# ----------------------------------------------------------------------------
+# grade.mk  release 2.0: the 1 GHz speed grade
+# ----------------------------------------------------------------------------
+#
+# The grade's sources are release 1.1's (1.0 with eco/eco1.patch) with
+# eco/grade_1ghz.patch on top, copied under build/grade_1ghz/src. The whole
+# flow of this Makefile then runs in that folder, which holds links to the
+# flow, scripts, tools, macros and the kit, its own constraints, and a build
+# link to itself. Its settings by stage are flow/grade_1ghz.tcl.
+
+.PHONY: grade-src grade-synth grade-place grade-final grade-views grade-checks grade-early \
+        grade-floorplan-check grade-function grade-ci grade-paths grade-paths-1.1
+
+GRADE          := $(BUILD)/grade_1ghz
+GRADE_SRC      := $(GRADE)/src
+GRADE_DESIGN   := $(GRADE)/design.json
+GRADE_PATCHES  := eco/eco1.patch eco/grade_1ghz.patch
+GRADE_SETTINGS := flow/grade_1ghz.tcl
+GRADE_LINKS    := flow scripts tools macros
+GRADE_FINAL    := $(GRADE)/final
+GRADE_NET      := $(GRADE_FINAL)/$(TOP).v
+GRADE_CONFIG   := signoff/$(TOP)_1ghz.toml
+
+# The kit is 1.0's and is never rebuilt from the grade's folder
+GRADE_MAKE = VARIANT_SETTINGS=$(GRADE_SETTINGS) $(MAKE) --no-print-directory -C $(GRADE) \
+	-f $(CURDIR)/Makefile -o build/kit/kit.tcl DESIGN_JSON=local.json CELL_FLAVOURS="R L SL" \
+	VARIANT_SETTINGS=$(GRADE_SETTINGS)
+
+# ============================================================================
+# Patched copy
+# ============================================================================
+
+grade-src: $(GRADE_DESIGN)
+
+$(STAMPS)/grade_src: FORCE
+	$(call stamp,$(GRADE_PATCHES) eco/design_json.py $(RTL_FILES) $(SDC),grade)
+
+$(GRADE_DESIGN): $(STAMPS)/grade_src $(KIT_OUT)
+	@rm -rf $(GRADE_SRC) && mkdir -p $(GRADE_SRC)
+	@cp -r rtl constraints design.json $(GRADE_SRC)/
+	@for patch in $(GRADE_PATCHES); do patch -p1 -s -d $(GRADE_SRC) < $$patch || exit 1; done
+	@for entry in $(GRADE_LINKS); do ln -sfn $(CURDIR)/$$entry $(GRADE)/$$entry; done
+	@ln -sfn $(CURDIR)/$(BUILD)/kit $(GRADE)/kit
+	@ln -sfn src/constraints $(GRADE)/constraints
+	@ln -sfn . $(GRADE)/build
+	$(PYTHON) eco/design_json.py --copy $(GRADE_SRC) --out $@ --local $(GRADE)/local.json
+
+# ============================================================================
+# Flow stages in the grade's folder
+# ============================================================================
+
+grade-synth: $(GRADE_DESIGN)
+	$(GRADE_MAKE) synth
+
+grade-place: $(GRADE_DESIGN)
+	$(GRADE_MAKE) $(BUILD)/place/$(TOP).def $(BUILD)/place_detail/$(TOP).def
+
+grade-final: $(GRADE_DESIGN)
+	$(GRADE_MAKE) final
+
+grade-views: grade-final
+
+# ============================================================================
+# Own checks
+# ============================================================================
+
+GRADE_CHECKS := $(GRADE)/checks
+GRADE_BASE   ?= $(FINAL)
+
+grade-floorplan-check: grade-place
+	$(PYTHON) scripts/check_floorplan.py --def $(GRADE)/place_detail/$(TOP).def \
+		--settings flow/settings.tcl --settings $(GRADE_SETTINGS) --lef $(BUILD)/kit/tech.lef --kit $(KIT_OUT)
+
+grade-early: grade-place
+	$(SIGNOFF) run $(GRADE_CONFIG) --early $(GRADE)/place/$(TOP).def --out $(BUILD)/signoff/grade_early
+
+# The abstract and the pin order must equal 1.0's
+grade-checks: grade-final
+	@mkdir -p $(GRADE_CHECKS); status=0; \
+	$(PYTHON) scripts/xcheck_reset.py --rtl --design $(GRADE_DESIGN) --netlist $(GRADE)/synth/$(TOP).v \
+		--netlist $(GRADE_NET) --work $(GRADE_CHECKS)/xcheck_reset || status=1; \
+	$(PYTHON) scripts/scan_shift.py --netlist $(GRADE_NET) --chains $(GRADE)/place/chains.txt \
+		--work $(GRADE_CHECKS)/scan_shift || status=1; \
+	$(PYTHON) scripts/slvt_share.py --netlist $(GRADE_NET) || status=1; \
+	$(PYTHON_EXE) scripts/gds_layers.py --gds $(GRADE_FINAL)/$(TOP).gds || status=1; \
+	$(PYTHON) scripts/strap_share.py --def $(GRADE)/pdn/$(TOP).def --lef $(BUILD)/kit/tech.lef || status=1; \
+	$(PYTHON) scripts/check_floorplan.py --def $(GRADE)/place_detail/$(TOP).def \
+		--settings flow/settings.tcl --settings $(GRADE_SETTINGS) --lef $(BUILD)/kit/tech.lef --kit $(KIT_OUT) || status=1; \
+	$(PYTHON) scripts/reset_reach.py --netlist $(GRADE_NET) || status=1; \
+	for view in $(TOP).lef pin_order.txt; do \
+		if cmp -s $(GRADE_BASE)/views/$$view $(GRADE_FINAL)/views/$$view; then \
+			echo "views: $$view of the 1 GHz grade equals that of 1.0"; \
+		else \
+			echo "views: $$view of the 1 GHz grade differs from that of 1.0"; status=1; \
+		fi; \
+	done; \
+	exit $$status
+
+# Failing setup endpoints by class at 1 GHz, at SS with extracted parasitics:
+# folder of a final database, grade's SDC, output prefix
+define path_classes
+	@mkdir -p $(GRADE_CHECKS)
+	cd $(1) && DUMP_DB=final/$(TOP).odb DUMP_SDC=$(2) DUMP_SPEF=final/views/$(TOP)_SS.spef \
+		DUMP_OUT=$(3).txt DUMP_REPORT=$(3).rpt \
+		$(call pnr_stage,flow/path_dump.tcl,$(3).log) > /dev/null || { tail -20 $(3).log; exit 1; }
+	$(PYTHON) scripts/path_classes.py $(3).txt | tee $(3).classes
+endef
+
+# The grade's own final database
+grade-paths: grade-final
+	$(call path_classes,$(GRADE),$(CURDIR)/$(GRADE_SRC)/constraints/func.sdc,$(CURDIR)/$(GRADE_CHECKS)/paths_SS)
+
+# The routed 1.1 database timed at 1 GHz: the grade's starting point
+grade-paths-1.1: $(ECO1_FINAL)/$(TOP).odb $(GRADE_DESIGN)
+	$(call path_classes,$(ECO1),$(CURDIR)/$(GRADE_SRC)/constraints/func.sdc,$(CURDIR)/$(GRADE_CHECKS)/paths_1.1_SS)
+
+# ============================================================================
+# Function and continuous integration
+# ============================================================================
+
+grade-function: $(GRADE_DESIGN)
+	$(SIGNOFF) run $(GRADE_CONFIG) --only lock,design,bench -j 8 --out $(BUILD)/signoff/grade_function
+
+grade-ci: grade-function grade-floorplan-check grade-early
