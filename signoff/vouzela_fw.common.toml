@@ -1,10 +1,10 @@
 # ----------------------------------------------------------------------------
-# vouzela_fw.common.toml  sign-off settings shared by release 1.0 and ECO 1
+# vouzela_fw.common.toml  sign-off settings shared by every release
 # ----------------------------------------------------------------------------
 #
-# Power window, platform, macros, scan, crossings and port budgets beyond the
+# Power window, macros, scan, crossings and port budgets beyond the
 # specification's. Each release's own file names its design, built files,
-# modes and the crossing of rst_n.
+# platform views, modes and the crossing of rst_n.
 
 # ============================================================================
 # Power
@@ -15,15 +15,6 @@
 [power]
 from_ns = "traffic_start_ns"
 to_ns   = "traffic_end_ns"
-
-# ============================================================================
-# Platform with the metal stack cut to M7
-# ============================================================================
-
-[platform]
-lef = ["build/kit/tech.lef",
-       "$FLOW_HOME/platforms/asap7/lef/asap7sc7p5t_28_R_1x_220121a.lef",
-       "$FLOW_HOME/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef"]
 
 # ============================================================================
 # Macros

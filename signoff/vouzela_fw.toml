@@ -15,6 +15,15 @@ def   = "build/final/vouzela_fw.def"
 gds   = "build/final/vouzela_fw.gds"
 
 # ============================================================================
+# Platform with the metal stack cut to M7
+# ============================================================================
+
+[platform]
+lef = ["build/kit/tech.lef",
+       "$FLOW_HOME/platforms/asap7/lef/asap7sc7p5t_28_R_1x_220121a.lef",
+       "$FLOW_HOME/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef"]
+
+# ============================================================================
 # Modes
 # ============================================================================
 
