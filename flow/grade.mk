@@ -74,7 +74,11 @@ grade-floorplan-check: grade-place
 grade-early: grade-place
 	$(SIGNOFF) run $(GRADE_CONFIG) --early $(GRADE)/place/$(TOP).def --out $(BUILD)/signoff/grade_early
 
-# The abstract and the pin order must equal 1.0's
+# The abstract's outline and pins and the pin order must equal 1.0's. The
+# obstructions differ, since they also name the SLVT implant layers.
+LEF_OBS := /^  OBS$$/,/^  END$$/d
+
+grade-checks: SHELL := /bin/bash
 grade-checks: grade-final
 	@mkdir -p $(GRADE_CHECKS); status=0; \
 	$(PYTHON) scripts/xcheck_reset.py --rtl --design $(GRADE_DESIGN) --netlist $(GRADE)/synth/$(TOP).v \
@@ -87,13 +91,16 @@ grade-checks: grade-final
 	$(PYTHON) scripts/check_floorplan.py --def $(GRADE)/place_detail/$(TOP).def \
 		--settings flow/settings.tcl --settings $(GRADE_SETTINGS) --lef $(BUILD)/kit/tech.lef --kit $(KIT_OUT) || status=1; \
 	$(PYTHON) scripts/reset_reach.py --netlist $(GRADE_NET) || status=1; \
-	for view in $(TOP).lef pin_order.txt; do \
-		if cmp -s $(GRADE_BASE)/views/$$view $(GRADE_FINAL)/views/$$view; then \
-			echo "views: $$view of the 1 GHz grade equals that of 1.0"; \
-		else \
-			echo "views: $$view of the 1 GHz grade differs from that of 1.0"; status=1; \
-		fi; \
-	done; \
+	if cmp -s <(sed '$(LEF_OBS)' $(GRADE_BASE)/views/$(TOP).lef) <(sed '$(LEF_OBS)' $(GRADE_FINAL)/views/$(TOP).lef); then \
+		echo "views: $(TOP).lef of the 1 GHz grade equals that of 1.0 but for its obstructions"; \
+	else \
+		echo "views: $(TOP).lef of the 1 GHz grade differs from that of 1.0 in its outline or pins"; status=1; \
+	fi; \
+	if cmp -s $(GRADE_BASE)/views/pin_order.txt $(GRADE_FINAL)/views/pin_order.txt; then \
+		echo "views: pin_order.txt of the 1 GHz grade equals that of 1.0"; \
+	else \
+		echo "views: pin_order.txt of the 1 GHz grade differs from that of 1.0"; status=1; \
+	fi; \
 	exit $$status
 
 # Failing setup endpoints by class at 1 GHz, at SS with extracted parasitics:
