@@ -231,7 +231,7 @@ function:
 cases-check:
 	$(PYTHON) model/gen_cases.py --check
 
-checks-selftest:
+checks-selftest: $(KIT_OUT)
 	scripts/selftest.sh
 
 xcheck-rtl:
