@@ -103,23 +103,24 @@ grade-checks: grade-final
 	fi; \
 	exit $$status
 
-# Failing setup endpoints by class at 1 GHz, at SS with extracted parasitics:
-# folder of a final database, grade's SDC, output prefix
+# Setup endpoints by class at 1 GHz, at SS with extracted parasitics: folder
+# of a final database, grade's SDC, output prefix, slack bound in ps
 define path_classes
 	@mkdir -p $(GRADE_CHECKS)
-	cd $(1) && DUMP_DB=final/$(TOP).odb DUMP_SDC=$(2) DUMP_SPEF=final/views/$(TOP)_SS.spef \
+	cd $(1) && DUMP_DB=final/$(TOP).odb DUMP_SDC=$(2) DUMP_SPEF=final/views/$(TOP)_SS.spef DUMP_SLACK_MAX=$(4) \
 		DUMP_OUT=$(3).txt DUMP_REPORT=$(3).rpt \
 		$(call pnr_stage,flow/path_dump.tcl,$(3).log) > /dev/null || { tail -20 $(3).log; exit 1; }
 	$(PYTHON) scripts/path_classes.py $(3).txt | tee $(3).classes
 endef
 
-# The grade's own final database
+# The grade's own final database, every endpoint within 100 ps of failing
 grade-paths: grade-final
-	$(call path_classes,$(GRADE),$(CURDIR)/$(GRADE_SRC)/constraints/func.sdc,$(CURDIR)/$(GRADE_CHECKS)/paths_SS)
+	$(call path_classes,$(GRADE),$(CURDIR)/$(GRADE_SRC)/constraints/func.sdc,$(CURDIR)/$(GRADE_CHECKS)/paths_SS,100)
 
-# The routed 1.1 database timed at 1 GHz: the grade's starting point
+# The routed 1.1 database timed at 1 GHz, the grade's starting point: every
+# failing endpoint
 grade-paths-1.1: $(ECO1_FINAL)/$(TOP).odb $(GRADE_DESIGN)
-	$(call path_classes,$(ECO1),$(CURDIR)/$(GRADE_SRC)/constraints/func.sdc,$(CURDIR)/$(GRADE_CHECKS)/paths_1.1_SS)
+	$(call path_classes,$(ECO1),$(CURDIR)/$(GRADE_SRC)/constraints/func.sdc,$(CURDIR)/$(GRADE_CHECKS)/paths_1.1_SS,0)
 
 # ============================================================================
 # Function and continuous integration

@@ -4,13 +4,13 @@
 #
 # Times a final database at one corner with its extracted parasitics and the
 # functional constraints given, and writes for each endpoint whose worst path
-# misses setup: slack in ps, endpoint, startpoint, path group, and the library
-# cells of its data path from the launch onwards. scripts/path_classes.py
-# sorts them by class.
+# has less setup slack than DUMP_SLACK_MAX (ps, 0 by default): slack in ps,
+# endpoint, startpoint, path group, and the library cells of its data path
+# from the launch onwards. scripts/path_classes.py sorts them by class.
 #
 # Environment: DUMP_DB (database), DUMP_SDC, DUMP_SPEF, DUMP_CORNER (SS),
 # DUMP_OUT (endpoint list), DUMP_REPORT (worst paths, full), DUMP_FLAVOURS
-# (the cell flavours whose Liberty is read, by default R L SL)
+# (the cell flavours whose Liberty is read, by default R L SL), DUMP_SLACK_MAX
 
 source flow/settings.tcl
 source flow/checks.tcl
@@ -28,8 +28,10 @@ read_constraints $::env(DUMP_SDC)
 set_propagated_clock [all_clocks]
 read_spef $::env(DUMP_SPEF)
 
+set slack_max 0
+if {[info exists ::env(DUMP_SLACK_MAX)]} { set slack_max $::env(DUMP_SLACK_MAX) }
 set ends [find_timing_paths -path_delay max -group_path_count 1000000 \
-              -endpoint_path_count 1 -slack_max 0]
+              -endpoint_path_count 1 -slack_max $slack_max]
 set out [open $::env(DUMP_OUT) w]
 puts $out "# slack_ps endpoint startpoint group cells"
 foreach path_end $ends {
@@ -55,7 +57,7 @@ foreach path_end $ends {
                    [$path_end path_group_name] [join [lreverse $cells] ,]]
 }
 close $out
-puts "path_dump: [llength $ends] failing endpoints at $corner"
+puts "path_dump: [llength $ends] endpoints below $slack_max ps at $corner"
 report_tns
 report_wns
 report_checks -path_delay max -group_path_count 10 -fields {cap slew fanout} -digits 1 \

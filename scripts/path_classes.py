@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ----------------------------------------------------------------------------
-# path_classes.py  failing setup endpoints by class, with the Vt mix of each
+# path_classes.py  setup endpoints by class, with the Vt mix of each
 # ----------------------------------------------------------------------------
 #
 # Reads the endpoint list of flow/path_dump.tcl (slack, endpoint, startpoint,
@@ -89,10 +89,10 @@ def main():
             continue
         worst = members[: args.worst]
         print("%-36s %6d %9.1f %9.2f  %s" % (
-            name, len(members), members[0][0], sum(row[0] for row in members) / 1000.0,
+            name, len(members), members[0][0], sum(min(row[0], 0.0) for row in members) / 1000.0,
             mix(row[4] for row in worst)))
     print("%-36s %6d %9s %9.2f  %s" % ("all", len(rows), "%.1f" % min(row[0] for row in rows) if rows else "-",
-                                       sum(row[0] for row in rows) / 1000.0, mix(row[4] for row in rows)))
+                                       sum(min(row[0], 0.0) for row in rows) / 1000.0, mix(row[4] for row in rows)))
     return 0
 
 
