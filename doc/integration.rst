@@ -14,9 +14,11 @@ stack cut to M7. It sits beside the switch core, with which it shares its long
 south edge, and takes its APB, clocks, resets and test signals from the north.
 Its ports and registers are described in the interface description, and its
 function in the specification. Every figure below names the run of the run
-table that measured it. Releases 1.0 and 1.1 are the commits that the README
-names. Release 1.1 is release 1.0 changed by an ECO on its routed database,
-and section 9 lists what the change means for the level above.
+table that measured it. Releases 1.0, 1.1 and 2.0 are the commits that the
+README names. Release 1.1 is release 1.0 changed by an ECO on its routed
+database, and section 9 lists what the change means for the level above.
+Release 2.0 is the 1 GHz grade in the same footprint, in section 10. The
+other sections give release 1.0.
 
 2 Views
 =======
@@ -332,7 +334,70 @@ needs no change for 1.1: pins, outline, clock tree and the clock arrivals of
 section 3 are those of 1.0, and the sign-off timing figures of the block are
 unchanged to 0.1 ps (R22).
 
-10 Open Items
+10 Release 2.0, the 1 GHz Grade
+===============================
+
+Release 2.0 runs ``clk`` at 1 GHz and is otherwise a drop-in replacement for
+release 1.0: the same outline (332.64 x 133.11 um), pins, pin order, supply
+strap ends and pitch, so the top level's floorplan, grid and routing do not
+change. Its RTL is that of release 1.1, laid out again from synthesis with
+RVT, LVT and SLVT cells (specification, section Speed Grade at 1 GHz). Its
+views are in ``build/grade_1ghz/final/views/`` and compare with those of 1.0
+as below.
+
+=================== ==========================================================
+View                Release 2.0 against 1.0
+=================== ==========================================================
+abstract LEF        outline and pins equal byte for byte. The obstructions
+                    add the SLVT implant layers (checked by
+                    ``make grade-checks``)
+pin order           equal, byte for byte (checked by ``make grade-checks``)
+Liberty             rebuilt at SS, TT and FF from the 2.0 database, with
+                    ``clk`` at 1.0 ns
+SDC                 ``clk`` at 1,000 ps, the reset and crossing bounds at one
+                    ``clk`` period, and every port budget unchanged. The
+                    stream ports keep 470 ps of the switch core, so the block
+                    has 495 ps on each stream path where 1.0 had 671 ps
+netlist, GDS, SPEF  a new layout: 52,297 standard cells, 4.0% of them SLVT
+=================== ==========================================================
+
+The table below gives the mean clock arrival at the block's registers at
+each corner, as the sign-off clock check of run R25 measured it. Every
+``clk`` port register arrives within 11.8 ps of that mean and every ``pclk``
+port register within 5.0 ps. The arrivals are 26 to 58 ps shorter than
+those of 1.0, so a top level balanced on the 1.0 views must be balanced again
+on the 2.0 Liberty.
+
+======== ============ ============ ============
+Clock    SS (ns)      TT (ns)      FF (ns)
+======== ============ ============ ============
+``clk``  0.355        0.254        0.197
+``pclk`` 0.373        0.262        0.199
+======== ============ ============ ============
+
+With the workload at 1 GHz the block draws 117.7 mW at the typical corner,
+about 168 mA on each rail at 0.7 V (run R25). The macros count their
+Liberty power plus the specification's figures scaled by the clock, as
+below.
+
+=========================== ===== ============== ===================
+Macro                       Count Assumed (mW)   Workload (mW, all)
+=========================== ===== ============== ===================
+``fakeregfile_32x46``       7     1.18 each      46.9
+``fakeregfile_128x64``      8     1.76 each      20.5
+``fakeram_256x128``         4     3.53 each      16.1
+``fakeram_256x64``          5     2.35 each      15.1
+standard cells              ---   ---            19.0
+=========================== ===== ============== ===================
+
+Fed at its strap ends alone, the block's own static drop is 19.2 mV on VDD
+(2.74%) and 19.3 mV on VSS (2.76%), both at state register files of the
+inner columns. The current of each strap end was not split out for the grade
+as section 7.2 does for 1.0. The hold margins inside the block are +8.1 ps at
+FF, +17.8 ps at TT and +32.3 ps at SS in both modes, so the 4 to 6 ps that
+flat timing at the top can lose leaves the FF margin thin.
+
+11 Open Items
 =============
 
 The items below are open or rest on estimates. None of them is a failing
@@ -349,3 +414,9 @@ check.
   release 1.1 the crossing check verifies it as a reset synchronizer.
 - Scan shift is checked by simulation of every chain on the final netlist.
   No ATPG pattern set is delivered.
+- Release 2.0 is not signed off while run ``aging`` of the testbench fails at
+  1.0 ns. The run's APB program is timed for a 1.176 ns core clock, so at
+  1 GHz it reads ``TIME_NOW`` 1.176 times further on and reaches two of its
+  tick marks late. Coverage, mutants and the gate-level runs of the grade
+  need that run and are open with it. The grade's RTL is that of release
+  1.1, where all of them pass at 1.176 ns.

@@ -858,3 +858,145 @@ acknowledge and the core reset state cross through two-flop synchronizers,
 and the address, data, direction, read data and error cross as qualified data,
 held stable while the request or acknowledge is up. Their paths are bounded
 by a maximum delay of one ``clk`` period with no hold check.
+
+16 Speed Grade at 1 GHz
+=======================
+
+The 1 GHz grade is release 2.0. It is the release 1.1 RTL with the core clock
+at 1.0 ns, laid out again from synthesis in the outline, pins, pin order and
+power grid of release 1.0, so that it replaces 1.0 at the top level without
+a change to the floorplan, grid or routing there. ``pclk`` and the shift mode
+stay at 10 ns, and the stream ports keep the switch core's 470 ps.
+
+16.1 Budgets
+------------
+
+The budgets below are derived as those of section 15, at the slow corner with
+5% OCV, 10% on the macros and the stated uncertainty.
+
+================================== =============================================
+Path                               Budget
+================================== =============================================
+register to register, ``clk``      1,000 - 35 = 965 ps
+stream input to capture register   1,000 - 470 - 35 = 495 ps
+egress register to stream output   495 ps
+``m_axis_tready`` to the egress    495 ps, over the same buffered tree
+slice enables
+state loop                         one cycle, as in section 15
+APB input and output               10,000 - 5,500 - 35 = 4,465 ps
+reset and crossing bounds          one ``clk`` period, 1,000 ps
+================================== =============================================
+
+The stream paths lose 176 ps against 1.0, the whole of the period's change,
+because the switch core's delays do not scale with its clock.
+
+16.2 Starting Point
+-------------------
+
+The routed release 1.1 database was timed at 1.0 ns with its own extracted
+parasitics (run table, R24). 961 endpoints miss setup, by 114 ps at worst.
+Each is counted in the first class of the table whose rule it meets. The Vt
+mix is that of the cells on the ten worst paths of the class.
+
+=================================== ====== ========= ======== ===================
+Class                               Count  Worst ps  TNS ns   Vt mix (R, L, SLVT)
+=================================== ====== ========= ======== ===================
+stream ports and ``m_axis_tready``  78     -73.0     -1.83    85%, 15%, 0%
+APB crossing bounds                 0      ---       ---      ---
+drop counters                       22     -99.3     -0.92    61%, 39%, 0%
+flow-state loop                     441    -114.1    -28.67   8%, 92%, 0%
+macro address and data pins         88     -78.8     -4.87    12%, 88%, 0%
+crossbar and key compare            308    -101.8    -9.46    99%, 1%, 0%
+register access in the core domain  21     -91.7     -1.44    82%, 18%, 0%
+scan ports in functional mode       3      -63.7     -0.11    100%, 0%, 0%
+=================================== ====== ========= ======== ===================
+
+The flow-state loop runs from ``newest_state`` through the window and rate
+compare (a chain of some twenty OA332 and AO331 gates) to the state bank
+write data and back to ``newest_state``. Its worst path launches 70 ps later
+than it captures, because the loop's registers and the state banks hang on
+different leaves. The stream class is ``m_axis_tready`` to the egress
+registers and read pointer of the delay line (78 endpoints, one of them the
+read enable of a slice macro). The macro pins outside the loop are the tick
+count written into the state banks. The crossbar class is the selector
+offset to the selected bytes. The APB crossing bounds keep 662 ps.
+
+16.3 Closure Plan
+-----------------
+
+Every class misses by less than 15% of its path, and 96% of the 1.1 cells
+are RVT, so the plan starts with the cheapest lever, the threshold voltage,
+and keeps the RTL, the floorplan and the grid of 1.0. No design review was
+needed for it. The expected gains below assume 15 to 20% less gate delay
+from RVT to SLVT and 8 to 10% from RVT to LVT, on paths of 800 to 950 ps.
+
+=================================== ==================================================== ==============
+Class                               Fix                                                  Expected gain
+=================================== ==================================================== ==============
+flow-state loop                     synthesis for 1 ns with SLVT cells, which shortens   100 to 150 ps
+                                    the LVT compare chain, and repair at 1 ns
+crossbar and key compare            LVT and SLVT cells in place of the RVT ones          more than 100 ps
+drop counters, core register        LVT and SLVT cells on the carry and decode chains    about 100 ps
+access
+stream ports and ``m_axis_tready``  repair at 1 ns against the port budgets              about 80 ps
+macro address and data pins         placement and repair at 1 ns                         about 80 ps
+=================================== ==================================================== ==============
+
+Synthesis reads every flavour (RVT, LVT and SLVT) and maps for 1.0 ns. The
+repair after placement, after the tree and after global routing then swaps
+cells to faster flavours only where a path needs them, so SLVT cells stay far
+below the budget of 32%. Should a class still miss, the next levers are
+register placement near the state banks for the loop and the free pipeline
+stage of the latency bound (19 of 20 cycles) for the crossbar.
+
+16.4 Synthesis of the Release 1.1 RTL
+-------------------------------------
+
+The release 1.1 RTL synthesizes to 38,446 standard cells against 35,406 for
+release 1.0, with the same 7,952 registers and 203 clock gates and 95 um2
+(1.7%) more cell area. The difference is a restructuring around the fixed
+cells, not added logic. With the core reset's test-mode select held as a
+fixed AO22x1 and ``test_mode`` set to 0 by case analysis, synthesis reads
+about 3,000 registers through an INVx1 on QN and builds their readers in the
+other polarity (AO32, AO221 and OR4 in place of OA22, OA331 and AND5), most
+of them in the register block (2,767 of the 3,040 cells). The gating of the
+reset at the data pins grows by about 80 cells only.
+
+Experiments on the same synthesis script confirm it. The same select written
+in RTL gives 1.0's netlist bit for bit, and so does it as an AND-OR. The core
+synchronizer alone carries the growth (+2,616 cells), the APB one does not
+(-227). Without the case analysis on ``test_mode`` the two RTLs are within
+176 cells of each other. Variants of 1.0 with the same logic spread over
+±300 cells, so only the +3,040 is beyond noise. The grade synthesizes the
+1.1 RTL as it stands, since the fixed cells are what keeps ``rst_n`` off the
+core's registers in functional mode.
+
+16.5 Result
+-----------
+
+The first layout of the plan met every timing target of the grade (run
+table, R25), so neither the placement nor the RTL was changed and the free
+pipeline stage is unused. The table gives the grade's figures at sign-off.
+
+=============================== ===================================== ==============
+Figure                          Grade (R25)                           Limit
+=============================== ===================================== ==============
+setup slack, SS                 +77 ps (``m_axis_tready`` to the      0
+                                delay line's ``due_count``)
+hold slack, SS, TT and FF       +32.3, +17.8 and +8.1 ps in each mode 0
+cells by flavour                RVT 88.6%, LVT 7.4%, SLVT 4.0%        SLVT 32%
+standard cells                  52,297                                ---
+port register skew              11.8 ps                               50 ps
+clock slew                      26.4 ps                               60 ps
+workload power at 1 GHz, TT     117.7 mW                              ---
+static drop, VDD and VSS        2.74% and 2.76%                       3%
+=============================== ===================================== ==============
+
+The flow-state loop, the worst class of R24, has no endpoint within 100 ps of
+failing in the grade. Synthesis for 1 ns restructured the compare chain and
+SLVT cells now carry 61 to 88% of the gates on the worst paths of the
+remaining classes. The worst hold path is a scan hop from a window slice
+straight into the SI pin of the next flop on its chain, which the clock
+gate of the capturing group reaches 32 ps after that of the launching one.
+Hold is thinner at FF than at TT in the grade, where it was the other way
+round in 1.x.

@@ -52,6 +52,8 @@ R20  R19 from a clean build, whole    sign-off        +80        0         +4.9 
 R21  release 1.0, clean checkout      sign-off        +80        0         +4.9   14        0     7,553
 R22  ECO 1 on R21, both releases      ECO, sign-off   +80        0         +4.9   ---       0     7,553
 R23  release 1.1, clean checkout      sign-off        +80        0         +4.9   ---       0     7,553
+R24  1.1 database timed at 1 GHz      timing only     -114       -47,299   ---    ---       ---   ---
+R25  1 GHz grade, first layout        sign-off        +77        0         +8.1   38        0     7,735
 ==== ================================ =============== ========== ========= ====== ========= ===== ===========
 
 2 R01 and R02: Cell Count and the Parse Window
@@ -703,3 +705,128 @@ standard cells in 1.0 and 48,572 in 1.1, and 14,918 excepted endpoints in
 change, and each release run compared them with the committed ones
 (``record``).
 
+
+21 R24: Release 1.1 Timed at 1 GHz
+==================================
+
+R24 is the starting point of the 1 GHz grade. The routed 1.1 database was
+timed at SS with its own extracted parasitics against the grade's functional
+constraints (the 1.1 constraints with the core period, the reset bounds and
+the crossing bounds at 1,000 ps), by ``make grade-paths-1.1``, which runs
+``flow/path_dump.tcl`` and sorts the endpoints with
+``scripts/path_classes.py``:
+
+.. code-block:: text
+
+   path_dump: 961 endpoints below 0 ps at SS
+   tns max -47299.15
+   wns max -114.10
+
+=================================== ====== ========= ======== ===================
+Class                               Count  Worst ps  TNS ns   Vt mix (R, L, SLVT)
+=================================== ====== ========= ======== ===================
+stream ports and ``m_axis_tready``  78     -73.0     -1.83    85%, 15%, 0%
+APB crossing bounds                 0      ---       ---      ---
+drop counters                       22     -99.3     -0.92    61%, 39%, 0%
+flow-state loop                     441    -114.1    -28.67   8%, 92%, 0%
+macro address and data pins         88     -78.8     -4.87    12%, 88%, 0%
+crossbar and key compare            308    -101.8    -9.46    99%, 1%, 0%
+register access in the core domain  21     -91.7     -1.44    82%, 18%, 0%
+scan ports in functional mode       3      -63.7     -0.11    100%, 0%, 0%
+=================================== ====== ========= ======== ===================
+
+The Vt mix counts the cells of the ten worst paths of each class. The whole
+1.1 netlist is 96% RVT and 4% LVT, with no SLVT cell. The worst path is the
+flow-state loop from ``newest_state[1]`` to ``newest_state[15]``: 109 ps of
+clock to output, about 20 LVT compare gates (OA332, OA331, AO331), two RVT
+buffers of 148 ps towards the state banks, and a capture clock 70 ps earlier
+than the launch clock. The budgets, the classes and the plan drawn from them
+are in the specification's section on the 1 GHz grade. Nothing was run past
+timing.
+
+22 R25: First Layout of the 1 GHz Grade
+=======================================
+
+R25 is the first run of the grade's flow (``make grade-final``) on the plan
+of R24, and one whole sign-off run of ``signoff/vouzela_fw_1ghz.toml`` on it
+(23 minutes). Synthesis read RVT, LVT and SLVT cells and mapped for 1 ns
+(38,513 cells with the macros, 302 of them SLVT); the repair after
+placement, after the tree and after global routing swapped cells to faster
+flavours where paths needed it. The first attempt stopped at detailed
+routing, since the fill had no filler for the SLVT implant (DPL-0050); the
+grade's settings now add the SLVT fillers, and the second attempt ran
+through. Flow figures:
+
+.. code-block:: text
+
+   place_detail  worst slack max 53.32
+   route_global  slack: SS setup 51.02 hold 32.20, FF hold 9.35
+                 Overflow: 38 tracks on 38 gcell edges
+   route_detail  Number of violations = 0, 0 antenna violations
+   eco           nothing to repair, the routed block passes through
+   final         slack: SS setup 60.95, hold 32.33; FF hold 7.95
+
+The sign-off run met every timing, layout and power check:
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed
+   PASS  clocks       16 of 16 items passed
+   PASS  frozen       4 of 4 items passed
+   PASS  ir           2 of 2 items passed
+   figures: bench_frame_rate_mfps=500 bench_latency_cycles=19 power_mw=117.66
+            setup_slack_ns=0.076985 hold_slack_ns=0.008104 excepted_endpoints=7564
+   SIGNOFF FAIL vouzela_fw_1ghz (not signed off): 25 passed; failed: coverage,
+            mutants, gatesim, record; open: bench
+
+The failures have one cause. Run ``aging`` of the bench fails at 1.0 ns
+because its APB program is timed for a 1.176 ns core clock: it expects
+``TIME_NOW`` to advance 225 ticks (within 20) over 100 ``pclk`` periods with
+a tick every four cycles, and reads 265, which is 1.176 times as many, and it
+reaches two tick marks late in core cycles. The design counts core cycles as
+the specification states. Coverage, mutants and the gate-level runs need that
+run to pass, so they could not run. The bench is locked and unchanged, so the
+four items stand in ``tb/pending`` with this reason. ``record`` had no rows
+for the grade yet; ``make signoff`` writes them with ``--record``.
+
+====================== ============ ===================== ================
+Figure                 R24 (1.1)    R25                   Limit
+====================== ============ ===================== ================
+setup, SS              -114 ps      +77 ps                0
+failing endpoints      961          0                     0
+hold, func SS, TT, FF  ---          +32.3, +17.8, +8.1 ps 0
+hold, shift SS, TT, FF ---          +32.3, +17.8, +8.1 ps 0
+cells, RVT, LVT, SLVT  96%, 4%, 0%  88.6%, 7.4%, 4.0%     SLVT at most 32%
+standard cells         48,572       52,297                ---
+power, workload, TT    100.5 mW     117.7 mW              ---
+drop, VDD and VSS      2.35%, 2.42% 2.74%, 2.76%          3%
+port register skew     14.8 ps      11.8 ps               50 ps
+clock slew             25.0 ps      26.4 ps               60 ps
+====================== ============ ===================== ================
+
+The 1.1 figures of the table are those of R23 at 850 MHz, but for the setup
+slack and endpoints, which are R24's. The paths within 100 ps of failing in
+the grade's database (``make grade-paths``, router's extraction), by class:
+
+=================================== ====== ========= ===================
+Class                               Count  Worst ps  Vt mix (R, L, SLVT)
+=================================== ====== ========= ===================
+stream ports and ``m_axis_tready``  27     +63.5     22%, 17%, 61%
+drop counters                       2      +80.7     7%, 5%, 88%
+flow-state loop                     0      ---       ---
+macro address and data pins         22     +79.9     18%, 3%, 79%
+crossbar and key compare            13     +85.5     67%, 20%, 13%
+register access in the core domain  4      +93.0     30%, 23%, 47%
+=================================== ====== ========= ===================
+
+The stream class is now the closest: ``m_axis_tready`` to
+``u_delay_line.due_count[4]`` sets the setup slack at sign-off. The worst
+hold, +8.1 ps at FF in both modes, is a scan hop from
+``u_parse_window.g_slice[3].slice[185]`` straight into the SI pin of
+``slice_first[147]``, whose clock gate's branch arrives 32 ps later than the
+launching one. The workload power rises with the clock from 100.5 to
+117.7 mW, and the drop with it, to 2.76% at state bank 3 on VSS. The
+macro power for the drop is the specification's, scaled by the clock, and
+the macro views are typical only, so power and drop stay estimates. Global
+routing ended 38 tracks over the derated capacity, against 14 in 1.x, and
+the detailed router left no marker.

@@ -8,7 +8,7 @@ rate, checks its freshness counter and tracks its connection. Permitted frames
 leave with their verdict in TUSER, and all others are removed. Software loads
 the tables and reads the drop counters over APB. The block is one flat level,
 `vouzela_fw`, in ASAP7 with the metal stack cut to M7, at 850 MHz, with 24
-SRAM macros.
+SRAM macros, and in a 1 GHz speed grade of the same footprint.
 
 ![Routed layout](doc/layout.png)
 
@@ -21,6 +21,7 @@ core edge above their lanes, and the stream pins on the south edge.
 
 | Release | Commit | Change | Built by | Signed off by |
 |---|---|---|---|---|
+| 2.0 | see R26 | 1 GHz speed grade: the 1.1 RTL with `clk` at 1 ns (`eco/grade_1ghz.patch`), laid out again from synthesis with RVT, LVT and SLVT cells in 1.0's outline, pins, pin order and grid (`flow/grade.mk`, `flow/grade_1ghz.tcl`) | `make grade-final` or `make signoff`, views in `build/grade_1ghz/final/` | not signed off: SIGNOFF OPEN on the bench's `aging` run (R25, `signoff/vouzela_fw_1ghz.toml`) |
 | 1.1 | 6a93f86 | test bypass of both reset synchronizers drawn from kit cells, by ECO on the routed 1.0 database (`eco/eco1.patch`, `flow/eco1.tcl`) | `make signoff`, views in `build/eco1/final/` | R23, `signoff/vouzela_fw_eco1.toml` |
 | 1.0 | 865adef | first release | `make final` alone, or `make signoff`; views in `build/final/` | R21, `signoff/vouzela_fw.toml` |
 
@@ -44,13 +45,47 @@ The close-up shows the cells of the rows around the two synchronizers in
 core's AO22x1 and INVx1 stand in the place of the OA222 near the bottom, and
 the APB domain's two cells near the top.
 
-## Targets and results
+## Release 2.0, the 1 GHz grade
+
+The grade meets every timing, layout and power target at 1 GHz on its first
+layout (run R25), but it is **not signed off**. Its sign-off run ends SIGNOFF
+OPEN: run `aging` of the locked testbench fails at 1.0 ns, because that run's
+APB program is timed for a 1.176 ns core clock (it reads `TIME_NOW` 265 ticks
+on where it expects 225, the ratio of the two periods, and reaches two tick
+marks late). Coverage, mutants and the gate-level runs need that run and are
+open with it. The four items stand in `tb/pending` with their reason, and the
+run needs its times derived from `+period_ns`, a change to the bench. The
+grade's RTL is release 1.1's, where all of them pass at 1.176 ns.
+
+| Target | Goal (2.0) | Measured (2.0, R25) | Measured (1.1, R23) | Status (2.0) |
+|---|---|---|---|---|
+| Core clock, SS with 5% OCV | 1.0 ns (1 GHz) | setup slack +77 ps, both modes | +80 ps at 1.176 ns | met |
+| Stream port budget | 495 ps | met within the setup slack (worst path `m_axis_tready` to the delay line) | 671 ps budget | met |
+| Hold, SS, TT and FF | 0 or more | +32.3, +17.8, +8.1 ps in each mode | +4.9 ps worst (shift, TT) | met |
+| Throughput | 500 Mframes/s | 500 Mframes/s (bench `workload` at 1 ns) | 425.17 at 1.176 ns | met |
+| Latency | at most 20 cycles | 19 cycles | 19 cycles | met |
+| Bench runs at the grade's clock | all pass | 10 of 11 (`aging` fails, bench timing) | 11 of 11 | open |
+| Coverage, mutants, gate-level runs | as 1.x | not run at 1 ns (need `aging`) | 100%/100%, 30/30, 20/20 | open |
+| SLVT share | at most 32% | 4.0% (RVT 88.6%, LVT 7.4%) | 0% | met |
+| Outline, pins, pin order | those of 1.0 | equal (frozen check, abstract LEF but for its obstructions, pin order) | equal | met |
+| Die area | at most 44,278 um2 | 44,278 um2 | 44,278 um2 | met |
+| Scan chains | 16 within 10% of mean | 16 chains of 496 to 497 flops, all shift | same | met |
+| Static IR drop | at most 3% per rail | VDD 2.74%, VSS 2.76% | 2.35%, 2.42% | met |
+| Power, workload, TT | --- | 117.7 mW | 100.5 mW | --- |
+| Port register skew | 50 ps of the mean | 11.8 ps | 14.8 ps | met |
+| Clock slew | 60 ps | 26.4 ps | 25.0 ps | met |
+| No shape on M8, M9, V7, V8 | none | none | none | met |
+| DRC, LVS, routing | clean | clean, 0 router markers | clean | met |
+| Raw reset reach, functional mode | first stage, bypass input and handshake gates only | as required | as required | met |
+| Cells | the design's own | 52,297 standard cells placed | 48,572 | --- |
+
+## Targets and results of releases 1.0 and 1.1
 
 Both releases are **signed off**. From a clean checkout of 6a93f86 with an
 empty build folder, `make signoff` (run R23 in `runs/`) ends SIGNOFF PASS on
 both configurations, every own script and every check of the hand-off views
 passes, and `signoff run --release` on the same build ends SIGNOFF PASS on
-both (29 checks for 1.0, 30 for 1.1, whose goals include the ECO's own). `signoff/pending` is empty. Figures resting on the SRAM and
+both (29 checks for 1.0, 30 for 1.1, whose goals include the ECO's own). No item of 1.0 or 1.1 is open. Figures resting on the SRAM and
 register-file views (timing through them, power and drop) are estimates,
 since those views are typical only. The table gives release 1.1 as R23
 measured it. Release 1.0 measured the same in R21 wherever the table gives
@@ -82,9 +117,12 @@ no 1.0 figure.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: function checks (lock, design, bench, coverage, mutants) of 1.0, lock, design and bench of the patched 1.1 RTL, own-check self-tests, the four-state reset check on the RTL, and the flow through global placement with the floorplan check, strap shares, early sign-off and equivalence |
+| `make ci` | the test command: function checks (lock, design, bench, coverage, mutants) of 1.0, lock, design and bench of the patched 1.1 RTL, own-check self-tests, the four-state reset check on the RTL, and the flow through global placement with the floorplan check, strap shares, early sign-off and equivalence, and for the 1 GHz grade lock, design and bench, its flow through global placement, the floorplan check and early sign-off |
 | `make final` | the whole flow to GDS and the hand-off views (abstract LEF, Liberty for SS, TT and FF, netlist, SPEF per corner, plain SDC by mode, pin order, picture), with the checks of the SDC, LEF, pin order and Liberty views (`doc/integration.rst`) |
-| `make signoff` | `make final` and the ECO of release 1.1 with its views, then the whole sign-off runs of 1.0 and 1.1, one after the other, each with its own checks |
+| `make signoff` | `make final`, the ECO of release 1.1 and the 1 GHz grade with their views, then the whole sign-off runs of 1.0, 1.1 and 2.0, one after the other, each with its own checks |
+| `make grade-final` | release 2.0: the patched sources under `build/grade_1ghz/src`, the whole flow at 1 GHz in that folder, and the views with their checks |
+| `make grade-checks` | the grade's own checks: reset X check, scan shift, SLVT share, GDS layers, strap shares, floorplan, reset reach, and the abstract LEF and pin order against 1.0's |
+| `make grade-paths` | the grade's setup endpoints within 100 ps of failing, by class (`make grade-paths-1.1` for the 1.1 database timed at 1 GHz) |
 | `make eco1-views` | release 1.1: the patched RTL, its synthesis, the ECO on the routed 1.0 database, and the 1.1 views with their checks under `build/eco1/final/` |
 | `make model` | the Murphi models of the flow-state rules (outside CI, needs the `rumur` package) |
 | `make picture` | the README's layout picture from the final layout |
@@ -96,11 +134,15 @@ from the committed files.
 ## Tools needed
 
 - `signoff`, the sign-off command of this machine, configured in
-  `signoff/vouzela_fw.toml` (release 1.0) and `signoff/vouzela_fw_eco1.toml`
-  (release 1.1), which share `signoff/vouzela_fw.common.toml` and the locked
-  limits in `signoff/vouzela_fw.limits.toml`. Only its SIGNOFF PASS signs the
-  design off.
-- GNU patch, which applies the release 1.1 patch to a copy of the sources.
+  `signoff/vouzela_fw.toml` (release 1.0), `signoff/vouzela_fw_eco1.toml`
+  (release 1.1) and `signoff/vouzela_fw_1ghz.toml` (release 2.0), which share
+  `signoff/vouzela_fw.common.toml`, with the locked limits in
+  `signoff/vouzela_fw.limits.toml` and `signoff/vouzela_fw_1ghz.limits.toml`.
+  Open items of every configuration stand in `tb/pending`. Only its SIGNOFF
+  PASS signs the design off.
+- GNU patch, which applies the release patches to a copy of the sources.
+- OpenSTA (`sta`), which the reset reach check and the Liberty view check
+  run.
 - Synthesis, place and route, simulation and equivalence tools: their
   versions, commands and the steps that each runs are in `tools/README.rst`.
 - OpenROAD (pictures), Verilator (bench), Python 3, GNU make, and the ASAP7
@@ -118,10 +160,10 @@ from the committed files.
 | `tests/cases/` | generated test inputs and bad inputs of the own checks |
 | `murphi/` | protocol and pipeline models of the flow state |
 | `constraints/` | SDC by mode |
-| `eco/` | release 1.1: the patch to the 1.0 RTL and constraints, and the description of the patched copy |
+| `eco/` | the patches of release 1.1 (reset bypass) and 2.0 (1 GHz constraints and clock) to the 1.0 sources, and the description of a patched copy |
 | `flow/` | layout scripts, one per stage |
 | `scripts/` | own checks of the targets that sign-off does not measure |
 | `tools/` | tool-specific make include, synthesis script and wrappers |
-| `signoff/` | sign-off configuration, locked limits and open items |
+| `signoff/` | sign-off configurations and locked limits |
 | `doc/` | specification, interface, design review, integration notes |
 | `runs/` | run table and run records |
