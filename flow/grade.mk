@@ -9,7 +9,7 @@
 # link to itself. Its settings by stage are flow/grade_1ghz.tcl.
 
 .PHONY: grade-src grade-synth grade-place grade-final grade-views grade-checks grade-early \
-        grade-floorplan-check grade-function grade-ci grade-paths grade-paths-1.1
+        grade-floorplan-check grade-function grade-ci grade-paths grade-paths-1.1 grade-picture
 
 GRADE          := $(BUILD)/grade_1ghz
 GRADE_SRC      := $(GRADE)/src
@@ -130,3 +130,7 @@ grade-function: $(GRADE_DESIGN)
 	$(SIGNOFF) run $(GRADE_CONFIG) --only lock,design,bench -j 8 --out $(BUILD)/signoff/grade_function
 
 grade-ci: grade-function grade-floorplan-check grade-early
+
+# The README's picture of the grade, scaled down from that of its final layout
+grade-picture: grade-final
+	convert $(GRADE_FINAL)/views/layout.png -resize 900x -colors 64 PNG8:doc/layout_1ghz.png

@@ -47,6 +47,12 @@ the APB domain's two cells near the top.
 
 ## Release 2.0, the 1 GHz grade
 
+![Routed layout of the 1 GHz grade](doc/layout_1ghz.png)
+
+The grade keeps the bands, macro places and grid of 1.0. Its cells were
+placed and routed again (`make grade-picture` scales the picture down from
+the final layout).
+
 The grade meets every timing, layout and power target at 1 GHz on its first
 layout (run R25), but it is **not signed off**. Its sign-off run ends SIGNOFF
 OPEN: run `aging` of the locked testbench fails at 1.0 ns, because that run's
