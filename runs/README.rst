@@ -830,3 +830,37 @@ macro power for the drop is the specification's, scaled by the clock, and
 the macro views are typical only, so power and drop stay estimates. Global
 routing ended 38 tracks over the derated capacity, against 14 in 1.x, and
 the detailed router left no marker.
+
+23 Reset Reach in the Timer
+===========================
+
+The reset reach check of release 1.1 read the kit's Liberty functions itself
+and knew only RVT and LVT cells, so it could not judge the grade's netlist.
+The timer's own reach (OpenSTA with the TT Liberty of every flavour and the
+macros, ``test_mode`` held at 0 by case analysis, and the unconstrained paths
+from each raw reset port, one per endpoint) was run on the same inputs:
+
+======================= ======== ======================================== ========================================
+Input                   Expected Liberty reader                           Timer
+======================= ======== ======================================== ========================================
+``good.v``              pass     pass, 7 permitted endpoints              pass, 7 permitted endpoints
+``good_slvt.v`` (new)   pass     fail, unknown cell BUFx2_ASAP7_75t_SL    pass, 7 permitted endpoints
+``consensus.v``         fail     fail, bypass passed at A2 and C1, 3      fail, bypass passed at C1, 3
+``direct.v``            fail     fail, 1                                  fail, 1
+``unknown.v``           fail     fail, unknown cell on the path           fail, cell linked as a black box
+``no_first.v``          fail     fail, first stage not reached            fail, first stage not reached
+``missing.v``           fail     fail, no netlist                         fail, no netlist
+release 1.1             pass     pass, 7 permitted endpoints              pass, 7 permitted endpoints
+release 1.0             fail     fail, ``rst_n`` 3,677 not permitted      fail, the same 3,677 endpoints
+======================= ======== ======================================== ========================================
+
+The verdicts agree on every input the reader could read, and the 3,677
+endpoints of release 1.0 are the same, line for line. The one difference is
+input A2 of the consensus OA222, which the timer blocks once ``test_mode`` is
+0 and the reader's term-by-term simplification kept; the consensus input C1
+stays a path in both. The timer therefore replaced the reader (612 lines
+down to 293). It takes about 20 s and 850 MB on a full netlist where the
+reader took 5 s and 200 MB. It fails when the timer cuts a reset path to
+break a combinational loop, a case that no netlist of the block has; a loop
+case is not among the test cases. On the grade's final netlist it passes
+with the same 7 permitted endpoints.
