@@ -893,7 +893,8 @@ because the switch core's delays do not scale with its clock.
 16.2 Starting Point
 -------------------
 
-The routed release 1.1 database was timed at 1.0 ns with its own extracted
+The routed release 1.1 database, whose cells are those of 1.0 but for the
+four of the reset bypass, was timed at 1.0 ns with its own extracted
 parasitics (run table, R24). 961 endpoints miss setup, by 114 ps at worst.
 Each is counted in the first class of the table whose rule it meets. The Vt
 mix is that of the cells on the ten worst paths of the class.
