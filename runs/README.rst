@@ -17,7 +17,9 @@ slacks are those of the router's own extraction after detailed routing where
 the run got there, and of global routing otherwise. Overflow counts the tracks
 over the derated capacity at the end of global routing, and DRC the detailed
 router's markers. Areas are standard cells plus macros as synthesis reports
-them up to R03, and the movable cells at global routing after that.
+them up to R03, and the movable cells at global routing after that. R24 and
+later runs time the core clock at 1.0 ns (the 1 GHz grade). R25's slacks
+and area are those of its sign-off run.
 
 ==== ================================ =============== ========== ========= ====== ========= ===== ===========
 Run  Change                           Stage reached   WNS (ps)   TNS (ps)  Hold   Overflow  DRC   Area (um2)
