@@ -17,6 +17,24 @@ vouzela_fw,setup_slack_ns,0.080001
 vouzela_fw,synth_cells,35406
 vouzela_fw,timed_endpoints,36838
 vouzela_fw,wire_length_um,791552
+vouzela_fw_1ghz,bench_cycles,19694
+vouzela_fw_1ghz,bench_frame_rate_mfps,500
+vouzela_fw_1ghz,bench_latency_cycles,19
+vouzela_fw_1ghz,bench_traffic_end_ns,18582.5
+vouzela_fw_1ghz,bench_traffic_start_ns,14563.5
+vouzela_fw_1ghz,cell_area_um2,7735.43
+vouzela_fw_1ghz,core_area_um2,43276.4
+vouzela_fw_1ghz,die_area_um2,44277.7
+vouzela_fw_1ghz,excepted_endpoints,7564
+vouzela_fw_1ghz,exceptions,17
+vouzela_fw_1ghz,hold_slack_ns,0.008104
+vouzela_fw_1ghz,max_delays_ns,11
+vouzela_fw_1ghz,period_ns,1
+vouzela_fw_1ghz,power_mw,117.659
+vouzela_fw_1ghz,setup_slack_ns,0.076985
+vouzela_fw_1ghz,synth_cells,38489
+vouzela_fw_1ghz,timed_endpoints,36838
+vouzela_fw_1ghz,wire_length_um,831699
 vouzela_fw_eco1,bench_cycles,17351
 vouzela_fw_eco1,bench_frame_rate_mfps,425.17
 vouzela_fw_eco1,bench_latency_cycles,19
