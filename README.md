@@ -21,7 +21,7 @@ core edge above their lanes, and the stream pins on the south edge.
 
 | Release | Commit | Change | Built by | Signed off by |
 |---|---|---|---|---|
-| 2.0 | see R26 | 1 GHz speed grade: the 1.1 RTL with `clk` at 1 ns (`eco/grade_1ghz.patch`), laid out again from synthesis with RVT, LVT and SLVT cells in 1.0's outline, pins, pin order and grid (`flow/grade.mk`, `flow/grade_1ghz.tcl`) | `make grade-final` or `make signoff`, views in `build/grade_1ghz/final/` | not signed off: SIGNOFF OPEN on the bench's `aging` run (R25, `signoff/vouzela_fw_1ghz.toml`) |
+| 2.0 | 95f0d05 | 1 GHz speed grade: the 1.1 RTL with `clk` at 1 ns (`eco/grade_1ghz.patch`), laid out again from synthesis with RVT, LVT and SLVT cells in 1.0's outline, pins, pin order and grid (`flow/grade.mk`, `flow/grade_1ghz.tcl`) | `make grade-final` or `make signoff`, views in `build/grade_1ghz/final/` | not signed off: SIGNOFF OPEN on the bench's `aging` run alone (R26, `signoff/vouzela_fw_1ghz.toml`) |
 | 1.1 | 6a93f86 | test bypass of both reset synchronizers drawn from kit cells, by ECO on the routed 1.0 database (`eco/eco1.patch`, `flow/eco1.tcl`) | `make signoff`, views in `build/eco1/final/` | R23, `signoff/vouzela_fw_eco1.toml` |
 | 1.0 | 865adef | first release | `make final` alone, or `make signoff`; views in `build/final/` | R21, `signoff/vouzela_fw.toml` |
 
@@ -54,16 +54,20 @@ placed and routed again (`make grade-picture` scales the picture down from
 the final layout).
 
 The grade meets every timing, layout and power target at 1 GHz on its first
-layout (run R25), but it is **not signed off**. Its sign-off run ends SIGNOFF
-OPEN: run `aging` of the locked testbench fails at 1.0 ns, because that run's
-APB program is timed for a 1.176 ns core clock (it reads `TIME_NOW` 265 ticks
+layout (run R25), but it is **not signed off**. From a clean checkout of
+95f0d05 with an empty build folder, `make signoff` (run R26) ends SIGNOFF
+PASS on 1.0 and 1.1 and SIGNOFF OPEN on the grade, with every own check of
+the three passing, and `signoff run --release` passes 1.0 (29 checks) and
+1.1 (30) and fails the grade on its four open items alone (26 passed). The
+grade's sign-off is open because run `aging` of the locked testbench fails
+at 1.0 ns. That run's APB program is timed for a 1.176 ns core clock (it reads `TIME_NOW` 265 ticks
 on where it expects 225, the ratio of the two periods, and reaches two tick
 marks late). Coverage, mutants and the gate-level runs need that run and are
 open with it. The four items stand in `tb/pending` with their reason, and the
 run needs its times derived from `+period_ns`, a change to the bench. The
 grade's RTL is release 1.1's, where all of them pass at 1.176 ns.
 
-| Target | Goal (2.0) | Measured (2.0, R25) | Measured (1.1, R23) | Status (2.0) |
+| Target | Goal (2.0) | Measured (2.0, R26) | Measured (1.1, R23) | Status (2.0) |
 |---|---|---|---|---|
 | Core clock, SS with 5% OCV | 1.0 ns (1 GHz) | setup slack +77 ps, both modes | +80 ps at 1.176 ns | met |
 | Stream port budget | 495 ps | met within the setup slack (worst path `m_axis_tready` to the delay line) | 671 ps budget | met |
@@ -87,7 +91,7 @@ grade's RTL is release 1.1's, where all of them pass at 1.176 ns.
 
 ## Targets and results of releases 1.0 and 1.1
 
-Both releases are **signed off**. From a clean checkout of 6a93f86 with an
+Releases 1.0 and 1.1 are **signed off**. From a clean checkout of 6a93f86 with an
 empty build folder, `make signoff` (run R23 in `runs/`) ends SIGNOFF PASS on
 both configurations, every own script and every check of the hand-off views
 passes, and `signoff run --release` on the same build ends SIGNOFF PASS on
@@ -95,7 +99,8 @@ both (29 checks for 1.0, 30 for 1.1, whose goals include the ECO's own). No item
 register-file views (timing through them, power and drop) are estimates,
 since those views are typical only. The table gives release 1.1 as R23
 measured it. Release 1.0 measured the same in R21 wherever the table gives
-no 1.0 figure.
+no 1.0 figure. The release run R26 of 95f0d05 rebuilt both bit for bit and signed
+them off again with the same figures.
 
 | Target | Goal | Measured (1.1, R23) | Status |
 |---|---|---|---|
