@@ -6,7 +6,7 @@ include tools/tools.mk
 include flow/common.mk
 
 
-.PHONY: ci ci-flow function cases-check checks-selftest xcheck-rtl model
+.PHONY: ci ci-flow function cases-check case-mutants checks-selftest xcheck-rtl model
 .PHONY: all kit synth floorplan scan_swap pdn place_global scan_stitch place_detail place \
         cts route_global route_detail route eco final views gds signoff quick-signoff ir-decompose \
         ci check_floorplan check_floorplan_bad strap_share strap_share_bad early equivalence picture clean FORCE
@@ -231,6 +231,10 @@ function:
 cases-check:
 	$(PYTHON) model/gen_cases.py --check
 
+# The aging run on the RTL and on the prescaler mutants at every core period
+case-mutants:
+	$(PYTHON) scripts/case_mutants.py
+
 checks-selftest: $(KIT_OUT)
 	scripts/selftest.sh
 
@@ -244,7 +248,7 @@ model:
 # the flow through global placement with its own checks, early sign-off and
 # equivalence, and the 1 GHz grade's function checks, placement, floorplan
 # check and early sign-off
-ci: function eco1-function cases-check checks-selftest xcheck-rtl ci-flow grade-ci
+ci: function eco1-function cases-check case-mutants checks-selftest xcheck-rtl ci-flow grade-ci
 
 clean:
 	rm -rf $(BUILD)/kit $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/scan_swap $(BUILD)/pdn \

@@ -2,11 +2,12 @@
 # fw_case.py  test case programs for the top-level testbench
 # ----------------------------------------------------------------------------
 
+import math
 import os
 
 from fw_model import (CODE_NAMES, REG_AGED, REG_AGE_POINTER, REG_COUNT_BASE, REG_STAGE, REG_TABLE_CMD,
                       REG_TIME_NOW,
-                      TABLE_KEY, TABLE_STATE, WINDOW_BEATS, Model, State,
+                      TABLE_KEY, TABLE_STATE, TICK_CYCLES, WINDOW_BEATS, Model, State,
                       reg_count, table_cmd)
 
 # ============================================================================
@@ -78,6 +79,98 @@ E_END_FRAME    = 0xFFFFFFFF
 ALL_ONES       = 0xFFFFFFFF
 
 
+# ============================================================================
+# Schedule of the APB program against tick marks
+# ============================================================================
+
+# A tick mark (A_AT_TICK) is a core cycle: the bench lets the APB program go
+# on at the first pclk edge at which that cycle has passed, and fails the run
+# when the program reaches the mark after it. Every other operation of the
+# APB program is paced by pclk, so the same operations take more core cycles
+# the faster the core clock runs. The marks must therefore leave room for the
+# fastest core clock of the releases, that of the 1 GHz grade.
+#
+# One access, counted in pclk edges from the edge P0 at which the bench
+# raises psel (the edge at which it saw the previous apb_pready):
+#   P1  penable rises
+#   P2  the slave registers the request (access phase seen)
+#       the core takes it through two flops (up to 3 core edges), performs
+#       it at the next edge and raises the acknowledge at the one after,
+#       within 4 core cycles of P2, or within 4 plus the table engine's
+#       cycles for a TABLE_CMD write: under 10 ns, one pclk period, for a
+#       core period of 1.176 ns or less with the stream idle
+#   P3  first acknowledge flop; P4 second (ack_sync)
+#   P5  apb_pready registered
+#   P6  the bench samples apb_pready high and starts the next operation
+# so an access is 6 pclk periods, 60 core cycles at 1.0 ns and 51 at
+# 1.176 ns. The request falls at P5, the acknowledge within 4 core cycles
+# after it, and its second flop is low by P7, before the next access raises
+# its request at its own P2 (P8). A_IDLE lasts its count of pclk periods, A_CLOCK and
+# A_TEST_MODE four, and a counter read during traffic (A_TALLY) six more
+# after its access. A mark adds up to one pclk period, since the program
+# goes on at the first pclk edge after the marked cycle.
+PCLK_NS          = 10.0
+CORE_PERIODS_NS  = (1.0, 1.176)
+ACCESS_PCLK      = 6
+MARK_PCLK        = 1
+TICK_FIRST_CYCLE = 3
+
+PCLK_OPS = {
+    0x01: ACCESS_PCLK,           # A_WRITE
+    0x02: ACCESS_PCLK,           # A_READ
+    0x08: ACCESS_PCLK + 6,       # A_TALLY
+    0x09: ACCESS_PCLK,           # A_CAPTURE
+    0x0A: ACCESS_PCLK,           # A_COMPARE
+    0x0F: 4,                     # A_CLOCK
+    0x10: ACCESS_PCLK,           # A_NOW_BASE
+    0x11: 4,                     # A_TEST_MODE
+    0x12: ACCESS_PCLK,           # A_SWEEP
+}
+
+
+def mark_cycle(tick, offset):
+    """Core cycle of a tick mark, counted from the tick base."""
+    return tick * TICK_CYCLES + TICK_FIRST_CYCLE + offset
+
+
+def replay_schedule(schedule, core_ns):
+    """Core cycles to spare at the given core period before each tick mark,
+    and before each stream tick point that follows register writes issued
+    since the last mark, whose effect the frames after that point assume.
+    A list of (kind, tick, offset, spare), kind "apb" or "stream", spare
+    None where the program waited on the stream or a reset since the last
+    mark, which the bench bounds alone."""
+    per_pclk = PCLK_NS / core_ns
+    result = []
+    due = None
+    pclk = 0
+    written = False
+    for item in schedule:
+        kind = item[0]
+        if kind in ("mark", "stream"):
+            _, tick, offset = item
+            cycle = mark_cycle(tick, offset)
+            if due is None:
+                spare = None
+            else:
+                # One core cycle more for the count at the sampling edge
+                spare = cycle - (due + math.ceil(pclk * per_pclk) + 1)
+            if kind == "mark":
+                result.append(("apb", tick, offset, spare))
+                due = cycle
+                pclk = MARK_PCLK
+                written = False
+            elif written:
+                result.append(("stream", tick, offset, spare))
+        elif kind == "pclk":
+            pclk += item[1]
+        elif kind == "write":
+            written = True
+        else:
+            due = None
+    return result
+
+
 def state_tick_flags(state):
     """APB flags for the upper half of a state word with relative ticks."""
     flags = 0
@@ -114,6 +207,7 @@ class Case:
         self.stream_ahead = False
         self.apb_ahead = False
         self.timed = False
+        self.schedule = []
         self.stream_op(S_WINDOW, WINDOW_BEATS, "parse window of %d beats" % WINDOW_BEATS)
 
     def ordered(self, race):
@@ -140,6 +234,21 @@ class Case:
         line = "%08x_%08x_%08x_%04x_%04x_%04x_%02x_%02x" % (
             extra & ALL_ONES, mask & ALL_ONES, data & ALL_ONES, aux & 0xFFFF,
             addr & 0xFFFF, group & 0xFFFF, flags & 0xFF, op)
+        # Time of the operation for the schedule check: an access with an
+        # injected reset, or a wait on the stream or a reset, is unbounded
+        if op == A_AT_TICK:
+            self.schedule.append(("mark", data, extra))
+        elif op in (A_WAIT_STREAM, A_WAIT_RESET, A_ARM) or (op in (A_WRITE, A_READ) and aux >> 12):
+            self.schedule.append(("wait",))
+        elif op == A_IDLE:
+            self.schedule.append(("pclk", data))
+        elif op == A_WRITE:
+            # Staging writes and table reads change nothing that a frame sees
+            if addr not in REG_STAGE and not (addr == REG_TABLE_CMD and not data >> 31):
+                self.schedule.append(("write",))
+            self.schedule.append(("pclk", PCLK_OPS[op]))
+        elif op in PCLK_OPS:
+            self.schedule.append(("pclk", PCLK_OPS[op]))
         if comment:
             line += "  // " + comment
         self.apb.append(line)
@@ -327,6 +436,7 @@ class Case:
     def stream_at(self, tick, offset):
         """Frames sent after this see NOW = tick."""
         self.stream_op(S_AT_TICK, (tick << 16) | offset, "tick %d + %d" % (tick, offset))
+        self.schedule.append(("stream", tick, offset))
         self.now = tick
 
     def apb_at(self, tick, offset):

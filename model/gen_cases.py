@@ -14,9 +14,9 @@ sys.dont_write_bytecode = True
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from fw_case import (A_ARM, A_CAPTURE, A_COMPARE, A_IDLE, A_RESYNC, A_WAIT_RESET,
-                     ALL_ONES, F_ANY_ERROR, F_DELTA, F_DIFFER, F_TICK_LOW, INJECT_APB, INJECT_CORE,
+                     ALL_ONES, CORE_PERIODS_NS, F_ANY_ERROR, F_DELTA, F_DIFFER, F_TICK_LOW, INJECT_APB, INJECT_CORE,
                      S_IDLE, S_MEASURE, S_RANDOM_RESET, S_READY_RANDOM, S_RESYNC,
-                     S_STALL, S_STRICT_READY, Alternative, Case)
+                     S_STALL, S_STRICT_READY, Alternative, Case, replay_schedule)
 from fw_compiler import Flow, compile_tables
 from fw_model import (CTRL_AGE_ENABLE, CTRL_ENABLE, CTRL_MONITOR, ID_VALUE, REG_AGED,
                       REG_AGE_POINTER, REG_AGE_TIMEOUT, REG_CTRL, REG_TIME_NOW,
@@ -847,7 +847,12 @@ def aging():
             for name in ("refused", "fresh", "idle"):
                 case.table_check(TABLE_STATE, entry[name].index, comment="aged " + name)
         if tick == 8:
-            case.apb_at(8, 600)
+            # The three state reads from 8 + 50 are nine accesses, 54 pclk
+            # periods and one for the mark: 550 core cycles at 1.0 ns, so
+            # the next mark stands 570 after it (19 to spare by the schedule
+            # check, 100 at 1.176 ns). The write below may land anywhere in
+            # tick 8: edge_0 turns idle only at tick 10.
+            case.apb_at(8, 620)
             case.table_write(TABLE_STATE, entry["edge_0"].index,
                              State(open=1, seen=7, seen_rel=True, wstart=0, wstart_rel=True))
             case.apb_at(9, 50)
@@ -874,9 +879,16 @@ def aging():
             edge_check(*edge)
             edge_close(edge[1])
 
-    case.apb_at(13, 650)
+    # From 13 + 20 the check and close of edge_1 are twelve accesses, 72 pclk
+    # periods and one for the mark: 730 core cycles at 1.0 ns (621 at
+    # 1.176 ns), so aging goes off at 13 + 760 (9 to spare by the schedule
+    # check, 111 at 1.176 ns). The write takes effect some two pclk periods
+    # and four core cycles into its access, by 13 + 794 at 1.0 ns, before
+    # tick 14 starts at 13 + 850: from tick 14 on, "fresh" (SEEN 11) is idle
+    # for the timeout of 3 and must stay open until the long prescale below.
+    case.apb_at(13, 760)
     case.write(REG_CTRL, CTRL_ENABLE | CTRL_MONITOR)
-    case.apb_at(13, 720)
+    case.apb_at(14, 0)
     case.capture(REG_AGE_POINTER, 1, mask=0x3FF)
     case.apb_at(14, 100)
     case.sweep_read(1, comment="the sweep runs on with aging off")
@@ -908,18 +920,47 @@ def aging():
         case.table_check(TABLE_STATE, entry[name].index, comment="state of " + name)
     case.check_counters()
 
-    # A tick every four cycles: 100 pclk periods and one access are about
-    # 900 cycles or 225 ticks
+    # Tick lengths, measured between two tick marks, which count core cycles
+    # at every core period. The stream takes a new tick base two ticks ahead,
+    # so the first mark lies over 850 cycles after it. Each read samples NOW
+    # two pclk periods and three or four core cycles after its access starts,
+    # which is at most one pclk period after its mark, so the cycles between
+    # the two samples are those between the marks within 11 at 1.0 ns (10 at
+    # 1.176 ns).
+    case.stream_after_apb()
+    case.tick_base(2)
+    case.apb_after_stream(drain=False)
+
+    # A tick every four cycles: 900 cycles are 225 ticks, within 3 ticks for
+    # the sampling and one for the phase of the prescaler
     case.write(REG_TIME_PRESCALE, 3)
+    case.apb_at(0, 0)
     case.apb_op(A_CAPTURE, addr=REG_TIME_NOW, mask=0x7FF, aux=2)
-    case.apb_op(A_IDLE, data=100)
+    case.apb_at(0, 900)
     case.apb_op(A_COMPARE, F_DELTA, addr=REG_TIME_NOW, mask=0x7FF, aux=2, data=225, extra=20)
+
+    # The 1 GHz grade's prescale, a tick of 1,000 core cycles (1 us at
+    # 1.0 ns): 100,000 cycles are 100 ticks, within one for a tick edge that
+    # falls inside the sampling spread. The read half way keeps the bench's
+    # progress watchdog (60,000 cycles) quiet.
+    grade_tick = GRADE_PRESCALE + 1
+    case.write(REG_TIME_PRESCALE, GRADE_PRESCALE)
+    case.apb_at(1, 200)
+    case.apb_op(A_CAPTURE, addr=REG_TIME_NOW, mask=0x7FF, aux=2)
+    case.apb_at(1, 200 + GRADE_TICKS // 2 * grade_tick)
+    case.read(REG_TIME_PRESCALE, comment="prescale of the 1 GHz grade")
+    case.apb_at(1, 200 + GRADE_TICKS * grade_tick)
+    case.apb_op(A_COMPARE, F_DELTA, addr=REG_TIME_NOW, mask=0x7FF, aux=2, data=GRADE_TICKS, extra=1)
     case.write(REG_TIME_PRESCALE, 849)
+    case.timed = False
 
     aging_beside_key_reads(case, rng, traffic)
     silent_flows(case, rng, traffic)
     return case
 
+
+GRADE_PRESCALE = 999
+GRADE_TICKS    = 100
 
 KEY_READ_ETHERTYPE = 0x9B00
 
@@ -1664,10 +1705,40 @@ RUNS = {
 }
 
 
-def generate(folder, names):
+def schedule_misses(case):
+    """Points that the APB program could reach late at a core period of the
+    releases, by the access lengths of the schedule check."""
+    misses = []
+    for period in CORE_PERIODS_NS:
+        for kind, tick, offset, spare in replay_schedule(case.schedule, period):
+            if spare is not None and spare < 0:
+                misses.append("%s tick %d + %d at %.3f ns: %d cycles short" % (kind, tick, offset, period, -spare))
+    return misses
+
+
+def print_schedule(case):
+    rows = [replay_schedule(case.schedule, period) for period in CORE_PERIODS_NS]
+    if not rows[0]:
+        return
+    print("run %s: core cycles to spare, at each core period, before each tick mark" % case.name)
+    print("of the APB program and each stream tick point after APB writes")
+    print("  %-18s %s" % ("point", "  ".join("%9.3f ns" % period for period in CORE_PERIODS_NS)))
+    for points in zip(*rows):
+        kind, tick, offset = points[0][:3]
+        print("  %-18s %s" % ("%s %d + %d" % (kind, tick, offset),
+                              "  ".join("%12s" % ("after wait" if point[3] is None else point[3])
+                                        for point in points)))
+
+
+def generate(folder, names, schedule=False):
     for name in names:
         case = RUNS[name]()
         case.finish()
+        if schedule:
+            print_schedule(case)
+        misses = schedule_misses(case)
+        if misses:
+            raise RuntimeError("run %s: tick marks reached late: %s" % (name, "; ".join(misses)))
         case.write_files(os.path.join(folder, name))
 
 
@@ -1675,16 +1746,18 @@ def main():
     parser = argparse.ArgumentParser(description="Write the testbench inputs of every run.")
     parser.add_argument("--check", action="store_true",
                         help="regenerate into a temporary folder and compare")
+    parser.add_argument("--schedule", action="store_true",
+                        help="print the core cycles to spare before each tick mark")
     parser.add_argument("runs", nargs="*", help="runs to write (default all)")
     arguments = parser.parse_args()
     names = arguments.runs or list(RUNS)
 
     if not arguments.check:
-        generate(CASES, names)
+        generate(CASES, names, arguments.schedule)
         return 0
 
     with tempfile.TemporaryDirectory() as folder:
-        generate(folder, names)
+        generate(folder, names, arguments.schedule)
         differ = []
         for name in names:
             for file in ("ingress.hex", "apb.hex", "egress.hex"):

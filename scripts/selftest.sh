@@ -149,5 +149,15 @@ expect FAIL reach_unknown   $python scripts/reset_reach.py --netlist $reach_case
 expect FAIL reach_no_first  $python scripts/reset_reach.py --netlist $reach_cases/no_first.v
 expect FAIL reach_missing   $python scripts/reset_reach.py --netlist $reach_cases/missing.v
 
+# ============================================================================
+# Bench run on mutants
+# ============================================================================
+
+# A patch that changes no logic survives, and the check must say so; a
+# folder without patches fails as well.
+mutant_cases=$cases/case_mutants_survivor
+expect FAIL mutants_survivor $python scripts/case_mutants.py --mutants $mutant_cases --out $work/mutants_survivor
+expect FAIL mutants_none     $python scripts/case_mutants.py --mutants $cases/xcheck_reset --out $work/mutants_none
+
 echo "selftest: $passed passed, $failed failed"
 [ $failed -eq 0 ]
