@@ -92,7 +92,7 @@ def main():
 
     try:
         design = json.load(open(os.path.join(ROOT, "design.json")))
-        patches = sorted(glob.glob(os.path.join(arguments.mutants, "*.patch")))
+        patches = sorted(os.path.abspath(path) for path in glob.glob(os.path.join(arguments.mutants, "*.patch")))
         if not patches:
             raise CheckError("no patches in %s" % arguments.mutants)
         variants = [("rtl", None, None)] + [(os.path.basename(path)[:-len(".patch")], path, expectation(path))
@@ -107,7 +107,7 @@ def main():
                 result = subprocess.run(["patch", "-p1", "-s", "-d", folder, "-i", patch],
                                         capture_output=True, text=True)
                 if result.returncode != 0:
-                    raise CheckError("%s does not apply: %s" % (patch, result.stdout + result.stderr))
+                    raise CheckError("%s does not apply: %s" % (patch, " ".join((result.stdout + result.stderr).split())))
             jobs.append((name, sources(design, rtl), folder))
 
         with concurrent.futures.ThreadPoolExecutor(max_workers=6) as pool:
