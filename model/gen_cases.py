@@ -850,7 +850,7 @@ def aging():
             # The three state reads from 8 + 50 are nine accesses, 54 pclk
             # periods and one for the mark: 550 core cycles at 1.0 ns, so
             # the next mark stands 570 after it (19 to spare by the schedule
-            # check, 100 at 1.176 ns). The write below may land anywhere in
+            # check, 101 at 1.176 ns). The write below may land anywhere in
             # tick 8: edge_0 turns idle only at tick 10.
             case.apb_at(8, 620)
             case.table_write(TABLE_STATE, entry["edge_0"].index,
@@ -882,7 +882,7 @@ def aging():
     # From 13 + 20 the check and close of edge_1 are twelve accesses, 72 pclk
     # periods and one for the mark: 730 core cycles at 1.0 ns (621 at
     # 1.176 ns), so aging goes off at 13 + 760 (9 to spare by the schedule
-    # check, 111 at 1.176 ns). The write takes effect some two pclk periods
+    # check, 118 at 1.176 ns). The write takes effect some two pclk periods
     # and four core cycles into its access, by 13 + 794 at 1.0 ns, before
     # tick 14 starts at 13 + 850: from tick 14 on, "fresh" (SEEN 11) is idle
     # for the timeout of 3 and must stay open until the long prescale below.
