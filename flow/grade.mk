@@ -9,7 +9,8 @@
 # link to itself. Its settings by stage are flow/grade_1ghz.tcl.
 
 .PHONY: grade-src grade-synth grade-place grade-final grade-views grade-checks grade-early \
-        grade-floorplan-check grade-function grade-ci grade-paths grade-paths-1.1 grade-picture
+        grade-floorplan-check grade-function grade-ci grade-paths grade-paths-1.1 grade-picture \
+        grade-congestion-map
 
 GRADE          := $(BUILD)/grade_1ghz
 GRADE_SRC      := $(GRADE)/src
@@ -134,3 +135,10 @@ grade-ci: grade-function grade-floorplan-check grade-early
 # The README's picture of the grade, scaled down from that of its final layout
 grade-picture: grade-final
 	convert $(GRADE_FINAL)/views/layout.png -resize 900x -colors 64 PNG8:doc/layout_1ghz.png
+
+# Overflowed gcells at the end of global routing, the grade's above 1.x's
+grade-congestion-map: grade-final $(BUILD)/route_global/$(TOP).odb $(KIT_OUT)
+	$(PYTHON_EXE) scripts/congestion_map.py \
+		--panel "2.0" $(GRADE)/route_global/$(TOP).def $(GRADE)/route_global/congestion.rpt \
+		--panel "1.x" $(BUILD)/route_global/$(TOP).def $(BUILD)/route_global/congestion.rpt \
+		--kit $(KIT_OUT) --out doc/congestion_1ghz.png
