@@ -262,8 +262,12 @@ taken modulo 2048, and the sweep of 6.3 keeps every field that was written
 behind ``NOW`` within 1,024 ticks of it, so windows and timeouts up to 1,023
 ticks are exact. An
 operation uses the ``NOW`` of the cycle in which it computes its new state,
-which ends at its write-back edge R + 2 (6.4). The reset
-value of ``TIME_PRESCALE`` gives a tick of 1 us at 850 MHz.
+which ends at its write-back edge R + 2 (6.4). A tick lasts
+``TIME_PRESCALE`` + 1 core cycles. The reset value, 849, gives a tick of
+1 us at 850 MHz, the clock of releases 1.0 and 1.1, so software there
+leaves it. At another core clock software writes the clock in MHz less one
+before it enables the block: 999 on release 2.0, whose reset value stays
+849 (16.6).
 
 6.2 Frame update
 ----------------
@@ -987,7 +991,8 @@ setup slack, SS                 +77 ps (``m_axis_tready`` to the      0
 hold slack, SS, TT and FF       +32.3, +17.8 and +8.1 ps in each mode 0
 cells by flavour                RVT 88.6%, LVT 7.4%, SLVT 4.0%        SLVT 32%
 standard cells                  52,297                                ---
-port register skew              11.8 ps                               50 ps
+port register skew              11.8 ps                               40 ps of the mean
+                                                                      (section 15)
 clock slew                      26.4 ps                               60 ps
 workload power at 1 GHz, TT     117.7 mW                              ---
 static drop, VDD and VSS        2.74% and 2.76%                       3%
@@ -1001,3 +1006,26 @@ straight into the SI pin of the next flop on its chain, which the clock
 gate of the capturing group reaches 32 ps after that of the launching one.
 Hold is thinner at FF than at TT in the grade, where it was the other way
 round in 1.x.
+
+16.6 Time Base
+--------------
+
+The grade's RTL is that of release 1.1, so the reset value of
+``TIME_PRESCALE`` stays 849 and a tick is 850 core cycles, 0.85 us at 1 GHz.
+Tables count their windows and timeouts in ticks and are written for 1 us
+ticks, so software writes 999 to ``TIME_PRESCALE`` after each core reset and
+before it sets ``CTRL.ENABLE``. Without that write every window and timeout
+is 15% shorter: connections age 15% sooner, and a policed flow may send 1.18
+times (1/0.85) the frames per second that its rate and window allow. A new
+reset value would change the RTL of 1.1 and the netlist, which the grade
+keeps, so the write is left to software.
+
+The testbench's run ``aging`` checks the prescaler at every core period of
+the releases, with its tick marks counted in core cycles. With
+``TIME_PRESCALE`` at 3, ``TIME_NOW`` advances 225 ticks, within 20, over 900
+cycles, and with 999 it advances 100 ticks, within one, over 100,000 cycles,
+a tick of 1 us at 1.0 ns. The tolerance of one tick covers a tick edge that
+falls within the spread of the two reads, at most 11 cycles. A tick 21 or
+more cycles off, about 2%, fails the check whatever the phase; a tick one
+cycle long does not, and only the check at prescale 3 sees that (180 ticks
+for 225).
