@@ -96,7 +96,7 @@ Register          Bits  Field          Description
 ``CTRL``          1     ``MONITOR``    forward frames with codes 1 to 5
 ``CTRL``          2     ``AGE_ENABLE`` close idle connections at sweep visits
 ``HASH_SEED``     19:0  ``SEED``       seed of the hash
-``TIME_PRESCALE`` 15:0  ``PRESCALE``   a tick every PRESCALE + 1 cycles
+``TIME_PRESCALE`` 15:0  ``PRESCALE``   a tick every PRESCALE + 1 cycles; 1 us at reset for 850 MHz, write 999 for 1 GHz
 ``AGE_TIMEOUT``   9:0   ``TIMEOUT``    idle ticks before an open connection is closed
 ``TIME_NOW``      10:0  ``NOW``        tick count
 ``AGE_POINTER``   9:0   ``ENTRY``      next entry of the sweep
