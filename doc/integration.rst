@@ -343,7 +343,8 @@ strap ends and pitch, so the top level's floorplan, grid and routing do not
 change. Its RTL is that of release 1.1, laid out again from synthesis with
 RVT, LVT and SLVT cells (specification, section Speed Grade at 1 GHz). Its
 views are in ``build/grade_1ghz/final/views/`` and compare with those of 1.0
-as below.
+as below. Release 2.0 is signed off by the release run R27 of commit
+e542417, whose database and views are bit for bit those of R25 and R26.
 
 =================== ==========================================================
 View                Release 2.0 against 1.0
@@ -392,10 +393,66 @@ standard cells              ---   ---            19.0
 
 Fed at its strap ends alone, the block's own static drop is 19.2 mV on VDD
 (2.74%) and 19.3 mV on VSS (2.76%), both at state register files of the
-inner columns. The current of each strap end was not split out for the grade
-as section 7.2 does for 1.0. The hold margins inside the block are +8.1 ps at
-FF, +17.8 ps at TT and +32.3 ps at SS in both modes, so the 4 to 6 ps that
-flat timing at the top can lose leaves the FF margin thin.
+inner columns. The table below gives the current of each strap end in mA,
+pair 0 at the west edge, for releases 1.x (section 7.2, run R20) and 2.0
+beside each other. The 2.0 figures come from the grade's sign-off drop
+analysis of run R27, split by the same script (``make ir-decompose
+RUN=build/signoff/grade``), which gave the same currents from R26's.
+Each rail carries 168.1 mA against 143.6 mA in 1.x (+17%), and the
+largest strap end 5.42 mA (VSS south of pair 18) against 4.69 mA. The
+north-south split is about the same as in 1.x: 52% of each rail enters at
+the south ends, where the delay-line slices sit.
+
+====== ========= ========= ========= ========= ========= ========= ========= =========
+Pair   VDD S 1.x VDD S 2.0 VDD N 1.x VDD N 2.0 VSS S 1.x VSS S 2.0 VSS N 1.x VSS N 2.0
+====== ========= ========= ========= ========= ========= ========= ========= =========
+0      0.96      1.11      2.36      2.76      0.99      1.16      2.55      2.98
+1      1.28      1.50      2.28      2.66      1.26      1.47      2.06      2.41
+2      1.89      2.21      2.52      2.93      2.01      2.34      2.63      3.06
+3      3.25      3.79      2.12      2.45      4.05      4.72      2.12      2.45
+4      2.53      2.94      3.53      4.09      2.30      2.67      3.07      3.55
+5      2.65      3.06      2.33      2.69      2.46      2.84      2.31      2.66
+6      3.79      4.36      3.19      3.67      4.46      5.12      3.02      3.48
+7      2.85      3.20      3.37      3.87      2.63      2.94      3.39      3.91
+8      2.46      2.69      3.15      3.65      2.28      2.50      3.16      3.67
+9      2.84      3.12      2.45      2.89      2.64      2.91      2.40      2.84
+10     3.93      4.49      1.83      2.27      4.55      5.22      1.85      2.29
+11     2.81      3.30      1.64      2.13      2.52      2.98      1.73      2.24
+12     2.24      2.71      1.59      2.15      2.13      2.57      1.72      2.30
+13     2.52      3.04      2.59      3.30      2.40      2.90      2.62      3.34
+14     3.69      4.44      2.29      2.88      4.32      5.18      2.07      2.62
+15     2.81      3.46      1.62      2.04      2.39      2.94      1.54      1.93
+16     2.28      2.87      1.48      1.84      2.23      2.80      1.61      1.98
+17     2.69      3.27      1.69      2.03      2.58      3.12      1.80      2.15
+18     3.97      4.70      3.08      3.61      4.59      5.42      3.27      3.84
+19     3.17      3.64      3.17      3.69      2.67      3.06      3.05      3.55
+20     2.86      3.30      2.79      3.20      2.79      3.21      2.90      3.34
+21     3.83      4.37      4.23      4.86      4.69      5.34      3.63      4.17
+22     2.86      3.17      2.44      2.81      2.56      2.83      2.42      2.78
+23     2.66      2.98      2.86      3.30      2.43      2.74      2.63      3.04
+24     3.40      3.90      2.25      2.60      3.99      4.59      2.28      2.63
+25     2.10      2.41      2.31      2.67      1.91      2.19      2.16      2.49
+26     1.28      1.47      2.05      2.38      1.19      1.37      2.05      2.38
+27     0.96      1.10      1.80      2.09      0.82      0.94      1.65      1.91
+total  74.6      86.6      69.0      81.5      75.8      88.1      67.7      80.0
+====== ========= ========= ========= ========= ========= ========= ========= =========
+
+The hold margins inside the block are +8.1 ps at FF, +17.8 ps at TT and
++32.3 ps at SS in both modes. No run of this project has timed the block
+flat inside a top level, so how much of the FF margin a top's flat timing
+keeps is not known here; the top level should check hold flat at FF on
+the scan hops into window slices, where the block's margin is least.
+
+The reset value of ``TIME_PRESCALE`` stays 849, that of release 1.1, which
+gives a tick of 850 core cycles: 0.85 us at 1 GHz. Software writes 999 to
+``TIME_PRESCALE`` after each core reset and before it enables the block, so
+that a tick is 1 us as on releases 1.0 and 1.1, where the reset value is
+right and no write is needed. Without that write, every window and timeout
+that a table gives in 1 us ticks is 15% shorter: connections age 15% sooner,
+and a policed flow may send 1/0.85, 1.18 times, the frames per second that
+its rate and window allow. The bench's run ``aging`` writes 999 at 1.0 ns and
+reads 100 ticks, within one, over 100,000 core cycles (specification,
+section Time base).
 
 11 Open Items
 =============
@@ -414,9 +471,7 @@ check.
   release 1.1 the crossing check verifies it as a reset synchronizer.
 - Scan shift is checked by simulation of every chain on the final netlist.
   No ATPG pattern set is delivered.
-- Release 2.0 is not signed off while run ``aging`` of the testbench fails at
-  1.0 ns. The run's APB program is timed for a 1.176 ns core clock, so at
-  1 GHz it reads ``TIME_NOW`` 1.176 times further on and reaches two of its
-  tick marks late. Coverage, mutants and the gate-level runs of the grade
-  need that run and are open with it. The grade's RTL is that of release
-  1.1, where all of them pass at 1.176 ns.
+- Release 2.0 keeps the reset value of ``TIME_PRESCALE`` of 1.1, so its tick
+  is 0.85 us until software writes 999 (section 10).
+- Hold at FF inside the 2.0 block is +8.1 ps, and no flat timing of the
+  block inside a top level was run here (section 10).
