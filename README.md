@@ -21,7 +21,7 @@ core edge above their lanes, and the stream pins on the south edge.
 
 | Release | Commit | Change | Built by | Signed off by |
 |---|---|---|---|---|
-| 2.0 | 95f0d05 | 1 GHz speed grade: the 1.1 RTL with `clk` at 1 ns (`eco/grade_1ghz.patch`), laid out again from synthesis with RVT, LVT and SLVT cells in 1.0's outline, pins, pin order and grid (`flow/grade.mk`, `flow/grade_1ghz.tcl`) | `make grade-final` or `make signoff`, views in `build/grade_1ghz/final/` | not signed off: SIGNOFF OPEN on the bench's `aging` run alone (R26, `signoff/vouzela_fw_1ghz.toml`) |
+| 2.0 | e542417 | 1 GHz speed grade: the 1.1 RTL with `clk` at 1 ns (`eco/grade_1ghz.patch`), laid out again from synthesis with RVT, LVT and SLVT cells in 1.0's outline, pins, pin order and grid (`flow/grade.mk`, `flow/grade_1ghz.tcl`). Its layout is that of 95f0d05; e542417 adds the bench case `aging` timed for every core period | `make grade-final` or `make signoff`, views in `build/grade_1ghz/final/` | R27, `signoff/vouzela_fw_1ghz.toml` |
 | 1.1 | 6a93f86 | test bypass of both reset synchronizers drawn from kit cells, by ECO on the routed 1.0 database (`eco/eco1.patch`, `flow/eco1.tcl`) | `make signoff`, views in `build/eco1/final/` | R23, `signoff/vouzela_fw_eco1.toml` |
 | 1.0 | 865adef | first release | `make final` alone, or `make signoff`; views in `build/final/` | R21, `signoff/vouzela_fw.toml` |
 
@@ -53,36 +53,42 @@ The grade keeps the bands, macro places and grid of 1.0. Its cells were
 placed and routed again (`make grade-picture` scales the picture down from
 the final layout).
 
-The grade meets every timing, layout and power target at 1 GHz on its first
-layout (run R25), but it is **not signed off**. From a clean checkout of
-95f0d05 with an empty build folder, `make signoff` (run R26) ends SIGNOFF
-PASS on 1.0 and 1.1 and SIGNOFF OPEN on the grade, with every own check of
-the three passing, and `signoff run --release` passes 1.0 (29 checks) and
-1.1 (30) and fails the grade on its four open items alone (26 passed). The
-grade's sign-off is open because run `aging` of the locked testbench fails
-at 1.0 ns. That run's APB program is timed for a 1.176 ns core clock (it reads `TIME_NOW` 265 ticks
-on where it expects 225, the ratio of the two periods, and reaches two tick
-marks late). Coverage, mutants and the gate-level runs need that run and are
-open with it. The four items stand in `tb/pending` with their reason, and the
-run needs its times derived from `+period_ns`, a change to the bench. The
-grade's RTL is release 1.1's, where all of them pass at 1.176 ns.
+The grade met every timing, layout and power target at 1 GHz on its first
+layout (run R25) and is **signed off**. From a clean checkout of e542417
+with an empty build folder, `make signoff` (run R27 in `runs/`) ends SIGNOFF
+PASS on 1.0, 1.1 and 2.0 with every own check of the three passing, and
+`signoff run --release` on the same build ends SIGNOFF PASS on each. The
+release of 95f0d05 (R26) had stayed open on the bench's run `aging`, whose
+APB program was timed for a 1.176 ns core clock. The case generator now
+times every tick mark of that run for the fastest core clock, 1.0 ns, and
+measures the prescaler between marks that count core cycles
+(`model/fw_case.py`, `model/gen_cases.py`); the bench is unchanged. The
+same case runs at 1.176 ns in 1.x and at 1.0 ns in 2.0.
 
-| Target | Goal (2.0) | Measured (2.0, R26) | Measured (1.1, R23) | Status (2.0) |
+At 1 GHz the reset value of `TIME_PRESCALE` (849, that of 1.1) gives a tick
+of 0.85 us. Software writes 999 after each core reset so that a tick is 1 us,
+as the tables' windows and timeouts assume (specification, section Time
+base; `doc/integration.rst`, section 10). Run `aging` checks that 999 gives
+ticks of 1,000 core cycles.
+
+| Target | Goal (2.0) | Measured (2.0, R27) | Measured (1.1, R23) | Status (2.0) |
 |---|---|---|---|---|
 | Core clock, SS with 5% OCV | 1.0 ns (1 GHz) | setup slack +77 ps, both modes | +80 ps at 1.176 ns | met |
 | Stream port budget | 495 ps | met within the setup slack (worst path `m_axis_tready` to the delay line) | 671 ps budget | met |
 | Hold, SS, TT and FF | 0 or more | +32.3, +17.8, +8.1 ps in each mode | +4.9 ps worst (shift, TT) | met |
 | Throughput | 500 Mframes/s | 500 Mframes/s (bench `workload` at 1 ns) | 425.17 at 1.176 ns | met |
 | Latency | at most 20 cycles | 19 cycles | 19 cycles | met |
-| Bench runs at the grade's clock | all pass | 10 of 11 (`aging` fails, bench timing) | 11 of 11 | open |
-| Coverage, mutants, gate-level runs | as 1.x | not run at 1 ns (need `aging`) | 100%/100%, 30/30, 20/20 | open |
+| Bench runs at the grade's clock | all pass | 11 of 11 at 1.0 ns | 11 of 11 at 1.176 ns | met |
+| Coverage | 90% lines and branches | 100% and 100% | 100% and 100% | met |
+| Mutants | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 at 1.0 ns | 30 of 30, 20 of 20 | met |
+| Gate-level runs | all pass | every run on the synthesized and final netlists | the same | met |
 | SLVT share | at most 32% | 4.0% (RVT 88.6%, LVT 7.4%) | 0% | met |
 | Outline, pins, pin order | those of 1.0 | equal (frozen check, abstract LEF but for its obstructions, pin order) | equal | met |
 | Die area | at most 44,278 um2 | 44,278 um2 | 44,278 um2 | met |
 | Scan chains | 16 within 10% of mean | 16 chains of 496 to 497 flops, all shift | same | met |
 | Static IR drop | at most 3% per rail | VDD 2.74%, VSS 2.76% | 2.35%, 2.42% | met |
 | Power, workload, TT | --- | 117.7 mW | 100.5 mW | --- |
-| Port register skew | 50 ps of the mean | 11.8 ps | 14.8 ps | met |
+| Port register skew | 40 ps of the mean (specification; sign-off allows 50 ps) | 11.8 ps | 14.8 ps | met |
 | Clock slew | 60 ps | 26.4 ps | 25.0 ps | met |
 | No shape on M8, M9, V7, V8 | none | none | none | met |
 | DRC, LVS, routing | clean | clean, 0 router markers | clean | met |
@@ -99,8 +105,8 @@ both (29 checks for 1.0, 30 for 1.1, whose goals include the ECO's own). No item
 register-file views (timing through them, power and drop) are estimates,
 since those views are typical only. The table gives release 1.1 as R23
 measured it. Release 1.0 measured the same in R21 wherever the table gives
-no 1.0 figure. The release run R26 of 95f0d05 rebuilt both bit for bit and signed
-them off again with the same figures.
+no 1.0 figure. The release runs R26 of 95f0d05 and R27 of e542417 rebuilt both
+bit for bit and signed them off again with the same figures.
 
 | Target | Goal | Measured (1.1, R23) | Status |
 |---|---|---|---|
@@ -128,11 +134,13 @@ them off again with the same figures.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: function checks (lock, design, bench, coverage, mutants) of 1.0, lock, design and bench of the patched 1.1 RTL, own-check self-tests, the four-state reset check on the RTL, and the flow through global placement with the floorplan check, strap shares, early sign-off and equivalence, and for the 1 GHz grade lock, design and bench, its flow through global placement, the floorplan check and early sign-off |
+| `make ci` | the test command: function checks (lock, design, bench, coverage, mutants) of 1.0, lock, design and bench of the patched 1.1 RTL, the test cases regenerated and compared, run `aging` on the prescaler mutants, own-check self-tests, the four-state reset check on the RTL, and the flow through global placement with the floorplan check, strap shares, early sign-off and equivalence, and for the 1 GHz grade lock, design and bench, its flow through global placement, the floorplan check and early sign-off |
 | `make final` | the whole flow to GDS and the hand-off views (abstract LEF, Liberty for SS, TT and FF, netlist, SPEF per corner, plain SDC by mode, pin order, picture), with the checks of the SDC, LEF, pin order and Liberty views (`doc/integration.rst`) |
 | `make signoff` | `make final`, the ECO of release 1.1 and the 1 GHz grade with their views, then the whole sign-off runs of 1.0, 1.1 and 2.0, one after the other, each with its own checks |
 | `make grade-final` | release 2.0: the patched sources under `build/grade_1ghz/src`, the whole flow at 1 GHz in that folder, and the views with their checks |
 | `make grade-checks` | the grade's own checks: reset X check, scan shift, SLVT share, GDS layers, strap shares, floorplan, reset reach, and the abstract LEF and pin order against 1.0's |
+| `make grade-congestion-map` | `doc/congestion_1ghz.png`: the gcells over capacity at the end of global routing, the grade's above 1.x's |
+| `make case-mutants` | run `aging` on the RTL and on each prescaler mutant of `tests/cases/prescaler_mutants/`, at 1.0 and 1.176 ns; each mutant must fail it |
 | `make grade-paths` | the grade's setup endpoints within 100 ps of failing, by class (`make grade-paths-1.1` for the 1.1 database timed at 1 GHz) |
 | `make eco1-views` | release 1.1: the patched RTL, its synthesis, the ECO on the routed 1.0 database, and the 1.1 views with their checks under `build/eco1/final/` |
 | `make model` | the Murphi models of the flow-state rules (outside CI, needs the `rumur` package) |
