@@ -1029,3 +1029,96 @@ falls within the spread of the two reads, at most 11 cycles. A tick 21 or
 more cycles off, about 2%, fails the check whatever the phase; a tick one
 cycle long does not, and only the check at prescale 3 sees that (180 ticks
 for 225).
+
+17 Spare Cells
+==============
+
+Release 2.1 is laid out on a base that carries spare cells, so that a later
+fix can be made in metal and vias alone. The base is the 1 GHz grade's flow
+on the grade's sources, with one added stage between scan stitching and
+legalization that places groups of spare cells on a grid over the rows. Every
+stage ahead of it is that of release 2.0, and its databases are equal to
+2.0's.
+
+17.1 Group
+----------
+
+Each group holds the kit cells below, all RVT and at the drive that
+synthesis uses for control logic, side by side in one row. The list covers
+the usual small fixes: a change of polarity, a gate added in front of a
+register, an enable or a select, a parity bit and one more register.
+
+================== =========================== ======== ==============
+Cell               Use in a fix                Count    Width (um)
+================== =========================== ======== ==============
+``TIELOx1``        ties the group's inputs     1        0.162
+``INVx1``          polarity                    2        0.324
+``BUFx2``          drive, delay                1        0.270
+``NAND2x1``        gating                      2        0.648
+``NOR2x1``         gating                      2        0.648
+``AND2x2``         clear, enable               2        0.648
+``OR2x2``          set, merge                  2        0.648
+``AOI21x1``        two-level logic             1        0.432
+``OAI21x1``        two-level logic             1        0.432
+``XOR2x1``         inversion on a condition    1        0.648
+``AO22x1``         two-way select              1        0.486
+``DFFHQNx1``       one more register           1        1.080
+group                                          17       6.426
+================== =========================== ======== ==============
+
+The cells avoid the flow's excluded masters (the ``xp`` and ``x1p`` sizes),
+so that the router and the timing views treat them as any other cell.
+
+17.2 Pitch and Spread
+---------------------
+
+The pitch follows from the wire that a fixed path can afford at 1 GHz at the
+slow corner. A fix that brings a spare gate into a path adds a detour of
+length d to the gate and d back. At SS an INVx1-class driver loads its net at
+about 6.4 ps/fF and the group's X2 gates at about 3.2 ps/fF, and the flow's
+signal wire has 32.3 ohm/um and 0.173 fF/um. The detour then costs about
+1.66 d + 0.0056 d^2 ps (d in um), on top of the spare gate's own 25 to 30 ps.
+At the sign-off of release 2.0 only 68 endpoints of the block have less than
+100 ps of setup slack at SS, so a fix that spends 30 ps in its gate and at
+most 60 ps in its detour fits any other endpoint. 60 ps allow d = 32 um.
+
+The groups sit on an 11 x 5 grid over the core, 30.24 um (70 sites) apart in
+x and 27.0 um (100 rows) apart in y, centred on the core. Half a pitch in
+each direction is 15.12 + 13.5 = 28.6 um, within the 32 um. A grid point that
+falls on a macro, a halo or a pin channel moves to the nearest place in a row
+where the whole group fits, by Manhattan distance, and a point with no such
+place within 20 um gets no group. Six points of the top row lie inside the
+north macros and are dropped, which leaves 49 groups and 833 cells, 1.6% of
+the block's cells. The stage fails if a logic cell lies more than 32 um from
+a group, or if there are more than 1,046 spare cells (2% of release 2.0's
+52,297).
+
+The cells beside the north macros, within their halo and pin channel, are
+the banks' clock gates and the hold buffers of the macro pins. No group fits
+there, and they lie up to 57 um from one, so a fix on them costs about
+113 ps of detour, or needs a spare buffer midway. The stage reports them
+apart.
+
+17.3 Ties, Clock and Scan
+-------------------------
+
+Every input of a group, the flop's D and CLK included, is tied to the group's
+own TIELOx1, and every output is left open. The gates and the tie nets are
+marked dont_touch, so that no repair resizes, buffers or removes them. The
+flop is left free, since a fixed flop stops the tree builder. With its clock
+tied low it is no sink of the clock tree, and the flow's rule check passes an
+unclocked pin only on a spare flop. The spares are placed after stitching, so
+no chain reaches them. A fix that uses the spare flop connects its CLK to the
+nearest leaf net of the clock tree and leaves it out of the chains, at a cost
+in test coverage that the fix must state.
+
+17.4 Use in a Metal Fix
+-----------------------
+
+A metal fix moves no cell and adds or resizes none. It takes its cells from
+the nearest groups, disconnects the inputs that it needs from the group's tie
+net, and connects them and the outputs by new wires and vias. Unused inputs
+stay on the tie. A spare that is used keeps its name, so the frozen check of
+the fix reads no cell added, removed, moved or resized. The nets whose pins
+change are routed again, and the router may also move wires of their
+neighbours, which the fix reports as rerouted nets.
