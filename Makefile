@@ -93,7 +93,10 @@ $(SYNTH_NET): $(STAMPS)/synth
 # Layout stages
 # ============================================================================
 
-# Each stage reads the previous database and writes its own under build/.
+# Each stage reads the previous database and writes its own under build/. A
+# variant with spare cells legalizes the database of their stage.
+PLACED_FROM ?= $(BUILD)/scan_stitch/$(TOP).odb
+
 define layout_stage
 $(1): $(BUILD)/$(1)/$(TOP).odb
 
@@ -110,7 +113,8 @@ $(eval $(call layout_stage,scan_swap,$(BUILD)/floorplan/$(TOP).odb,))
 $(eval $(call layout_stage,pdn,$(BUILD)/scan_swap/$(TOP).odb,))
 $(eval $(call layout_stage,place_global,$(BUILD)/pdn/$(TOP).odb,))
 $(eval $(call layout_stage,scan_stitch,$(BUILD)/place_global/$(TOP).odb,))
-$(eval $(call layout_stage,place_detail,$(BUILD)/scan_stitch/$(TOP).odb,))
+$(eval $(call layout_stage,spares,$(BUILD)/scan_stitch/$(TOP).odb,))
+$(eval $(call layout_stage,place_detail,$(PLACED_FROM),))
 $(eval $(call layout_stage,cts,$(BUILD)/place_detail/$(TOP).odb,))
 $(eval $(call layout_stage,route_global,$(BUILD)/cts/$(TOP).odb,))
 $(eval $(call layout_stage,route_detail,$(BUILD)/route_global/$(TOP).odb,))
@@ -134,6 +138,7 @@ final: final-views
 
 include flow/eco1.mk
 include flow/grade.mk
+include flow/grade_spare.mk
 
 PLACED_DEF := $(BUILD)/place/$(TOP).def
 

@@ -45,15 +45,26 @@ proc check_flow_rules {report} {
         }
     }
 
-    # Unconstrained endpoints and unclocked registers
+    # Unconstrained endpoints and unclocked registers. Spare flops have their
+    # clock pins tied off, so a warning that lists only those passes.
     check_setup -verbose -unconstrained_endpoints -no_clock > $report
     set handle [open $report]
+    set warnings {}
     foreach line [split [read $handle] "\n"] {
         if {[regexp {^Warning: (.*)} $line -> message]} {
-            lappend failures "timing: $message"
+            lappend warnings [list $message {}]
+        } elseif {[llength $warnings] && [regexp {^\s+(\S+)} $line -> pin]} {
+            lset warnings end 1 [concat [lindex $warnings end 1] [list $pin]]
         }
     }
     close $handle
+    foreach warning $warnings {
+        lassign $warning message pins
+        set others [lsearch -all -inline -not -regexp $pins {^spare_[0-9]+_[0-9]+_dff/CLK$}]
+        if {[llength $pins] == 0 || [llength $others]} {
+            lappend failures "timing: $message"
+        }
+    }
 
     # Macros inside the core, on the grid, unrotated and apart
     set core  [$block getCoreArea]

@@ -12,6 +12,6 @@ PYTHON_EXE ?= python3
 SIGNOFF    := signoff
 VIEWER     := QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit
 
-SETTINGS   := flow/settings.tcl flow/checks.tcl $(BUILD)/kit/kit.tcl $(VARIANT_SETTINGS)
+SETTINGS   := flow/settings.tcl flow/checks.tcl $(BUILD)/kit/kit.tcl $(VARIANT_SETTINGS) $(VARIANT_BASE_SETTINGS)
 SDC        := constraints/func.sdc constraints/shift.sdc
 KIT_OUT    := $(BUILD)/kit/kit.tcl

@@ -6,7 +6,9 @@ source flow/settings.tcl
 source flow/checks.tcl
 
 read_views SS
-read_db $build_dir/scan_stitch/$design_top.odb
+# A variant with spare cells places them between stitching and legalization
+set placed_from [expr {[info exists spare_group] ? "spares" : "scan_stitch"}]
+read_db $build_dir/$placed_from/$design_top.odb
 read_constraints $func_sdc
 source $kit_rc
 set_routing_layers -signal $min_routing_layer-$max_routing_layer

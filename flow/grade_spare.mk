@@ -1,0 +1,69 @@
+# ----------------------------------------------------------------------------
+# grade_spare.mk  the 1 GHz grade laid out with spare cells
+# ----------------------------------------------------------------------------
+#
+# The spare base is release 2.0's flow on 2.0's sources, in a folder of its
+# own, with the spare cell stage between stitching and legalization. Its
+# settings are flow/grade_1ghz_spare.tcl on top of the grade's. Release 2.0's
+# folder, database and views are not touched.
+
+.PHONY: spare-src spare-place spare-final spare-checks spare-picture
+
+SPARE          := $(BUILD)/grade_1ghz_spare
+SPARE_SETTINGS := flow/grade_1ghz_spare.tcl
+SPARE_FINAL    := $(SPARE)/final
+SPARE_NET      := $(SPARE_FINAL)/$(TOP).v
+SPARE_LINKS    := flow scripts tools macros
+
+SPARE_MAKE = $(MAKE) --no-print-directory -C $(SPARE) -f $(CURDIR)/Makefile -o build/kit/kit.tcl \
+	DESIGN_JSON=local.json CELL_FLAVOURS="R L SL" VARIANT_SETTINGS=$(SPARE_SETTINGS) \
+	VARIANT_BASE_SETTINGS=$(GRADE_SETTINGS) PLACED_FROM=build/spares/$(TOP).odb
+
+# ============================================================================
+# Folder on the grade's sources
+# ============================================================================
+
+spare-src: $(SPARE)/local.json
+
+$(SPARE)/local.json: $(GRADE_DESIGN)
+	@mkdir -p $(SPARE)
+	@for entry in $(SPARE_LINKS); do ln -sfn $(CURDIR)/$$entry $(SPARE)/$$entry; done
+	@ln -sfn $(CURDIR)/$(BUILD)/kit $(SPARE)/kit
+	@ln -sfn $(CURDIR)/$(GRADE_SRC) $(SPARE)/src
+	@ln -sfn src/constraints $(SPARE)/constraints
+	@ln -sfn . $(SPARE)/build
+	cp $(GRADE)/local.json $@
+
+# ============================================================================
+# Flow stages in the base's folder
+# ============================================================================
+
+spare-place: $(SPARE)/local.json
+	$(SPARE_MAKE) $(BUILD)/place/$(TOP).def $(BUILD)/place_detail/$(TOP).def
+
+spare-final: $(SPARE)/local.json
+	$(SPARE_MAKE) final
+
+# ============================================================================
+# Own checks of the base
+# ============================================================================
+
+# The stages ahead of the spares are 2.0's, so their databases must be 2.0's
+spare-checks: SHELL := /bin/bash
+spare-checks: spare-final grade-final
+	@status=0; \
+	for stage in synth/$(TOP).v floorplan/$(TOP).odb place_global/$(TOP).odb scan_stitch/$(TOP).odb; do \
+		if cmp -s $(GRADE)/$$stage $(SPARE)/$$stage; then \
+			echo "spares: $$stage of the base equals that of 2.0"; \
+		else \
+			echo "spares: $$stage of the base differs from that of 2.0"; status=1; \
+		fi; \
+	done; \
+	$(PYTHON) scripts/slvt_share.py --netlist $(SPARE_NET) || status=1; \
+	$(PYTHON) scripts/check_floorplan.py --def $(SPARE)/place_detail/$(TOP).def \
+		--settings flow/settings.tcl --settings $(GRADE_SETTINGS) --lef $(BUILD)/kit/tech.lef --kit $(KIT_OUT) || status=1; \
+	exit $$status
+
+# The base's layout picture with its spare groups marked, for the README
+spare-picture: spare-final
+	convert $(SPARE_FINAL)/views/layout.png -resize 900x -colors 64 PNG8:doc/layout_1ghz_spare.png
