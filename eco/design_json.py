@@ -5,8 +5,8 @@
 #
 # The patched copy keeps the repository's layout under its own folder. Paths
 # in the description are relative to the project's root, so every file that
-# the copy holds is named by its place in the copy, and the rest (bench, test
-# cases, documents) by its place in the repository.
+# the copy holds is named by its place in the copy, and the rest by its place
+# in the repository. A copy may hold the bench, model and cases as well.
 
 import argparse
 import json
@@ -33,7 +33,14 @@ def main():
     flow = design.get("flow") or {}
     if "sdc" in flow:
         flow["sdc"] = [moved(name, args.copy) for name in flow["sdc"]]
-    missing = [name for name in design["files"] + flow.get("sdc", []) if not os.path.isfile(name)]
+    bench = design.get("bench") or {}
+    for key in ("files", "inc", "data"):
+        if key in bench:
+            bench[key] = [moved(name, args.copy) for name in bench[key]]
+    if "model" in design:
+        design["model"] = moved(design["model"], args.copy)
+    missing = [name for name in design["files"] + flow.get("sdc", []) + bench.get("files", [])
+               if not os.path.isfile(name)]
     if missing:
         print("design_json: no file %s" % ", ".join(missing), file=sys.stderr)
         return 1
