@@ -6,7 +6,7 @@ include tools/tools.mk
 include flow/common.mk
 
 
-.PHONY: ci ci-flow function cases-check case-mutants checks-selftest xcheck-rtl model
+.PHONY: ci ci-flow function cases-check case-mutants checks-selftest xcheck-rtl model four-state
 .PHONY: all kit synth floorplan scan_swap pdn place_global scan_stitch place_detail place \
         cts route_global route_detail route eco final views gds signoff quick-signoff ir-decompose \
         ci check_floorplan check_floorplan_bad strap_share strap_share_bad early equivalence picture clean FORCE
@@ -139,6 +139,8 @@ final: final-views
 include flow/eco1.mk
 include flow/grade.mk
 include flow/grade_spare.mk
+include flow/grade_eco1.mk
+include flow/reset_tick.mk
 
 PLACED_DEF := $(BUILD)/place/$(TOP).def
 
@@ -200,10 +202,10 @@ ci-flow: $(PLACED_DEF) check_floorplan check_floorplan_bad strap_share strap_sha
 # Sign-off
 # ============================================================================
 
-# The whole sign-off runs of releases 1.0, 1.1 and 2.0 (the 1 GHz grade), one
-# after the other, each with its own checks. Every check runs, and the target
+# The whole sign-off runs of releases 1.0, 1.1, 2.0 (the 1 GHz grade) and 2.1,
+# one after the other, each with its own checks. Every check runs, and the target
 # fails if any did.
-signoff: final check_floorplan eco1-views grade-final
+signoff: final check_floorplan eco1-views grade-final ge1-views
 	@status=0; \
 	$(SIGNOFF) run signoff/$(TOP).toml --record --out $(BUILD)/signoff/signoff || status=1; \
 	$(PYTHON) scripts/xcheck_reset.py --rtl --netlist $(SYNTH_NET) --netlist $(FINAL_NET) || status=1; \
@@ -215,6 +217,8 @@ signoff: final check_floorplan eco1-views grade-final
 	$(MAKE) --no-print-directory eco1-checks || status=1; \
 	$(SIGNOFF) run $(GRADE_CONFIG) --record --out $(BUILD)/signoff/grade || status=1; \
 	$(MAKE) --no-print-directory grade-checks grade-paths || status=1; \
+	$(SIGNOFF) run $(GE1_CONFIG) --record --out $(BUILD)/signoff/grade_eco1 || status=1; \
+	$(MAKE) --no-print-directory ge1-checks reset-tick reset-tick-bad || status=1; \
 	exit $$status
 
 # Drop split by grid part and load, from a sign-off run: make ir-decompose RUN=build/signoff/NAME
@@ -240,6 +244,11 @@ cases-check:
 case-mutants:
 	$(PYTHON) scripts/case_mutants.py
 
+# The bench in four states, from a defined power-up state of the APB
+# request and the tables
+four-state:
+	tools/four_state.sh
+
 checks-selftest: $(KIT_OUT)
 	scripts/selftest.sh
 
@@ -251,9 +260,11 @@ model:
 
 # Continuous integration: function checks of 1.0 and of the patched 1.1 RTL,
 # the flow through global placement with its own checks, early sign-off and
-# equivalence, and the 1 GHz grade's function checks, placement, floorplan
-# check and early sign-off
-ci: function eco1-function cases-check case-mutants checks-selftest xcheck-rtl ci-flow grade-ci
+# equivalence, the 1 GHz grade's function checks, placement, floorplan check
+# and early sign-off, the function checks of 2.1's patched RTL and tests, the
+# reset tick of every release's RTL, and the bench in four states
+ci: function eco1-function cases-check case-mutants checks-selftest xcheck-rtl ci-flow grade-ci ge1-function \
+	reset-tick-rtl four-state
 
 clean:
 	rm -rf $(BUILD)/kit $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/scan_swap $(BUILD)/pdn \
