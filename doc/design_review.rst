@@ -19,6 +19,13 @@ Bands and Power Grid) changed the plan, and were reviewed the same way by one
 reader with the requirements and the changed plan alone. Findings G-1 to G-6
 are that review's.
 
+The spare cell plan of release 2.1 (specification, section Spare Cells) was
+reviewed by one reader with the requirements and the plan alone, who worked
+a fix at the far corner of the die, a fix that needs a flop, a spare under a
+strap and a fix that needs more gates of one kind than a group holds.
+Findings S-1 to S-12 are that review's. Where a finding led to no test, the
+last column says so.
+
 1 Findings
 ==========
 
@@ -138,3 +145,63 @@ The table lists each finding with its severity.
      - low
      - The specification gives the six strap positions. The stream pins below a slice reach their registers over it on the M5 tracks between the straps.
      - sign-off ``routing`` and ``drc``; the router's marker count
+   * - S-1
+     - The plan gave the x pitch as 70 sites. 30.24 um is 560 sites of 0.054 um, and a pitch of 70 sites would place about 7,000 spares.
+     - low
+     - The plan gives the pitches in um. The stage reads them in um and places 49 groups.
+     - the stage's own count, which fails above 1,046 spare cells
+   * - S-2
+     - The detour formula takes an X2 spare on the way out, but 8 of the 12 kinds are x1. Through an x1 spare a 32 um detour costs 77 ps, not 59 ps.
+     - high
+     - The plan gives both drives (1.66 d and 2.21 d), a detour budget of 70 ps beside the 100 ps that all but 68 endpoints keep, and the distances that it allows (37 um through an X2 spare, 31 um through an x1 one).
+     - the stage's reach check (farthest logic cell 28.6 um from a group's centre, seen failing at 57.2 um); the 2.1 fix, whose X2 gates lie 15 to 20 um from their flops. No trial of an x1 spare at 31 um was run.
+   * - S-3
+     - The cells beside the north macros (the banks' clock gates and the hold buffers of the macro pins) lie up to 57 um from a group, and the plan's spare buffer midway cannot exist, since every spare sits in a group.
+     - med.
+     - The stage counts these cells apart and reports their worst distance. The plan states that a fix there costs about 113 ps of detour and needs a new base.
+     - the stage's report line; not carried by the base
+   * - S-4
+     - A fix that needs a flop must reach a leaf of the right clock, loads that leaf and moves hold on its sinks, and the spare flop has no reset pin.
+     - med.
+     - The plan states that the block resets synchronously, so an AND2x2 or OR2x2 in front of D gives any reset value, and that the fix connects CLK to the nearest leaf of the right clock. The flop stays out of the clock tree in the base.
+     - not covered: no trial fix with a spare flop was run
+   * - S-5
+     - A spare flop used in a fix stays out of the scan chains, and the unused spares' faults cannot be tested.
+     - low
+     - The plan states both, and that the fix must state its coverage loss.
+     - not covered: the block has no pattern set (an open item of the release)
+   * - S-6
+     - Pins of a spare under the straps or beside the followpin vias may be hard to reach, and the base routes only the tie nets, so a blocked output is found only when a fix needs it.
+     - med.
+     - None to the plan. The five spares that 2.1 uses routed with no marker.
+     - the 2.1 fix (detailed route, 0 violations); the pins of the other 828 spares are not proved
+   * - S-7
+     - Five two-input gates near one register need more than one group, and at a core corner only one group lies within 32 um.
+     - med.
+     - None to the plan: a group holds two each of NAND2, NOR2, AND2 and OR2, and AOI21 or AO22 with one input low stand in for more.
+     - the 2.1 fix, which took four OR2x2 and one AND2x2 from two groups 15.4 to 19.8 um from their flops
+   * - S-8
+     - One TIELOx1 drives the 37 inputs of its group on a dont_touch net, which no repair can split.
+     - low
+     - None: no limit of the block bounds a tie's fanout, and the tie net carries no transition.
+     - sign-off ``timing`` (electrical limits) on the base and on 2.1
+   * - S-9
+     - The flop was left free, so legalization could move it out of its group, and the reach check assumes whole groups.
+     - med.
+     - Every spare is fixed in place (FIRM), and only the flop stays off dont_touch.
+     - sign-off ``placement`` on the base; 2.1's frozen check (``base_layers``) against the base
+   * - S-10
+     - The base netlist holds 49 flops with no register of the RTL, which the equivalence and structure checks must accept.
+     - med.
+     - None to the plan.
+     - sign-off ``equiv``, ``rtl`` and ``structure`` on the base and on 2.1
+   * - S-11
+     - Long new wires of a fix end on small gate inputs, and a metal fix cannot add a diode.
+     - low
+     - The plan states that only a change of layer can repair them. The fix checks antennas after routing and repairs by jumpers only.
+     - the 2.1 fix (0 antenna violations); sign-off ``antenna`` (the kit has no antenna rules)
+   * - S-12
+     - The 68 endpoints under 100 ps are 2.0's, and the base is legalized, clocked and routed again.
+     - low
+     - The base's endpoints are counted again by the same dump.
+     - ``make spare-paths`` on the base

@@ -263,11 +263,18 @@ behind ``NOW`` within 1,024 ticks of it, so windows and timeouts up to 1,023
 ticks are exact. An
 operation uses the ``NOW`` of the cycle in which it computes its new state,
 which ends at its write-back edge R + 2 (6.4). A tick lasts
-``TIME_PRESCALE`` + 1 core cycles. The reset value, 849, gives a tick of
-1 us at 850 MHz, the clock of releases 1.0 and 1.1, so software there
-leaves it. At another core clock software writes the clock in MHz less one
-before it enables the block: 999 on release 2.0, whose reset value stays
-849 (16.6).
+``TIME_PRESCALE`` + 1 core cycles. The reset value gives a tick of 1 us at
+the release's core clock except on release 2.0, where software writes the
+clock in MHz less one before it enables the block (16.6):
+
+======= ============ =============== ================= ===================
+Release Core clock   Reset value     Tick from reset   Software writes
+======= ============ =============== ================= ===================
+1.0     850 MHz      849             1 us              nothing
+1.1     850 MHz      849             1 us              nothing
+2.0     1 GHz        849             0.85 us           999 after each reset
+2.1     1 GHz        999             1 us              nothing
+======= ============ =============== ================= ===================
 
 6.2 Frame update
 ----------------
@@ -1010,7 +1017,7 @@ round in 1.x.
 16.6 Time Base
 --------------
 
-The grade's RTL is that of release 1.1, so the reset value of
+The RTL of release 2.0 is that of release 1.1, so the reset value of
 ``TIME_PRESCALE`` stays 849 and a tick is 850 core cycles, 0.85 us at 1 GHz.
 Tables count their windows and timeouts in ticks and are written for 1 us
 ticks, so software writes 999 to ``TIME_PRESCALE`` after each core reset and
@@ -1018,7 +1025,17 @@ before it sets ``CTRL.ENABLE``. Without that write every window and timeout
 is 15% shorter: connections age 15% sooner, and a policed flow may send 1.18
 times (1/0.85) the frames per second that its rate and window allow. A new
 reset value would change the RTL of 1.1 and the netlist, which the grade
-keeps, so the write is left to software.
+keeps, so on 2.0 the write is left to software.
+
+Release 2.1 resets ``TIME_PRESCALE`` to 999, so its tick is 1,000 core
+cycles, 1 us at 1 GHz, from reset, and software shared with 1.x writes
+nothing. The change is a metal fix on the spare base of section 17. Every
+other register and reset value is that of 2.0. A write of 999 on 2.1 changes
+nothing, so software written for 2.0 also runs on it. On 2.1 the bench's
+tick from reset is 1,000 cycles and the model resets to 999, and run
+``resets`` expects 999 where it read 849. The reset tick check reads
+``TIME_PRESCALE`` after each of two core resets and measures the tick from
+reset to one cycle, on the RTL and on both netlists of every release.
 
 The testbench's run ``aging`` checks the prescaler at every core period of
 the releases, with its tick marks counted in core cycles. With
@@ -1035,18 +1052,18 @@ for 225).
 
 Release 2.1 is laid out on a base that carries spare cells, so that a later
 fix can be made in metal and vias alone. The base is the 1 GHz grade's flow
-on the grade's sources, with one added stage between scan stitching and
-legalization that places groups of spare cells on a grid over the rows. Every
-stage ahead of it is that of release 2.0, and its databases are equal to
-2.0's.
+on the grade's sources, with one added stage after global placement and scan
+stitching, ahead of legalization, that places groups of spare cells on a grid
+over the rows. Every stage ahead of it is that of release 2.0, and its
+databases are equal to 2.0's.
 
 17.1 Group
 ----------
 
-Each group holds the kit cells below, all RVT and at the drive that
-synthesis uses for control logic, side by side in one row. The list covers
-the usual small fixes: a change of polarity, a gate added in front of a
-register, an enable or a select, a parity bit and one more register.
+Each group holds the kit cells below, all RVT, side by side in one row. The
+list covers the usual small fixes: a change of polarity, a gate added in
+front of a register, an enable or a select, a parity bit and one more
+register.
 
 ================== =========================== ======== ==============
 Cell               Use in a fix                Count    Width (um)
@@ -1067,58 +1084,68 @@ group                                          17       6.426
 ================== =========================== ======== ==============
 
 The cells avoid the flow's excluded masters (the ``xp`` and ``x1p`` sizes),
-so that the router and the timing views treat them as any other cell.
+so that the router and the timing views treat them as any other cell. The
+block's registers reset synchronously, so a spare flop with an AND2x2 or
+OR2x2 in front of its D pin takes any reset value.
 
 17.2 Pitch and Spread
 ---------------------
 
 The pitch follows from the wire that a fixed path can afford at 1 GHz at the
 slow corner. A fix that brings a spare gate into a path adds a detour of
-length d to the gate and d back. At SS an INVx1-class driver loads its net at
-about 6.4 ps/fF and the group's X2 gates at about 3.2 ps/fF, and the flow's
-signal wire has 32.3 ohm/um and 0.173 fF/um. The detour then costs about
-1.66 d + 0.0056 d^2 ps (d in um), on top of the spare gate's own 25 to 30 ps.
-At the sign-off of release 2.0 only 68 endpoints of the block have less than
-100 ps of setup slack at SS, so a fix that spends 30 ps in its gate and at
-most 60 ps in its detour fits any other endpoint. 60 ps allow d = 32 um.
+length d to the gate and d back. At SS an x1 gate loads its net at about
+6.4 ps/fF and an X2 gate at about 3.2 ps/fF (INVx1 and OR2x2 of the SS
+Liberty), and the flow's signal wire has 32.3 ohm/um and 0.173 fF/um. With an
+x1 driver on the way in, the detour costs about 1.66 d + 0.0056 d^2 ps (d in
+um) through an X2 spare and 2.21 d + 0.0056 d^2 ps through an x1 spare, on
+top of the spare gate's own 25 to 30 ps. At the sign-off of release 2.0 at
+1 GHz only 68 endpoints of the block have less than 100 ps of setup slack at
+SS, so a one-gate fix that spends at most 70 ps in its detour fits any other
+endpoint. 70 ps allow d = 37 um through an X2 spare and 31 um through an x1
+spare.
 
-The groups sit on an 11 x 5 grid over the core, 30.24 um (70 sites) apart in
-x and 27.0 um (100 rows) apart in y, centred on the core. Half a pitch in
-each direction is 15.12 + 13.5 = 28.6 um, within the 32 um. A grid point that
+The groups sit on an 11 x 5 grid over the core (330.5 x 131.0 um), 30.24 um
+apart in x and 27.0 um (100 rows) in y, centred on the core. Half a pitch in
+each direction is 15.12 + 13.5 = 28.6 um, within both bounds, and a cell at
+either end of its 6.4 um group lies up to 3.2 um further. A grid point that
 falls on a macro, a halo or a pin channel moves to the nearest place in a row
 where the whole group fits, by Manhattan distance, and a point with no such
-place within 20 um gets no group. Six points of the top row lie inside the
-north macros and are dropped, which leaves 49 groups and 833 cells, 1.6% of
-the block's cells. The stage fails if a logic cell lies more than 32 um from
-a group, or if there are more than 1,046 spare cells (2% of release 2.0's
-52,297).
+place within 20 um gets no group. The six points of the top row in the three
+west and the three east columns lie inside the north macros and are dropped, which leaves 49 groups and 833 cells, 1.6% of the block's cells.
+The stage fails if a logic cell lies more than 32 um from a group's centre,
+or if there are more than 1,046 spare cells (2% of release 2.0's 52,297).
 
 The cells beside the north macros, within their halo and pin channel, are
 the banks' clock gates and the hold buffers of the macro pins. No group fits
-there, and they lie up to 57 um from one, so a fix on them costs about
-113 ps of detour, or needs a spare buffer midway. The stage reports them
-apart.
+there, and they lie up to 57 um from a group's centre, so a fix on them
+costs about 113 ps of detour through an X2 spare. The stage reports them
+apart. A fix there needs a new base.
 
 17.3 Ties, Clock and Scan
 -------------------------
 
 Every input of a group, the flop's D and CLK included, is tied to the group's
 own TIELOx1, and every output is left open. The gates and the tie nets are
-marked dont_touch, so that no repair resizes, buffers or removes them. The
-flop is left free, since a fixed flop stops the tree builder. With its clock
-tied low it is no sink of the clock tree, and the flow's rule check passes an
-unclocked pin only on a spare flop. The spares are placed after stitching, so
-no chain reaches them. A fix that uses the spare flop connects its CLK to the
-nearest leaf net of the clock tree and leaves it out of the chains, at a cost
-in test coverage that the fix must state.
+marked dont_touch, so that no repair resizes, buffers or removes them, and
+every spare is fixed in place, so that legalization keeps each group whole.
+The flop is not dont_touch, since a dont_touch flop stops the tree builder.
+With its clock tied low it is no sink of the clock tree, and the flow's rule
+check passes an unclocked pin only on a spare flop. The spares are placed
+after stitching, so no chain reaches them. A fix that uses the spare flop
+connects its CLK to the nearest leaf net of the right clock and leaves it out
+of the chains, at a cost in test coverage that the fix must state. The
+spares' own stuck-at faults cannot be tested and count as untestable.
 
 17.4 Use in a Metal Fix
 -----------------------
 
-A metal fix moves no cell and adds or resizes none. It takes its cells from
-the nearest groups, disconnects the inputs that it needs from the group's tie
-net, and connects them and the outputs by new wires and vias. Unused inputs
-stay on the tie. A spare that is used keeps its name, so the frozen check of
-the fix reads no cell added, removed, moved or resized. The nets whose pins
-change are routed again, and the router may also move wires of their
-neighbours, which the fix reports as rerouted nets.
+A metal fix moves no cell and adds or resizes none, and it runs no repair
+command. It takes its cells from the nearest groups, releases the spare and
+its tie net from dont_touch for the edit and marks them again after it,
+disconnects the inputs that it needs from the tie net, and connects them and
+the outputs by new wires and vias. Unused inputs stay on the tie. A spare
+that is used keeps its name, so the frozen check of the fix reads no cell
+added, removed, moved or resized. The nets whose pins change are routed
+again, and the router may also move wires of their neighbours, which the fix
+reports as rerouted nets. Antenna faults on the new wires can only be
+repaired by a change of layer.

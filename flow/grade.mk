@@ -107,7 +107,7 @@ grade-checks: grade-final
 # Setup endpoints by class at 1 GHz, at SS with extracted parasitics: folder
 # of a final database, grade's SDC, output prefix, slack bound in ps
 define path_classes
-	@mkdir -p $(GRADE_CHECKS)
+	@mkdir -p $(dir $(3))
 	cd $(1) && DUMP_DB=final/$(TOP).odb DUMP_SDC=$(2) DUMP_SPEF=final/views/$(TOP)_SS.spef DUMP_SLACK_MAX=$(4) \
 		DUMP_OUT=$(3).txt DUMP_REPORT=$(3).rpt \
 		$(call pnr_stage,flow/path_dump.tcl,$(3).log) > /dev/null || { tail -20 $(3).log; exit 1; }

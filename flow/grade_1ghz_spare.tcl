@@ -8,8 +8,8 @@ source flow/grade_1ghz.tcl
 # Spare cells, after stitching
 # ============================================================================
 
-# One group at each point of an 11 x 5 grid, 70 sites by 100 rows apart, so
-# that every cell lies within 29 um of a group
+# One group at each point of an 11 x 5 grid, 30.24 um by 100 rows apart, so
+# that every logic cell lies within 29 um of a group's centre
 set spare_columns     11
 set spare_rows        5
 set spare_pitch_x     30.24

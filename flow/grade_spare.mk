@@ -7,7 +7,7 @@
 # settings are flow/grade_1ghz_spare.tcl on top of the grade's. Release 2.0's
 # folder, database and views are not touched.
 
-.PHONY: spare-src spare-place spare-final spare-checks spare-picture
+.PHONY: spare-src spare-place spare-final spare-checks spare-picture spare-paths spare-access spare-access-bad
 
 SPARE          := $(BUILD)/grade_1ghz_spare
 SPARE_SETTINGS := flow/grade_1ghz_spare.tcl
@@ -67,3 +67,28 @@ spare-checks: spare-final grade-final
 # The base's layout picture with its spare groups marked, for the README
 spare-picture: spare-final
 	convert $(SPARE_FINAL)/views/layout.png -resize 900x -colors 64 PNG8:doc/layout_1ghz_spare.png
+
+# Setup endpoints by class at 1 GHz on the base, every endpoint within 100 ps
+# of failing, as for 2.0
+spare-paths: spare-final
+	$(call path_classes,$(SPARE),$(CURDIR)/$(GRADE_SRC)/constraints/func.sdc,$(CURDIR)/$(SPARE)/checks/paths_SS,100)
+
+# Every pin of every spare routed on a copy of the base's final database,
+# and the same with one group covered on M1 to M3, which must fail (after
+# make spare-final)
+SPARE_ACCESS_RUN = cd $(SPARE) && VARIANT_SETTINGS=$(GRADE_SETTINGS) $(1) \
+	$(call pnr_stage,flow/spare_access.tcl,spare_access/$(2).log) > /dev/null
+
+spare-access: $(SPARE)/local.json
+	@mkdir -p $(SPARE)/spare_access
+	@$(call SPARE_ACCESS_RUN,,access) || { tail -5 $(SPARE)/spare_access/access.log; exit 1; }
+	@grep "^CHECK spare_access" $(SPARE)/spare_access/access.log
+
+spare-access-bad: $(SPARE)/local.json
+	@mkdir -p $(SPARE)/spare_access
+	@if $(call SPARE_ACCESS_RUN,SPARE_ACCESS_BLOCK=spare_05_2,blocked); then \
+		echo "spare_access: a covered group routed, the test cannot fail"; exit 1; \
+	else \
+		grep "^CHECK spare_access\|^spare_access: group" $(SPARE)/spare_access/blocked.log; \
+		echo "spare_access: the covered group fails, as it must"; \
+	fi

@@ -64,20 +64,35 @@ foreach blockage [$block getBlockages] {
     lappend keepouts [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
 }
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
+    if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] in {FIRM LOCKED COVER}} {
         set box [$inst getBBox]
         lappend keepouts [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
     }
 }
 
+# Keep-outs within reach of a grid point, since the taps alone number
+# thousands
+proc nearby_keepouts {x y} {
+    global keepouts group_width row_height spare_search_um
+    set reach [expr {[um $spare_search_um] + $group_width + $row_height}]
+    set nearby {}
+    foreach box $keepouts {
+        lassign $box left bottom right top
+        if {$right > $x - $reach && $left < $x + $reach && $top > $y - $reach && $bottom < $y + $reach} {
+            lappend nearby $box
+        }
+    }
+    return $nearby
+}
+
 # A group sits whole on one row and clear of every keep-out
 proc group_fits {x row} {
-    global keepouts group_width row_height
+    global nearby group_width row_height
     lassign $row y row_left row_right
     if {$x < $row_left || $x + $group_width > $row_right} {
         return 0
     }
-    foreach box $keepouts {
+    foreach box $nearby {
         lassign $box left bottom right top
         if {$x < $right && $x + $group_width > $left && $y < $top && $y + $row_height > $bottom} {
             return 0
@@ -140,6 +155,7 @@ for {set row_index 0} {$row_index < $spare_rows} {incr row_index} {
         set x [expr {$origin_x + $column * $pitch_x}]
         set y [expr {$origin_y + $row_index * $pitch_y}]
         # A point deep inside the macro rows has no logic round it to serve
+        set nearby [nearby_keepouts $x $y]
         lassign [nearest_place $x $y] place distance
         if {$place eq ""} {
             puts "spares: no row within $spare_search_um um of grid point $column,$row_index"
@@ -150,11 +166,11 @@ for {set row_index 0} {$row_index < $spare_rows} {incr row_index} {
         set group [format "spare_%02d_%d" $column $row_index]
 
         # Tie cell first, then the group's cells side by side
-        set tie_net [odb::dbNet_create $block ${group}_tie]
+        set tie_net [odb::dbNet_create $block ${group}_zero]
         set tie [odb::dbInst_create $block $tie_master ${group}_tie]
         $tie setOrient $orient
         $tie setLocation $left $bottom
-        $tie setPlacementStatus PLACED
+        $tie setPlacementStatus FIRM
         [$tie findITerm L] connect $tie_net
         set cursor [expr {$left + [$tie_master getWidth]}]
         set names [list [$tie getName]]
@@ -163,7 +179,7 @@ for {set row_index 0} {$row_index < $spare_rows} {incr row_index} {
             set inst [odb::dbInst_create $block $master ${group}_$label]
             $inst setOrient $orient
             $inst setLocation $cursor $bottom
-            $inst setPlacementStatus PLACED
+            $inst setPlacementStatus FIRM
             foreach iterm [$inst getITerms] {
                 if {[$iterm isInputSignal]} {
                     $iterm connect $tie_net
@@ -173,7 +189,8 @@ for {set row_index 0} {$row_index < $spare_rows} {incr row_index} {
             lappend names [$inst getName]
         }
 
-        # The flop stays free, since a fixed flop stops the tree builder
+        # Every spare is fixed in place, so that legalization keeps the group
+        # whole. The flop is not dont_touch, since that stops the tree builder.
         foreach name $names {
             if {![string match *_dff* $name]} {
                 [$block findInst $name] setDoNotTouch 1

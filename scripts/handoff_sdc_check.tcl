@@ -97,12 +97,29 @@ foreach {clock name} $references {
 # Endpoints
 # ============================================================================
 
+# Spare flops have their clock pins tied off, so a warning that lists only
+# those is reported apart and passes
 with_output_to_variable report {check_setup -verbose -unconstrained_endpoints -no_clock -no_input_delay}
+set warnings {}
 foreach line [split $report "\n"] {
     if {[regexp {^Warning} $line]} {
-        miss "timing: $line"
+        lappend warnings [list $line {}]
+    } elseif {[llength $warnings] && [string trim $line] ne ""} {
+        lset warnings end 1 [concat [lindex $warnings end 1] [list [string trim $line]]]
     } elseif {[string trim $line] ne ""} {
         puts "handoff: timing: $line"
+    }
+}
+foreach warning $warnings {
+    lassign $warning message pins
+    set others [lsearch -all -inline -not -regexp $pins {^spare_[0-9]+_[0-9]+_dff/CLK$}]
+    if {[llength $pins] && ![llength $others]} {
+        puts "handoff: spare flops: $message"
+        continue
+    }
+    miss "timing: $message"
+    foreach pin $pins {
+        puts "handoff: timing:   $pin"
     }
 }
 
