@@ -33,11 +33,36 @@ proc limit_violations {report} {
     return $count
 }
 
+# Sign-off holds every pin to 320 ps of slew, which the kit's Liberty does not
+# state, and it also times the scan enable's tree, which both modes hold
+# constant. A variant that sets eco_max_slew judges and repairs slew against
+# it, with scan_en switching in the functional mode for the slew alone.
+set scan_en_switching [info exists eco_max_slew]
+if {$scan_en_switching} {
+    set_max_transition $eco_max_slew [current_design]
+}
+
+proc scan_en_slew {report} {
+    global scan_en_switching
+    if {!$scan_en_switching} {
+        return 0
+    }
+    unset_case_analysis [get_ports scan_en]
+    report_check_types -max_slew -violators > $report
+    set_case_analysis 0 [get_ports scan_en]
+    return [limit_violations $report]
+}
+
 extract_and_report before
 
 set setup_slack [worst_slack -max -scene SS]
 set hold_slack  [tcl::mathfunc::min {*}[lmap scene {SS FF shift_SS shift_FF} {worst_slack -min -scene $scene}]]
 set limits      [limit_violations $build_dir/eco/before_limits.rpt]
+set scan_limits [scan_en_slew $build_dir/eco/before_scan_en_slew.rpt]
+if {$scan_en_switching} {
+    puts "eco: before, $scan_limits slew violations on the scan enable's tree"
+}
+set limits      [expr {$limits + $scan_limits}]
 puts [format "eco: before, setup %.1f ps at SS, hold %.1f ps, %d limit violations" $setup_slack $hold_slack $limits]
 
 # ============================================================================
@@ -47,15 +72,21 @@ puts [format "eco: before, setup %.1f ps at SS, hold %.1f ps, %d limit violation
 # Only a miss opens the routed block. New and resized cells are the only ones
 # that move, and the nets whose pins changed are routed again.
 if {$setup_slack < 0 || $hold_slack < 0 || $limits > 0} {
+    remove_fillers
     set inst_count_before [llength [$block getInsts]]
     set masters_before {}
     foreach inst [$block getInsts] {
         dict set masters_before [$inst getName] [[$inst getMaster] getName]
     }
 
-    remove_fillers
     global_route -start_incremental
+    if {$scan_en_switching} {
+        unset_case_analysis [get_ports scan_en]
+    }
     repair_design
+    if {$scan_en_switching} {
+        set_case_analysis 0 [get_ports scan_en]
+    }
     repair_timing -setup -setup_margin 5
     repair_timing -hold -hold_margin 5
 
@@ -104,9 +135,9 @@ if {$setup_slack < 0 || $hold_slack < 0 || $limits > 0} {
     global_connect
 
     extract_and_report after
-    puts [format "eco: after, setup %.1f ps at SS, hold %.1f ps, %d limit violations" \
+    puts [format "eco: after, setup %.1f ps at SS, hold %.1f ps, %d limit violations, %d on the scan enable's tree" \
         [worst_slack -max -scene SS] [tcl::mathfunc::min {*}[lmap scene {SS FF shift_SS shift_FF} {worst_slack -min -scene $scene}]] \
-        [limit_violations $build_dir/eco/after_limits.rpt]]
+        [limit_violations $build_dir/eco/after_limits.rpt] [scan_en_slew $build_dir/eco/after_scan_en_slew.rpt]]
 } else {
     puts "eco: nothing to repair, the routed block passes through"
 }

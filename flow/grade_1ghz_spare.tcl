@@ -37,3 +37,11 @@ set spare_group {
     ao22    AO22x1_ASAP7_75t_R
     dff     DFFHQNx1_ASAP7_75t_R
 }
+
+# ============================================================================
+# Last repair on extracted wires
+# ============================================================================
+
+# Sign-off's slew limit, also on the scan enable's tree, which the base's
+# first sign-off run found at 360 ps behind an INVx1 on 95 um of wire
+set eco_max_slew      320

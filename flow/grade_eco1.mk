@@ -22,7 +22,7 @@ GE1_FINAL     := $(GE1)/final
 GE1_NET       := $(GE1_FINAL)/$(TOP).v
 GE1_CONFIG    := signoff/$(TOP)_1ghz_eco1.toml
 GE1_LINKS     := flow scripts tools macros
-GE1_CASES     := $(shell find tests/cases -type f)
+GE1_CASES     := $(shell find tests/cases -type f 2>/dev/null)
 
 ge1_stage = cd $(GE1) && VARIANT_SETTINGS=$(GRADE_SETTINGS) $(3) $(call pnr_stage,$(1),$(2))
 

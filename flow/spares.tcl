@@ -212,7 +212,8 @@ close $report
 # Reach and count
 # ============================================================================
 
-# Manhattan distance from each logic cell to the nearest group. The cells
+# Manhattan distance from each logic cell to the nearest group, taps and
+# end caps aside. The cells
 # beside a macro, within its halo and pin channel (hold buffers and the
 # banks' clock gates), are counted apart, since no group fits between the
 # north macros.
@@ -242,7 +243,8 @@ set farthest_cell ""
 set farthest_channel 0
 set farthest_channel_cell ""
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock] || [string match spare_* [$inst getName]]} {
+    if {[[$inst getMaster] isBlock] || [string match spare_* [$inst getName]] \
+            || [$inst getPlacementStatus] in {FIRM LOCKED COVER}} {
         continue
     }
     set box [$inst getBBox]
