@@ -64,9 +64,12 @@ spare-checks: spare-final grade-final
 		--settings flow/settings.tcl --settings $(GRADE_SETTINGS) --lef $(BUILD)/kit/tech.lef --kit $(KIT_OUT) || status=1; \
 	exit $$status
 
-# The base's layout picture with its spare groups marked, for the README
-spare-picture: spare-final
-	convert $(SPARE_FINAL)/views/layout.png -resize 900x -colors 64 PNG8:doc/layout_1ghz_spare.png
+# The spare groups of 2.1's final layout and the spares that its fix uses,
+# for the README
+spare-picture: $(KIT_OUT)
+	$(PYTHON_EXE) scripts/spare_map.py --def $(GE1_FINAL)/$(TOP).def --kit $(KIT_OUT) --title "2.1" \
+		--out $(SPARE)/spare_map.png
+	convert $(SPARE)/spare_map.png -trim -bordercolor white -border 10 -colors 16 PNG8:doc/layout_1ghz_spare.png
 
 # Setup endpoints by class at 1 GHz on the base, every endpoint within 100 ps
 # of failing, as for 2.0
@@ -86,9 +89,10 @@ spare-access: $(SPARE)/local.json
 
 spare-access-bad: $(SPARE)/local.json
 	@mkdir -p $(SPARE)/spare_access
-	@if $(call SPARE_ACCESS_RUN,SPARE_ACCESS_BLOCK=spare_05_2,blocked); then \
+	@if ($(call SPARE_ACCESS_RUN,SPARE_ACCESS_BLOCK=spare_05_2,blocked)); then \
 		echo "spare_access: a covered group routed, the test cannot fail"; exit 1; \
-	else \
-		grep "^CHECK spare_access\|^spare_access: group" $(SPARE)/spare_access/blocked.log; \
+	elif grep "^CHECK spare_access FAIL" $(SPARE)/spare_access/blocked.log; then \
 		echo "spare_access: the covered group fails, as it must"; \
+	else \
+		tail -5 $(SPARE)/spare_access/blocked.log; echo "spare_access: the covered run ended without a verdict"; exit 1; \
 	fi
