@@ -173,8 +173,8 @@ The table lists each finding with its severity.
    * - S-6
      - Pins of a spare under the straps or beside the followpin vias may be hard to reach, and the base routes only the tie nets, so a blocked output is found only when a fix needs it.
      - med.
-     - None to the plan. The five spares that 2.1 uses routed with no marker.
-     - the 2.1 fix (detailed route, 0 violations); the pins of the other 828 spares are not proved
+     - None to the plan. A test routes every pin of every spare on a copy of the base.
+     - ``make spare-access``: each spare drives the inputs of its kind in the next group, 784 nets on 2,401 pins routed with 0 markers; seen failing with one group covered on M1 to M3 (140 markers, ``make spare-access-bad``)
    * - S-7
      - Five two-input gates near one register need more than one group, and at a core corner only one group lies within 32 um.
      - med.

@@ -17,8 +17,10 @@ function in the specification. Every figure below names the run of the run
 table that measured it. Releases 1.0, 1.1 and 2.0 are the commits that the
 README names. Release 1.1 is release 1.0 changed by an ECO on its routed
 database, and section 9 lists what the change means for the level above.
-Release 2.0 is the 1 GHz grade in the same footprint, in section 10. The
-other sections give release 1.0.
+Release 2.0 is the 1 GHz grade in the same footprint, in section 10, and
+release 2.1 the grade with a new reset value of ``TIME_PRESCALE``, made in
+metal on a base with spare cells, in section 11. The other sections give
+release 1.0.
 
 2 Views
 =======
@@ -454,7 +456,64 @@ its rate and window allow. The bench's run ``aging`` writes 999 at 1.0 ns and
 reads 100 ticks, within one, over 100,000 core cycles (specification,
 section Time base).
 
-11 Open Items
+11 Release 2.1
+==============
+
+Release 2.1 is the 1 GHz grade whose ``TIME_PRESCALE`` resets to 999, so
+that a tick is 1 us from reset and the boot and safety software shared with
+1.x writes nothing (specification, sections Time Base of the grade and Spare
+Cells). Every other register, reset value, port and budget is that of 2.0.
+Software written for 2.0 also runs on 2.1, since its write of 999 changes
+nothing there.
+
+The block was laid out again as a base with spare cells, and the change was
+then made in metal and vias alone on the routed base: five spare gates, an
+OR2x2 with the active-high core reset in front of ``TIME_PRESCALE`` bits 1,
+2, 5 and 7 and an AND2x2 with the active-low reset in front of bit 4, 15 to
+20 um from their flops. No cell was added, removed, moved or resized, and
+the 15 nets whose pins changed were routed again. The views compare with
+those of 2.0 as below.
+
+=================== ==========================================================
+View                Release 2.1 against 2.0
+=================== ==========================================================
+abstract LEF        outline and pins equal to 1.0's byte for byte, the
+                    obstructions those of the new layout (checked by
+                    ``make ge1-checks``)
+pin order           equal to 1.0's, byte for byte (``make ge1-checks``)
+Liberty             rebuilt at SS, TT and FF from the 2.1 database
+SDC                 the same constraints as 2.0
+netlist, GDS, SPEF  a new layout with 833 spare cells (49 groups of 17)
+=================== ==========================================================
+
+A top level balanced on the 2.0 views must be balanced again on the 2.1
+Liberty, since the cells were placed and the clock tree built again.
+
+11.1 Spare Cells for a Later Metal Fix
+--------------------------------------
+
+The base carries 49 groups of spare cells, one at each point of an 11 x 5
+grid over the core (30.24 um by 27.0 um), but for six points of the top row
+that lie inside the north macros. Each group is a row of 17 RVT cells named
+``spare_<column>_<row>_<kind>``: one TIELOx1 (``_tie``), two INVx1, one BUFx2,
+two each of NAND2x1, NOR2x1, AND2x2 and OR2x2, and one each of AOI21x1,
+OAI21x1, XOR2x1, AO22x1 and DFFHQNx1. ``build/grade_1ghz_spare/spares/spares.txt``
+lists each group's place. Every input, the flop's D and CLK included, is tied
+to the group's TIELOx1 through its net ``spare_<column>_<row>_zero``, and every
+output is open. The gates and tie nets are dont_touch, every spare is fixed
+in place, and the flop is in no scan chain and no clock tree.
+
+A later fix follows the rules of the specification (section Spare Cells, Use
+in a Metal Fix): it takes the nearest spares of the kind it needs, releases
+them and their tie net from dont_touch for the edit, moves only their
+connections, runs no repair, and shows in its frozen check that no cell was
+added, removed, moved or resized. Every logic cell lies within 28.6 um of a
+group's centre. The banks' clock gates and the hold buffers beside the north
+macros lie up to 57 um away, and a fix there needs a new base. Every pin of
+every spare was routed once on a copy of the base (``make spare-access``), so
+none is blocked by the straps.
+
+12 Open Items
 =============
 
 The items below are open or rest on estimates. None of them is a failing
@@ -472,6 +531,10 @@ check.
 - Scan shift is checked by simulation of every chain on the final netlist.
   No ATPG pattern set is delivered.
 - Release 2.0 keeps the reset value of ``TIME_PRESCALE`` of 1.1, so its tick
-  is 0.85 us until software writes 999 (section 10).
+  is 0.85 us until software writes 999 (section 10). Release 2.1 resets it to
+  999 (section 11).
+- No trial fix with a spare flop or an x1 spare at its farthest place was
+  run on the 2.1 base, and the cells beside the north macros are out of the
+  spares' reach (section 11.1).
 - Hold at FF inside the 2.0 block is +8.1 ps, and no flat timing of the
   block inside a top level was run here (section 10).

@@ -21,6 +21,7 @@ core edge above their lanes, and the stream pins on the south edge.
 
 | Release | Commit | Change | Built by | Signed off by |
 |---|---|---|---|---|
+| 2.1 | not yet released | `TIME_PRESCALE` resets to 999, a 1 us tick at 1 GHz (`eco/grade_1ghz_eco1.patch`), made in metal and vias alone by a scripted ECO (`flow/grade_eco1.tcl`) on a new layout of 2.0 that carries 833 spare cells (`flow/spares.tcl`, `flow/grade_spare.mk`); the bench, model and cases of a patched copy (`eco/grade_1ghz_eco1_tests.patch`) | `make ge1-views` or `make signoff`, views in `build/grade_1ghz_eco1/final/` | release run pending, `signoff/vouzela_fw_1ghz_eco1.toml` |
 | 2.0 | e542417 | 1 GHz speed grade: the 1.1 RTL with `clk` at 1 ns (`eco/grade_1ghz.patch`), laid out again from synthesis with RVT, LVT and SLVT cells in 1.0's outline, pins, pin order and grid (`flow/grade.mk`, `flow/grade_1ghz.tcl`). Its layout is that of 95f0d05; e542417 adds the bench case `aging` timed for every core period | `make grade-final` or `make signoff`, views in `build/grade_1ghz/final/` | R27, `signoff/vouzela_fw_1ghz.toml` |
 | 1.1 | 6a93f86 | test bypass of both reset synchronizers drawn from kit cells, by ECO on the routed 1.0 database (`eco/eco1.patch`, `flow/eco1.tcl`) | `make signoff`, views in `build/eco1/final/` | R23, `signoff/vouzela_fw_eco1.toml` |
 | 1.0 | 865adef | first release | `make final` alone, or `make signoff`; views in `build/final/` | R21, `signoff/vouzela_fw.toml` |
@@ -87,6 +88,8 @@ ticks of 1,000 core cycles.
 | Die area | at most 44,278 um2 | 44,278 um2 | 44,278 um2 | met |
 | Scan chains | 16 within 10% of mean | 16 chains of 496 to 497 flops, all shift | same | met |
 | Static IR drop | at most 3% per rail | VDD 2.74%, VSS 2.76% | 2.35%, 2.42% | met |
+| Strap tracks | M7 at most 30%, M6 at most 20% | M7 23.0%, M6 18.0% (R26, R27: `make grade-checks`) | M7 23.0%, M6 18.0% | met |
+| Hand-off views | each checked | SDC read back in both modes at SS and FF, abstract LEF and pin order checked and equal to 1.0's (the LEF but for its obstructions), Liberty within 6.8 ps of flat timing (R26; R27's views are bit for bit R26's) | the same checks, Liberty within 8.1 ps | met |
 | Power, workload, TT | --- | 117.7 mW | 100.5 mW | --- |
 | Port register skew | 40 ps of the mean (specification; sign-off allows 50 ps) | 11.8 ps | 14.8 ps | met |
 | Clock slew | 60 ps | 26.4 ps | 25.0 ps | met |
@@ -94,6 +97,29 @@ ticks of 1,000 core cycles.
 | DRC, LVS, routing | clean | clean, 0 router markers | clean | met |
 | Raw reset reach, functional mode | first stage, bypass input and handshake gates only | as required | as required | met |
 | Cells | the design's own | 52,297 standard cells placed | 48,572 | --- |
+
+## Release 2.1: the grade with a 1 us tick from reset
+
+![Spare groups of release 2.1](doc/layout_1ghz_spare.png)
+
+The map shows 2.1's die with its macros (gray), the 49 spare groups (red,
+drawn 3 um tall) and the five spares that its fix uses (blue), drawn from its
+final DEF by `make spare-picture`.
+
+Release 2.1 is release 2.0 whose `TIME_PRESCALE` resets to 999, so that the
+boot and safety software shared with 1.x writes nothing. It is built in two
+steps. The grade's flow runs again on 2.0's sources in its own folder, with
+one stage after stitching that places 49 groups of 17 spare cells on a grid
+of 30.24 by 27.0 um, which gives the spare base.
+2.0's flow, database and views do not change. The new reset value is then
+made in metal alone on the routed base: four OR2x2 and one AND2x2 spares in
+front of the five flops whose reset value changes, with no cell added,
+removed, moved or resized (specification, section Spare Cells; integration
+notes, section 11).
+
+Release 2.1 is not yet released: its release run (`make signoff`, then
+`signoff run --release` on all four configurations) is still to be made.
+The development runs R28c and R28d (`runs/`) give its figures.
 
 ## Targets and results of releases 1.0 and 1.1
 
@@ -134,14 +160,18 @@ bit for bit and signed them off again with the same figures.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: function checks (lock, design, bench, coverage, mutants) of 1.0, lock, design and bench of the patched 1.1 RTL, the test cases regenerated and compared, run `aging` on the prescaler mutants, own-check self-tests, the four-state reset check on the RTL, and the flow through global placement with the floorplan check, strap shares, early sign-off and equivalence, and for the 1 GHz grade lock, design and bench, its flow through global placement, the floorplan check and early sign-off |
+| `make ci` | the test command: function checks (lock, design, bench, coverage, mutants) of 1.0, lock, design and bench of the patched 1.1 RTL, the test cases regenerated and compared, run `aging` on the prescaler mutants, own-check self-tests, the four-state reset check on the RTL, and the flow through global placement with the floorplan check, strap shares, early sign-off and equivalence, for the 1 GHz grade lock, design and bench, its flow through global placement, the floorplan check and early sign-off, lock, design and bench of 2.1's patched copy, the reset tick of every release's RTL and the bench in four states |
 | `make final` | the whole flow to GDS and the hand-off views (abstract LEF, Liberty for SS, TT and FF, netlist, SPEF per corner, plain SDC by mode, pin order, picture), with the checks of the SDC, LEF, pin order and Liberty views (`doc/integration.rst`) |
-| `make signoff` | `make final`, the ECO of release 1.1 and the 1 GHz grade with their views, then the whole sign-off runs of 1.0, 1.1 and 2.0, one after the other, each with its own checks |
+| `make signoff` | `make final`, the ECO of release 1.1, the 1 GHz grade, the spare base and the ECO of release 2.1 with their views, then the whole sign-off runs of 1.0, 1.1, 2.0 and 2.1, one after the other, each with its own checks |
 | `make grade-final` | release 2.0: the patched sources under `build/grade_1ghz/src`, the whole flow at 1 GHz in that folder, and the views with their checks |
 | `make grade-checks` | the grade's own checks: reset X check, scan shift, SLVT share, GDS layers, strap shares, floorplan, reset reach, and the abstract LEF and pin order against 1.0's |
 | `make grade-congestion-map` | `doc/congestion_1ghz.png`: the gcells over capacity at the end of global routing, the grade's above 1.x's |
 | `make case-mutants` | run `aging` on the RTL and on each prescaler mutant of `tests/cases/prescaler_mutants/`, at 1.0 and 1.176 ns; each mutant must fail it |
 | `make grade-paths` | the grade's setup endpoints within 100 ps of failing, by class (`make grade-paths-1.1` for the 1.1 database timed at 1 GHz) |
+| `make spare-final` | the 2.1 base: the grade's flow with the spare stage in `build/grade_1ghz_spare` (`make spare-checks`, `spare-paths` and `spare-access` for its own checks, endpoint classes and the routing of every spare pin) |
+| `make ge1-views` | release 2.1: the patched sources and tests under `build/grade_1ghz_eco1/src`, synthesis of the patched RTL, the ECO on the routed base, the final stage and the views with their checks (`make ge1-checks` adds the own checks) |
+| `make reset-tick` | the reset value of `TIME_PRESCALE` and the tick from reset on the RTL and both netlists of every release (`make reset-tick-bad` sees it fail on the 2.0 netlist with 2.1's values) |
+| `make four-state` | the bench in four states from a defined power-up state (`runs/`, section 26) |
 | `make eco1-views` | release 1.1: the patched RTL, its synthesis, the ECO on the routed 1.0 database, and the 1.1 views with their checks under `build/eco1/final/` |
 | `make model` | the Murphi models of the flow-state rules (outside CI, needs the `rumur` package) |
 | `make picture` | the README's layout picture from the final layout |
@@ -154,7 +184,9 @@ from the committed files.
 
 - `signoff`, the sign-off command of this machine, configured in
   `signoff/vouzela_fw.toml` (release 1.0), `signoff/vouzela_fw_eco1.toml`
-  (release 1.1) and `signoff/vouzela_fw_1ghz.toml` (release 2.0), which share
+  (release 1.1), `signoff/vouzela_fw_1ghz.toml` (release 2.0),
+  `signoff/vouzela_fw_1ghz_eco1.toml` (release 2.1) and
+  `signoff/vouzela_fw_1ghz_spare.toml` (the base of 2.1), which share
   `signoff/vouzela_fw.common.toml`, with the locked limits in
   `signoff/vouzela_fw.limits.toml` and `signoff/vouzela_fw_1ghz.limits.toml`.
   Open items of every configuration stand in `tb/pending`. Only its SIGNOFF
@@ -179,7 +211,7 @@ from the committed files.
 | `tests/cases/` | generated test inputs and bad inputs of the own checks |
 | `murphi/` | protocol and pipeline models of the flow state |
 | `constraints/` | SDC by mode |
-| `eco/` | the patches of release 1.1 (reset bypass) and 2.0 (1 GHz constraints and clock) to the 1.0 sources, and the description of a patched copy |
+| `eco/` | the patches of release 1.1 (reset bypass), 2.0 (1 GHz constraints and clock) and 2.1 (reset value of `TIME_PRESCALE`, and its bench, model and cases) to the 1.0 sources, and the description of a patched copy |
 | `flow/` | layout scripts, one per stage |
 | `scripts/` | own checks of the targets that sign-off does not measure |
 | `tools/` | tool-specific make include, synthesis script and wrappers |
