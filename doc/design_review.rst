@@ -203,5 +203,5 @@ The table lists each finding with its severity.
    * - S-12
      - The 68 endpoints under 100 ps are 2.0's, and the base is legalized, clocked and routed again.
      - low
-     - The base's endpoints are counted again by the same dump.
-     - ``make spare-paths`` on the base
+     - The base's endpoints are counted again by the same dump. The base has 263 endpoints under 100 ps (worst 51.2 ps in the flow's dump, +58.6 ps at sign-off), 109 of them in the flow-state loop, and the plan says so.
+     - ``make spare-paths`` on the base (R28c)

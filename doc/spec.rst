@@ -1102,7 +1102,9 @@ top of the spare gate's own 25 to 30 ps. At the sign-off of release 2.0 at
 1 GHz only 68 endpoints of the block have less than 100 ps of setup slack at
 SS, so a one-gate fix that spends at most 70 ps in its detour fits any other
 endpoint. 70 ps allow d = 37 um through an X2 spare and 31 um through an x1
-spare.
+spare. The base itself, laid out again, has 263 endpoints under 100 ps at SS
+(109 of them in the flow-state loop), so a fix on those must keep its detour
+shorter or use the X2 gates.
 
 The groups sit on an 11 x 5 grid over the core (330.5 x 131.0 um), 30.24 um
 apart in x and 27.0 um (100 rows) in y, centred on the core. Half a pitch in

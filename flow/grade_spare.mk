@@ -49,8 +49,9 @@ spare-final: $(SPARE)/local.json
 # ============================================================================
 
 # The stages ahead of the spares are 2.0's, so their databases must be 2.0's
+# (after make spare-final and grade-final)
 spare-checks: SHELL := /bin/bash
-spare-checks: spare-final grade-final
+spare-checks: $(SPARE)/local.json
 	@status=0; \
 	for stage in synth/$(TOP).v floorplan/$(TOP).odb place_global/$(TOP).odb scan_stitch/$(TOP).odb; do \
 		if cmp -s $(GRADE)/$$stage $(SPARE)/$$stage; then \
@@ -72,8 +73,8 @@ spare-picture: $(KIT_OUT)
 	convert $(SPARE)/spare_map.png -trim -bordercolor white -border 10 -colors 16 PNG8:doc/layout_1ghz_spare.png
 
 # Setup endpoints by class at 1 GHz on the base, every endpoint within 100 ps
-# of failing, as for 2.0
-spare-paths: spare-final
+# of failing, as for 2.0 (after make spare-final)
+spare-paths: $(SPARE)/local.json
 	$(call path_classes,$(SPARE),$(CURDIR)/$(GRADE_SRC)/constraints/func.sdc,$(CURDIR)/$(SPARE)/checks/paths_SS,100)
 
 # Every pin of every spare routed on a copy of the base's final database,
