@@ -75,7 +75,7 @@ $(GE1_SYNTH): $(STAMPS)/ge1_synth
 
 ge1-eco: $(GE1_DB)
 
-$(STAMPS)/ge1_eco: $(GE1_DESIGN) FORCE
+$(STAMPS)/ge1_eco: $(GE1_DESIGN) $(SPARE_FINAL)/$(TOP).odb FORCE
 	$(call stamp,flow/grade_eco1.tcl $(SPARE_FINAL)/$(TOP).odb $(SETTINGS) $(GRADE_SETTINGS) \
 		$(GE1_SRC)/constraints/*.sdc,$(THREADS))
 
@@ -97,7 +97,7 @@ $(GE1_FINAL)/$(TOP).odb: $(STAMPS)/ge1_final
 ge1-final: $(GE1_FINAL)/$(TOP).odb
 
 # GDS, Liberty views, picture, hand-off SDC and the view checks of 2.0
-ge1-views: $(GE1_FINAL)/$(TOP).odb
+ge1-views: $(GE1_FINAL)/$(TOP).odb $(GE1_SYNTH)
 	$(MAKE) -C $(GE1) -f flow/variant.mk final-views VARIANT_SETTINGS=$(GRADE_SETTINGS) CELL_FLAVOURS="R L SL"
 
 # ============================================================================

@@ -44,6 +44,10 @@ spare-place: $(SPARE)/local.json
 spare-final: $(SPARE)/local.json
 	$(SPARE_MAKE) final
 
+# The base's final database alone, the start of 2.1's fix
+$(SPARE_FINAL)/$(TOP).odb: $(SPARE)/local.json FORCE
+	$(SPARE_MAKE) $(BUILD)/final/$(TOP).odb
+
 # ============================================================================
 # Own checks of the base
 # ============================================================================
