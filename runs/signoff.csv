@@ -35,6 +35,42 @@ vouzela_fw_1ghz,setup_slack_ns,0.076985
 vouzela_fw_1ghz,synth_cells,38489
 vouzela_fw_1ghz,timed_endpoints,36838
 vouzela_fw_1ghz,wire_length_um,831699
+vouzela_fw_1ghz_eco1,bench_cycles,19694
+vouzela_fw_1ghz_eco1,bench_frame_rate_mfps,500
+vouzela_fw_1ghz_eco1,bench_latency_cycles,19
+vouzela_fw_1ghz_eco1,bench_traffic_end_ns,18582.5
+vouzela_fw_1ghz_eco1,bench_traffic_start_ns,14563.5
+vouzela_fw_1ghz_eco1,cell_area_um2,7697.96
+vouzela_fw_1ghz_eco1,core_area_um2,43276.4
+vouzela_fw_1ghz_eco1,die_area_um2,44277.7
+vouzela_fw_1ghz_eco1,excepted_endpoints,7564
+vouzela_fw_1ghz_eco1,exceptions,17
+vouzela_fw_1ghz_eco1,hold_slack_ns,0.01256
+vouzela_fw_1ghz_eco1,max_delays_ns,11
+vouzela_fw_1ghz_eco1,period_ns,1
+vouzela_fw_1ghz_eco1,power_mw,117.44
+vouzela_fw_1ghz_eco1,setup_slack_ns,0.058797
+vouzela_fw_1ghz_eco1,synth_cells,38507
+vouzela_fw_1ghz_eco1,timed_endpoints,36838
+vouzela_fw_1ghz_eco1,wire_length_um,812528
+vouzela_fw_1ghz_spare,bench_cycles,19694
+vouzela_fw_1ghz_spare,bench_frame_rate_mfps,500
+vouzela_fw_1ghz_spare,bench_latency_cycles,19
+vouzela_fw_1ghz_spare,bench_traffic_end_ns,18582.5
+vouzela_fw_1ghz_spare,bench_traffic_start_ns,14563.5
+vouzela_fw_1ghz_spare,cell_area_um2,7697.96
+vouzela_fw_1ghz_spare,core_area_um2,43276.4
+vouzela_fw_1ghz_spare,die_area_um2,44277.7
+vouzela_fw_1ghz_spare,excepted_endpoints,7564
+vouzela_fw_1ghz_spare,exceptions,17
+vouzela_fw_1ghz_spare,hold_slack_ns,0.01256
+vouzela_fw_1ghz_spare,max_delays_ns,11
+vouzela_fw_1ghz_spare,period_ns,1
+vouzela_fw_1ghz_spare,power_mw,117.431
+vouzela_fw_1ghz_spare,setup_slack_ns,0.058623
+vouzela_fw_1ghz_spare,synth_cells,38489
+vouzela_fw_1ghz_spare,timed_endpoints,36838
+vouzela_fw_1ghz_spare,wire_length_um,812326
 vouzela_fw_eco1,bench_cycles,17351
 vouzela_fw_eco1,bench_frame_rate_mfps,425.17
 vouzela_fw_eco1,bench_latency_cycles,19

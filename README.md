@@ -119,7 +119,27 @@ notes, section 11).
 
 Release 2.1 is not yet released: its release run (`make signoff`, then
 `signoff run --release` on all four configurations) is still to be made.
-The development runs R28c and R28d (`runs/`) give its figures.
+The development runs R28c (the base) and R28d (the fix) in `runs/` each
+ended SIGNOFF PASS, and give the figures below.
+
+| Target | Goal (2.1) | Measured (2.1, R28d) | Measured (base, R28c) | Status (2.1) |
+|---|---|---|---|---|
+| Reset value of `TIME_PRESCALE`, tick from reset | 999, 1,000 cycles | 999 after each of two core resets, 1,000 cycles, on the RTL and both netlists (`make reset-tick`) | 849, 850 (2.0's RTL) | met |
+| Metal only | no cell added, removed, moved or resized | 0, 0, 0, 0 (frozen check against the base: cells, places and fill unchanged); 18 nets rerouted | --- | met |
+| Equivalence | final netlist equal to the 2.1 RTL | 7,977 of 7,977 registers and 357 of 357 outputs | equal to 2.0's RTL | met |
+| Core clock, SS with 5% OCV | 1.0 ns | setup slack +58.8 ps, both modes | +58.6 ps | met |
+| Hold, SS, TT and FF | 0 or more | +32.9, +21.3, +12.6 ps | the same | met |
+| Throughput, latency | 500 Mframes/s, at most 20 cycles | 500 Mframes/s, 19 cycles | the same | met |
+| Bench, coverage, mutants, gate-level runs | all pass, 90%, 26 of 30 and 14 of 20 | 11 of 11 at 1.0 ns on the patched bench, 100% and 100%, 30 of 30 and 20 of 20, every run on both netlists | the same on 2.0's bench | met |
+| SLVT share | at most 32% | 3.1% | 3.1% | met |
+| Static IR drop | at most 3% per rail | VDD 2.75%, VSS 2.75% | the same | met |
+| Strap tracks | M7 at most 30%, M6 at most 20% | M7 23.0%, M6 18.0% | the same grid | met |
+| Outline, pins, pin order | those of 1.0 | equal (frozen check, abstract LEF but for its obstructions, pin order) | equal | met |
+| Port register skew, clock slew | 40 ps of the mean, 60 ps | 12.6 ps, 26.6 ps | the same | met |
+| DRC, LVS, routing | clean | clean, 0 router markers | clean, 0 markers | met |
+| Hand-off views | each checked | SDC read back in both modes at SS and FF, LEF and pin order checked, Liberty within 6.6 ps of flat timing | --- | met |
+| Spare cells | under about 2% of the cells | 833 of 52,184 (1.6%), every logic cell within 28.6 um of a group, every spare pin routable (`make spare-access`) | the same | met |
+| Cells, power | --- | 52,184 placed, 117.4 mW | the same | --- |
 
 ## Targets and results of releases 1.0 and 1.1
 
