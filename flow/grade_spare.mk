@@ -7,7 +7,8 @@
 # settings are flow/grade_1ghz_spare.tcl on top of the grade's. Release 2.0's
 # folder, database and views are not touched.
 
-.PHONY: spare-src spare-place spare-final spare-checks spare-picture spare-paths spare-access spare-access-bad
+.PHONY: spare-src spare-place spare-final spare-checks spare-picture spare-paths spare-access spare-access-bad \
+        spare-flop-trial spare-flop-trial-bad
 
 SPARE          := $(BUILD)/grade_1ghz_spare
 SPARE_SETTINGS := flow/grade_1ghz_spare.tcl
@@ -100,4 +101,25 @@ spare-access-bad: $(SPARE)/local.json
 		echo "spare_access: the covered group fails, as it must"; \
 	else \
 		tail -5 $(SPARE)/spare_access/blocked.log; echo "spare_access: the covered run ended without a verdict"; exit 1; \
+	fi
+
+# Every spare flop clocked from the nearest leaf of clk on a copy of the
+# base's final database, with timing, slew and routing judged (after make
+# spare-final)
+spare-flop-trial: $(SPARE)/local.json
+	@mkdir -p $(SPARE)/spare_flop_trial
+	@cd $(SPARE) && VARIANT_SETTINGS=$(GRADE_SETTINGS) \
+		$(call pnr_stage,flow/spare_flop_trial.tcl,spare_flop_trial/trial.log) > /dev/null; \
+		status=$$?; grep "^spare_flop_trial: [ab]\|^CHECK spare_flop_trial" spare_flop_trial/trial.log \
+		|| tail -5 spare_flop_trial/trial.log; exit $$status
+
+spare-flop-trial-bad: $(SPARE)/local.json
+	@mkdir -p $(SPARE)/spare_flop_trial
+	@if (cd $(SPARE) && SPARE_FLOP_LEAF=farthest VARIANT_SETTINGS=$(GRADE_SETTINGS) \
+		$(call pnr_stage,flow/spare_flop_trial.tcl,spare_flop_trial/farthest.log) > /dev/null); then \
+		echo "spare_flop_trial: the farthest leaves passed, the trial cannot fail"; exit 1; \
+	elif grep "^CHECK spare_flop_trial FAIL" $(SPARE)/spare_flop_trial/farthest.log; then \
+		echo "spare_flop_trial: the farthest leaves fail, as they must"; \
+	else \
+		tail -5 $(SPARE)/spare_flop_trial/farthest.log; echo "spare_flop_trial: the bad run ended without a verdict"; exit 1; \
 	fi
