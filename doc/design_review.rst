@@ -164,7 +164,7 @@ The table lists each finding with its severity.
      - A fix that needs a flop must reach a leaf of the right clock, loads that leaf and moves hold on its sinks, and the spare flop has no reset pin.
      - med.
      - The plan states that the block resets synchronously, so an AND2x2 or OR2x2 in front of D gives any reset value, and that the fix connects CLK to the nearest leaf of the right clock. The flop stays out of the clock tree in the base.
-     - not covered: no trial fix with a spare flop was run
+     - ``make spare-flop-trial``: on a copy of the base every spare flop is clocked from the nearest leaf of ``clk`` (1.2 to 64.3 um from its driver) with D from its QN through the group's INVx1; setup stays +51.2 ps, hold falls from +13.1 to +9.4 ps, no slew over 320 ps and no marker. Seen failing with the farthest leaves (hold -5.3 ps, 49 slews over, ``make spare-flop-trial-bad``)
    * - S-5
      - A spare flop used in a fix stays out of the scan chains, and the unused spares' faults cannot be tested.
      - low

@@ -511,7 +511,10 @@ added, removed, moved or resized. Every logic cell lies within 28.6 um of a
 group's centre. The banks' clock gates and the hold buffers beside the north
 macros lie up to 57 um away, and a fix there needs a new base. Every pin of
 every spare was routed once on a copy of the base (``make spare-access``), so
-none is blocked by the straps.
+none is blocked by the straps. A spare flop takes its clock from the nearest
+leaf net of ``clk``: with all 49 so clocked on a copy of the base, hold fell
+from +13.1 to +9.4 ps and no slew passed 320 ps (``make spare-flop-trial``),
+while the farthest leaves broke both.
 
 12 Open Items
 =============
@@ -533,8 +536,9 @@ check.
 - Release 2.0 keeps the reset value of ``TIME_PRESCALE`` of 1.1, so its tick
   is 0.85 us until software writes 999 (section 10). Release 2.1 resets it to
   999 (section 11).
-- No trial fix with a spare flop or an x1 spare at its farthest place was
-  run on the 2.1 base, and the cells beside the north macros are out of the
-  spares' reach (section 11.1).
+- No trial fix with an x1 spare at its farthest place was run on the 2.1
+  base, and the cells beside the north macros are out of the spares' reach
+  (section 11.1). A trial that clocks all 49 spare flops from their nearest
+  ``clk`` leaves kept hold at +9.4 ps (``make spare-flop-trial``).
 - Hold at FF inside the 2.0 block is +8.1 ps, and no flat timing of the
   block inside a top level was run here (section 10).

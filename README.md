@@ -188,7 +188,7 @@ bit for bit and signed them off again with the same figures.
 | `make grade-congestion-map` | `doc/congestion_1ghz.png`: the gcells over capacity at the end of global routing, the grade's above 1.x's |
 | `make case-mutants` | run `aging` on the RTL and on each prescaler mutant of `tests/cases/prescaler_mutants/`, at 1.0 and 1.176 ns; each mutant must fail it |
 | `make grade-paths` | the grade's setup endpoints within 100 ps of failing, by class (`make grade-paths-1.1` for the 1.1 database timed at 1 GHz) |
-| `make spare-final` | the 2.1 base: the grade's flow with the spare stage in `build/grade_1ghz_spare` (`make spare-checks`, `spare-paths` and `spare-access` for its own checks, endpoint classes and the routing of every spare pin) |
+| `make spare-final` | the 2.1 base: the grade's flow with the spare stage in `build/grade_1ghz_spare` (`make spare-checks`, `spare-paths`, `spare-access` and `spare-flop-trial` for its own checks, endpoint classes, the routing of every spare pin and every spare flop clocked on a copy) |
 | `make ge1-views` | release 2.1: the patched sources and tests under `build/grade_1ghz_eco1/src`, synthesis of the patched RTL, the ECO on the routed base, the final stage and the views with their checks (`make ge1-checks` adds the own checks) |
 | `make reset-tick` | the reset value of `TIME_PRESCALE` and the tick from reset on the RTL and both netlists of every release (`make reset-tick-bad` sees it fail on the 2.0 netlist with 2.1's values) |
 | `make four-state` | the bench in four states from a defined power-up state (`runs/`, section 26) |
