@@ -154,7 +154,7 @@ The table lists each finding with its severity.
      - The detour formula takes an X2 spare on the way out, but 8 of the 12 kinds are x1. Through an x1 spare a 32 um detour costs 77 ps, not 59 ps.
      - high
      - The plan gives both drives (1.66 d and 2.21 d), a detour budget of 70 ps beside the 100 ps that all but 68 endpoints keep, and the distances that it allows (37 um through an X2 spare, 31 um through an x1 one).
-     - the stage's reach check (farthest logic cell 28.6 um from a group's centre, seen failing at 57.2 um); the 2.1 fix, whose X2 gates lie 15 to 20 um from their flops. No trial of an x1 spare at 31 um was run.
+     - the stage's reach check (farthest logic cell 28.6 um from a group's centre, seen failing at 57.2 um); the 2.1 fix, whose X2 gates lie 15 to 20 um from their flops; ``make spare-detour-trial``, a study of 37 INVx1 pairs 8 to 27 um from their flops: the loss exceeds the wire term by 25 ps on average and by up to 61 ps, so the x1 bound holds on average only, which the plan now states
    * - S-3
      - The cells beside the north macros (the banks' clock gates and the hold buffers of the macro pins) lie up to 57 um from a group, and the plan's spare buffer midway cannot exist, since every spare sits in a group.
      - med.

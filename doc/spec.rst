@@ -1106,6 +1106,14 @@ spare. The base itself, laid out again, has 263 endpoints under 100 ps at SS
 (109 of them in the flow-state loop), so a fix on those must keep its detour
 shorter or use the X2 gates.
 
+A study on a copy of the base put each group's two INVx1 in series in front
+of one flop, 8 to 27 um from the group (``make spare-detour-trial``). The
+setup slack lost exceeds the wire term above by 25 ps on average, about the
+pair's own delay, but by up to 61 ps, and detours of 20 to 27 um through the
+x1 pair lost 28 to 104 ps. The bound of 31 um through an x1 spare therefore
+holds on average only; a fix on a path with less than about 150 ps of slack
+should take an X2 spare or the nearest group.
+
 The groups sit on an 11 x 5 grid over the core (330.5 x 131.0 um), 30.24 um
 apart in x and 27.0 um (100 rows) in y, centred on the core. Half a pitch in
 each direction is 15.12 + 13.5 = 28.6 um, within both bounds, and a cell at

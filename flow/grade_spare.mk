@@ -8,7 +8,7 @@
 # folder, database and views are not touched.
 
 .PHONY: spare-src spare-place spare-final spare-checks spare-picture spare-paths spare-access spare-access-bad \
-        spare-flop-trial spare-flop-trial-bad
+        spare-flop-trial spare-flop-trial-bad spare-detour-trial
 
 SPARE          := $(BUILD)/grade_1ghz_spare
 SPARE_SETTINGS := flow/grade_1ghz_spare.tcl
@@ -123,3 +123,12 @@ spare-flop-trial-bad: $(SPARE)/local.json
 	else \
 		tail -5 $(SPARE)/spare_flop_trial/farthest.log; echo "spare_flop_trial: the bad run ended without a verdict"; exit 1; \
 	fi
+
+# Slack lost at SS through each group's INVx1 pair put in front of one flop,
+# against the pitch derivation (a study, after make spare-final)
+spare-detour-trial: $(SPARE)/local.json
+	@mkdir -p $(SPARE)/spare_detour_trial
+	@cd $(SPARE) && VARIANT_SETTINGS=$(GRADE_SETTINGS) \
+		$(call pnr_stage,flow/spare_detour_trial.tcl,spare_detour_trial/trial.log) > /dev/null; \
+		status=$$?; grep "^spare_detour_trial" spare_detour_trial/trial.log || tail -5 spare_detour_trial/trial.log; \
+		exit $$status

@@ -19,10 +19,6 @@ proc fail {message} {
     error "spares: $message"
 }
 
-proc um {value} {
-    return [expr {round($value * [[ord::get_db_block] getDbUnitsPerMicron])}]
-}
-
 # ============================================================================
 # Group masters and width
 # ============================================================================
