@@ -111,7 +111,9 @@ boot and safety software shared with 1.x writes nothing. It is built in two
 steps. The grade's flow runs again on 2.0's sources in its own folder, with
 one stage after stitching that places 49 groups of 17 spare cells on a grid
 of 30.24 by 27.0 um, which gives the spare base.
-2.0's flow, database and views do not change. The new reset value is then
+2.0's sources, settings, database and views do not change. The stage
+scripts that both share gained switches that 2.0 does not set, and 2.0's
+stages run with them give R27's databases byte for byte. The new reset value is then
 made in metal alone on the routed base: four OR2x2 and one AND2x2 spares in
 front of the five flops whose reset value changes, with no cell added,
 removed, moved or resized (specification, section Spare Cells; integration
