@@ -346,7 +346,8 @@ change. Its RTL is that of release 1.1, laid out again from synthesis with
 RVT, LVT and SLVT cells (specification, section Speed Grade at 1 GHz). Its
 views are in ``build/grade_1ghz/final/views/`` and compare with those of 1.0
 as below. Release 2.0 is signed off by the release run R27 of commit
-e542417, whose database and views are bit for bit those of R25 and R26.
+e542417, whose database and views are bit for bit those of R25 and R26,
+and the release run R28 of da19a3e rebuilt them bit for bit again.
 
 =================== ==========================================================
 View                Release 2.0 against 1.0
@@ -488,6 +489,16 @@ netlist, GDS, SPEF  a new layout with 833 spare cells (49 groups of 17)
 
 A top level balanced on the 2.0 views must be balanced again on the 2.1
 Liberty, since the cells were placed and the clock tree built again.
+
+Release 2.1 is signed off by the release run R28 of commit da19a3e, whose
+database, netlist and views are bit for bit those of the development run
+R28d, and whose GDS differs from R28d's in its date fields alone. Its
+figures at sign-off: setup slack +58.8 ps at SS, hold +32.9, +21.3 and
++12.6 ps at SS, TT and FF, 117.4 mW for the workload at 1 GHz at TT
+(estimated, as for 2.0), static drop 2.75% on each rail, port register skew
+12.6 ps, and 52,184 standard cells, 833 of them spares. The same run rebuilt
+1.0, 1.1 and 2.0 bit for bit, but for the GDS date fields, and signed them
+off again.
 
 11.1 Spare Cells for a Later Metal Fix
 --------------------------------------

@@ -1159,3 +1159,36 @@ added, removed, moved or resized. The nets whose pins change are routed
 again, and the router may also move wires of their neighbours, which the fix
 reports as rerouted nets. Antenna faults on the new wires can only be
 repaired by a change of layer.
+
+17.5 Result
+-----------
+
+Release 2.1 is signed off by the release run R28 of commit da19a3e (run
+table, R28). The table gives the base and 2.1 at sign-off against the
+grade. The base's figures are those of R28c, whose final layout R28 rebuilt
+bit for bit; 2.1's are those of R28.
+
+=============================== ================ ================ ==============
+Figure                          Grade (R27)      2.1 (R28)        Limit
+=============================== ================ ================ ==============
+setup slack, SS                 +77 ps           +58.8 ps         0
+hold slack, SS, TT and FF       +32.3, +17.8,    +32.9, +21.3,    0
+                                +8.1 ps          +12.6 ps
+cells added, removed, moved     ---              0, 0, 0, 0       0
+and resized by the fix
+SLVT share                      4.0%             3.1%             32%
+standard cells                  52,297           52,184, of them  ---
+                                                 833 spares
+port register skew              11.8 ps          12.6 ps          40 ps of the
+                                                                  mean
+clock slew                      26.4 ps          26.6 ps          60 ps
+workload power at 1 GHz, TT     117.7 mW         117.4 mW         ---
+static drop, VDD and VSS        2.74% and 2.76%  2.75% and 2.75%  3%
+=============================== ================ ================ ==============
+
+The base's setup slack is +58.6 ps, and the fix moved the worst slack by
+0.2 ps. Setup is 18 ps thinner than in the grade: from the spare stage on,
+the base is placed, clocked and routed afresh around the spares, and 263
+endpoints lie within 100 ps of failing at SS in the flow's own timing
+(``make spare-paths``), 109 of them in the flow-state loop, against 68 in
+the grade. Which placement change costs the 18 ps was not traced.

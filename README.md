@@ -21,7 +21,7 @@ core edge above their lanes, and the stream pins on the south edge.
 
 | Release | Commit | Change | Built by | Signed off by |
 |---|---|---|---|---|
-| 2.1 | not yet released | `TIME_PRESCALE` resets to 999, a 1 us tick at 1 GHz (`eco/grade_1ghz_eco1.patch`), made in metal and vias alone by a scripted ECO (`flow/grade_eco1.tcl`) on a new layout of 2.0 that carries 833 spare cells (`flow/spares.tcl`, `flow/grade_spare.mk`); the bench, model and cases of a patched copy (`eco/grade_1ghz_eco1_tests.patch`) | `make ge1-views` or `make signoff`, views in `build/grade_1ghz_eco1/final/` | release run pending, `signoff/vouzela_fw_1ghz_eco1.toml` |
+| 2.1 | da19a3e | `TIME_PRESCALE` resets to 999, a 1 us tick at 1 GHz (`eco/grade_1ghz_eco1.patch`), made in metal and vias alone by a scripted ECO (`flow/grade_eco1.tcl`) on a new layout of 2.0 that carries 833 spare cells (`flow/spares.tcl`, `flow/grade_spare.mk`); the bench, model and cases of a patched copy (`eco/grade_1ghz_eco1_tests.patch`) | `make ge1-views` or `make signoff`, views in `build/grade_1ghz_eco1/final/` | R28, `signoff/vouzela_fw_1ghz_eco1.toml` |
 | 2.0 | e542417 | 1 GHz speed grade: the 1.1 RTL with `clk` at 1 ns (`eco/grade_1ghz.patch`), laid out again from synthesis with RVT, LVT and SLVT cells in 1.0's outline, pins, pin order and grid (`flow/grade.mk`, `flow/grade_1ghz.tcl`). Its layout is that of 95f0d05; e542417 adds the bench case `aging` timed for every core period | `make grade-final` or `make signoff`, views in `build/grade_1ghz/final/` | R27, `signoff/vouzela_fw_1ghz.toml` |
 | 1.1 | 6a93f86 | test bypass of both reset synchronizers drawn from kit cells, by ECO on the routed 1.0 database (`eco/eco1.patch`, `flow/eco1.tcl`) | `make signoff`, views in `build/eco1/final/` | R23, `signoff/vouzela_fw_eco1.toml` |
 | 1.0 | 865adef | first release | `make final` alone, or `make signoff`; views in `build/final/` | R21, `signoff/vouzela_fw.toml` |
@@ -59,6 +59,8 @@ layout (run R25) and is **signed off**. From a clean checkout of e542417
 with an empty build folder, `make signoff` (run R27 in `runs/`) ends SIGNOFF
 PASS on 1.0, 1.1 and 2.0 with every own check of the three passing, and
 `signoff run --release` on the same build ends SIGNOFF PASS on each. The
+release run R28 of da19a3e rebuilt 2.0 bit for bit and signed it off again
+with the same figures. The
 release of 95f0d05 (R26) had stayed open on the bench's run `aging`, whose
 APB program was timed for a 1.176 ns core clock. The case generator now
 times every tick mark of that run for the fastest core clock, 1.0 ns, and
@@ -119,12 +121,16 @@ front of the five flops whose reset value changes, with no cell added,
 removed, moved or resized (specification, section Spare Cells; integration
 notes, section 11).
 
-Release 2.1 is not yet released: its release run (`make signoff`, then
-`signoff run --release` on all four configurations) is still to be made.
-The development runs R28c (the base) and R28d (the fix) in `runs/` each
-ended SIGNOFF PASS, and give the figures below.
+Release 2.1 is **signed off**. From a clean checkout of da19a3e with an
+empty build folder, `make signoff` (run R28 in `runs/`) ends SIGNOFF PASS on
+1.0, 1.1, 2.0 and 2.1 with every own check of the four passing, and `signoff
+run --release` on the same build ends SIGNOFF PASS on each of the four. R28
+built the base and 2.1 bit for bit as the development runs R28c (the base)
+and R28d (the fix), and 1.0, 1.1 and 2.0 bit for bit as R27 (the GDS files
+but for their date fields), so the figures below are R28's; the base, which no release run signs off, has the figures
+of R28c.
 
-| Target | Goal (2.1) | Measured (2.1, R28d) | Measured (base, R28c) | Status (2.1) |
+| Target | Goal (2.1) | Measured (2.1, R28) | Measured (base, R28c) | Status (2.1) |
 |---|---|---|---|---|
 | Reset value of `TIME_PRESCALE`, tick from reset | 999, 1,000 cycles | 999 after each of two core resets, 1,000 cycles, on the RTL and both netlists (`make reset-tick`) | 849, 850 (2.0's RTL) | met |
 | Metal only | no cell added, removed, moved or resized | 0, 0, 0, 0 (frozen check against the base: cells, places and fill unchanged); 18 nets rerouted | --- | met |
@@ -153,8 +159,8 @@ both (29 checks for 1.0, 30 for 1.1, whose goals include the ECO's own). No item
 register-file views (timing through them, power and drop) are estimates,
 since those views are typical only. The table gives release 1.1 as R23
 measured it. Release 1.0 measured the same in R21 wherever the table gives
-no 1.0 figure. The release runs R26 of 95f0d05 and R27 of e542417 rebuilt both
-bit for bit and signed them off again with the same figures.
+no 1.0 figure. The release runs R26 of 95f0d05, R27 of e542417 and R28 of da19a3e
+rebuilt both bit for bit and signed them off again with the same figures.
 
 | Target | Goal | Measured (1.1, R23) | Status |
 |---|---|---|---|
