@@ -1186,9 +1186,22 @@ workload power at 1 GHz, TT     117.7 mW         117.4 mW         ---
 static drop, VDD and VSS        2.74% and 2.76%  2.75% and 2.75%  3%
 =============================== ================ ================ ==============
 
-The base's setup slack is +58.6 ps, and the fix moved the worst slack by
-0.2 ps. Setup is 18 ps thinner than in the grade: from the spare stage on,
-the base is placed, clocked and routed afresh around the spares, and 263
-endpoints lie within 100 ps of failing at SS in the flow's own timing
-(``make spare-paths``), 109 of them in the flow-state loop, against 68 in
-the grade. Which placement change costs the 18 ps was not traced.
+The base's setup slack is +58.6 ps, and the fix moved the worst slack by 0.2
+ps. Setup is 18 ps thinner than in the grade because the setup repairs came
+out differently, not because the spares displaced logic. Legalization moved
+198 logic cells around the spares, none by more than 2 um, and the grade and
+the base have the same slack up to detailed placement. The clock tree, built
+afresh around the spares, has about 9 ps less insertion delay, and from there
+the repair after the tree and the repair after global routing took different
+courses. The repair after global routing, which aims at a 5 ps margin, ended
+46 ps above it in the grade and 21 ps above it in the base. The base's final
+layout holds 1,628 SLVT and 3,273 LVT cells against 2,107 and 3,852 in the
+grade. On the 88 worst endpoints of the two layouts, launch and capture
+latency fell together (the skew moved by 1.1 ps on average) and wire delay
+fell by 5.5 ps, while cell delay rose by 18.1 ps, 19.8 ps of it on cells of
+another master. The worst endpoint of the base, ``u_delay_line.due_count[3]``
+from ``m_axis_tready``, lost 23.9 ps, and three cells of its tail that are LVT
+in the grade and RVT in the base account for 26.8 ps of that. With sign-off's
+parasitics, 66 endpoints of the base lie within 100 ps of failing at SS,
+against 6 in the grade (Vouzela-FW Runs, section 30). The repair's result
+depends on where it starts, so the 18 ps are not a fixed cost of the spares.

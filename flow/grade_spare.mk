@@ -8,7 +8,7 @@
 # folder, database and views are not touched.
 
 .PHONY: spare-src spare-place spare-final spare-checks spare-picture spare-paths spare-access spare-access-bad \
-        spare-flop-trial spare-flop-trial-bad spare-detour-trial
+        spare-flop-trial spare-flop-trial-bad spare-detour-trial spare-terms
 
 SPARE          := $(BUILD)/grade_1ghz_spare
 SPARE_SETTINGS := flow/grade_1ghz_spare.tcl
@@ -81,6 +81,30 @@ spare-picture: $(KIT_OUT)
 # of failing, as for 2.0 (after make spare-final)
 spare-paths: $(SPARE)/local.json
 	$(call path_classes,$(SPARE),$(CURDIR)/$(GRADE_SRC)/constraints/func.sdc,$(CURDIR)/$(SPARE)/checks/paths_SS,100)
+
+# Setup path terms of 2.0 and the base on sign-off's parasitics, the worst 50
+# endpoints of each timed in both (after make signoff and the base's own
+# sign-off run into build/signoff/spare)
+TERMS_DIR ?= $(CURDIR)/$(SPARE)/checks/terms
+
+define path_terms
+	cd $(1) && TERMS_DB=final/$(TOP).odb TERMS_SDC=$(CURDIR)/$(GRADE_SRC)/constraints/func.sdc \
+		TERMS_SPEF=$(CURDIR)/$(BUILD)/signoff/$(2)/parasitics/SS.spef TERMS_ENDPOINTS=$(3) TERMS_OUT=$(4) \
+		$(call pnr_stage,flow/path_terms.tcl,$(4).log) > /dev/null || { tail -20 $(4).log; exit 1; }
+endef
+
+spare-terms: $(SPARE)/local.json
+	@mkdir -p $(TERMS_DIR)
+	$(call path_terms,$(GRADE),grade,,$(TERMS_DIR)/grade_worst)
+	$(call path_terms,$(SPARE),spare,,$(TERMS_DIR)/base_worst)
+	sort -u $(TERMS_DIR)/grade_worst.endpoints $(TERMS_DIR)/base_worst.endpoints > $(TERMS_DIR)/endpoints.txt
+	$(call path_terms,$(GRADE),grade,$(TERMS_DIR)/endpoints.txt,$(TERMS_DIR)/grade)
+	$(call path_terms,$(SPARE),spare,$(TERMS_DIR)/endpoints.txt,$(TERMS_DIR)/base)
+	$(PYTHON) scripts/path_terms.py $(TERMS_DIR)/grade $(TERMS_DIR)/base --labels 2.0,base --paths \
+		| tee $(TERMS_DIR)/compare.txt
+	$(PYTHON) scripts/path_classes.py $(TERMS_DIR)/base.near | tee $(TERMS_DIR)/base.classes
+	$(PYTHON) scripts/cell_compare.py $(GRADE)/final/$(TOP).def $(SPARE_FINAL)/$(TOP).def --labels 2.0,base \
+		| tee $(TERMS_DIR)/cells.txt
 
 # Every pin of every spare routed on a copy of the base's final database,
 # and the same with one group covered on M1 to M3, which must fail (after
