@@ -1,6 +1,6 @@
 --- a/tb/README.rst
 +++ b/tb/README.rst
-@@ -124,7 +124,7 @@
+@@ -149,7 +149,7 @@
                     open, aged out, refused and reopened beside full-rate
                     traffic, policing windows that roll and do not, ``AGED``,
                     ``AGE_POINTER``, ``TIME_NOW`` and the tick rate of
@@ -20,15 +20,15 @@
      localparam int  TICK_START    = 3;
      localparam int  INGRESS_DEPTH = 65536;
      localparam int  APB_DEPTH     = 16384;
-@@ -351,7 +351,7 @@
-         void'($value$plusargs("seed=%d", seed));
-         trace = $test$plusargs("trace");
-         random_state = random_state ^ 64'(seed) * 64'h2545F4914F6CDD1D;
--        case_dir = {"tests/cases/", test_name, "/"};
-+        case_dir = {"build/grade_1ghz_eco1/src/tests/cases/", test_name, "/"};
-         $display("run %s, clk period %0.3f ns, seed %0d", test_name, period_ns, seed);
+@@ -522,7 +522,7 @@
  
-         for (int i = 0; i < INGRESS_DEPTH; i++)
+         configure();
+         random_state = random_state ^ 64'(seed) * 64'h2545F4914F6CDD1D;
+-        case_folder = {"tests/cases/", test_name};
++        case_folder = {"build/grade_1ghz_eco1/src/tests/cases/", test_name};
+         case_dir = {case_folder, "/"};
+         $display("run %s, clk period %0.3f ns, seed %0d, power-up reset %0d clk and %0d pclk cycles",
+                  test_name, period_ns, seed, core_reset_cycles, apb_reset_cycles);
 --- a/model/fw_model.py
 +++ b/model/fw_model.py
 @@ -13,7 +13,7 @@

@@ -1760,7 +1760,7 @@ def main():
         generate(folder, names, arguments.schedule)
         differ = []
         for name in names:
-            for file in ("ingress.hex", "apb.hex", "egress.hex"):
+            for file in ("ingress.hex", "apb.hex", "egress.hex", "counts.txt"):
                 fresh = os.path.join(folder, name, file)
                 kept = os.path.join(CASES, name, file)
                 if not os.path.exists(kept) or not filecmp.cmp(fresh, kept, shallow=False):

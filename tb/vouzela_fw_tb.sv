@@ -160,13 +160,33 @@ module vouzela_fw_tb;
     int    window_beats = 5;
     int    delay = 19;
 
-    string test_name = "workload";
+    string test_name = "";
+    string case_folder;
     string case_dir;
     real   period_ns = 1.176;
     real   core_period = 1.176;
     int    seed = 1;
+    int    core_reset_cycles = 4;
+    int    apb_reset_cycles = 4;
     bit    trace = 1'b0;
     bit    loaded = 1'b0;
+    bit    configured = 1'b0;
+    string setup_error = "";
+
+    // Counts that the generator wrote beside the cases
+    int    written_ingress_records = -1;
+    int    written_frames = -1;
+    int    written_beats = -1;
+    int    written_apb_records = -1;
+    int    written_apb_operations = -1;
+    int    written_apb_reads = -1;
+    int    written_apb_reads_optional = -1;
+    int    written_egress_frames = -1;
+    int    written_egress_optional = -1;
+    int    written_resets = -1;
+    int    ingress_records = 0;
+    int    apb_records = 0;
+    int    egress_frames = 0;
 
     reg [343:0] ingress_mem [0:INGRESS_DEPTH-1];
     reg [159:0] apb_mem     [0:APB_DEPTH-1];
@@ -187,6 +207,75 @@ module vouzela_fw_tb;
     bit     frame_measure [FRAME_DEPTH];
 
     byte    group_state   [GROUP_DEPTH];
+
+    function automatic bit is_number(input string text, input bit fraction);
+        int dots;
+        dots = 0;
+        if (text.len() == 0)
+            return 1'b0;
+        for (int i = 0; i < text.len(); i++) begin
+            if (fraction && text[i] == "." && dots == 0)
+                dots++;
+            else if (text[i] < "0" || text[i] > "9")
+                return 1'b0;
+        end
+        return 1'b1;
+    endfunction
+
+    // Reset lengths below the minimum of 4 are accepted for the power-up
+    // reset study, which runs outside sign-off.
+    // A plusarg that starts with a known name but does not parse stops the
+    // run at load, to avoid a silent fall-back to the default. The blocks
+    // that need plusargs at time 0 each call this first, because their
+    // order is free.
+    function automatic void configure();
+        string text;
+        if (configured)
+            return;
+        configured = 1'b1;
+
+        if (!$value$plusargs("test=%s", test_name) || test_name == "")
+            setup_error = "no +test=RUN given";
+
+        if ($value$plusargs("period_ns=%s", text)) begin
+            if (is_number(text, 1'b1) && text.atoreal() > 0.0)
+                period_ns = text.atoreal();
+            else
+                setup_error = {"+period_ns=", text, " is not a period"};
+        end else if ($test$plusargs("period")) begin
+            setup_error = "a +period plusarg other than +period_ns=NS";
+        end
+        core_period = period_ns;
+
+        if ($value$plusargs("seed=%s", text)) begin
+            if (is_number(text, 1'b0))
+                seed = text.atoi();
+            else
+                setup_error = {"+seed=", text, " is not a number"};
+        end else if ($test$plusargs("seed")) begin
+            setup_error = "a +seed plusarg other than +seed=N";
+        end
+
+        if ($value$plusargs("core_reset_cycles=%s", text)) begin
+            if (is_number(text, 1'b0) && text.atoi() >= 1)
+                core_reset_cycles = text.atoi();
+            else
+                setup_error = {"+core_reset_cycles=", text, " is not a count of 1 or more"};
+        end else if ($test$plusargs("core_reset")) begin
+            setup_error = "a +core_reset plusarg other than +core_reset_cycles=N";
+        end
+
+        if ($value$plusargs("apb_reset_cycles=%s", text)) begin
+            if (is_number(text, 1'b0) && text.atoi() >= 1)
+                apb_reset_cycles = text.atoi();
+            else
+                setup_error = {"+apb_reset_cycles=", text, " is not a count of 1 or more"};
+        end else if ($test$plusargs("apb_reset")) begin
+            setup_error = "a +apb_reset plusarg other than +apb_reset_cycles=N";
+        end
+
+        trace = $test$plusargs("trace");
+    endfunction
 
     // ========================================================================
     // Bookkeeping
@@ -254,12 +343,14 @@ module vouzela_fw_tb;
     real    measure_start_ns = 0.0;
     real    measure_end_ns = 0.0;
 
-    bit        previous_valid = 1'b0;
-    bit        previous_ready = 1'b0;
-    bit [255:0] previous_data;
-    bit [31:0]  previous_keep;
-    bit         previous_last;
-    bit [31:0]  previous_user;
+    logic         previous_valid = 1'b0;
+    bit           previous_ready = 1'b0;
+    logic [255:0] previous_data = '0;
+    logic [31:0]  previous_keep = '0;
+    logic         previous_last = 1'b0;
+    logic [31:0]  previous_user = '0;
+    int           frames_absent = 0;
+    int           frames_lost = 0;
 
     int     apb_pointer = 0;
     bit     apb_armed = 1'b0;
@@ -295,6 +386,16 @@ module vouzela_fw_tb;
         end
     endtask
 
+    // A run that cannot start or cannot be judged ends here, with its cause
+    task automatic stop_run(input string cause);
+        if (finished)
+            return;
+        errors++;
+        finished = 1'b1;
+        $display("BENCH FAIL %s: %s", test_name == "" ? "(no run)" : test_name, cause);
+        $finish;
+    endtask
+
     // ========================================================================
     // Random numbers
     // ========================================================================
@@ -316,8 +417,7 @@ module vouzela_fw_tb;
 
     // The APB program may slow the core clock for a phase without traffic
     initial begin : clock_core
-        void'($value$plusargs("period_ns=%f", period_ns));
-        core_period = period_ns;
+        configure();
         #(core_period / 2.0);
         forever begin
             clk = 1'b1;
@@ -341,25 +441,120 @@ module vouzela_fw_tb;
     // Load
     // ========================================================================
 
-    initial begin : load
-        int record;
-        bit in_frame;
-        bit [7:0] op;
+    // $readmemh of a missing file may only warn, so each file is opened first
+    function automatic string file_problem(input string name);
+        int fd;
+        int first;
+        fd = $fopen({case_dir, name}, "r");
+        if (fd == 0)
+            return {"cannot open ", case_dir, name};
+        first = $fgetc(fd);
+        $fclose(fd);
+        if (first < 0)
+            return {case_dir, name, " is empty"};
+        return "";
+    endfunction
 
-        void'($value$plusargs("test=%s", test_name));
-        void'($value$plusargs("period_ns=%f", period_ns));
-        void'($value$plusargs("seed=%d", seed));
-        trace = $test$plusargs("trace");
+    function automatic bit folder_exists(input string path);
+        int fd;
+        fd = $fopen(path, "r");
+        if (fd == 0)
+            return 1'b0;
+        $fclose(fd);
+        return 1'b1;
+    endfunction
+
+    function automatic string read_counts();
+        int    fd;
+        int    value;
+        string line;
+        string name;
+        string problem;
+
+        problem = file_problem("counts.txt");
+        if (problem != "")
+            return problem;
+        fd = $fopen({case_dir, "counts.txt"}, "r");
+        while ($fgets(line, fd) > 0) begin
+            if (line.len() < 2 || line.substr(0, 1) == "//")
+                continue;
+            if ($sscanf(line, "%s %d", name, value) != 2 || value < 0) begin
+                $fclose(fd);
+                return {"unread line in counts.txt: ", line};
+            end
+            case (name)
+                "ingress_records":    written_ingress_records = value;
+                "frames":             written_frames = value;
+                "beats":              written_beats = value;
+                "apb_records":        written_apb_records = value;
+                "apb_operations":     written_apb_operations = value;
+                "apb_reads":          written_apb_reads = value;
+                "apb_reads_optional": written_apb_reads_optional = value;
+                "egress_frames":      written_egress_frames = value;
+                "egress_optional":    written_egress_optional = value;
+                "resets":             written_resets = value;
+                default: begin
+                    $fclose(fd);
+                    return {"unknown count in counts.txt: ", name};
+                end
+            endcase
+        end
+        $fclose(fd);
+        if (written_ingress_records < 0 || written_frames < 0 || written_beats < 0 ||
+            written_apb_records < 0 || written_apb_operations < 0 || written_apb_reads < 0 ||
+            written_apb_reads_optional < 0 || written_egress_frames < 0 ||
+            written_egress_optional < 0 || written_resets < 0)
+            return "counts.txt lacks a count";
+        return "";
+    endfunction
+
+    function automatic string count_problem(input string what, input int seen, input int written);
+        if (seen == written)
+            return "";
+        return $sformatf("%s %0d, the generator wrote %0d", what, seen, written);
+    endfunction
+
+    // Memories start all ones, which no record can be, so that the records
+    // loaded can be counted
+    task automatic load_run();
+        int    record;
+        bit    in_frame;
+        bit    [7:0] op;
+        string problem;
+
+        configure();
         random_state = random_state ^ 64'(seed) * 64'h2545F4914F6CDD1D;
-        case_dir = {"tests/cases/", test_name, "/"};
-        $display("run %s, clk period %0.3f ns, seed %0d", test_name, period_ns, seed);
+        case_folder = {"tests/cases/", test_name};
+        case_dir = {case_folder, "/"};
+        $display("run %s, clk period %0.3f ns, seed %0d, power-up reset %0d clk and %0d pclk cycles",
+                 test_name, period_ns, seed, core_reset_cycles, apb_reset_cycles);
+        if (setup_error != "") begin
+            stop_run(setup_error);
+            return;
+        end
+
+        if (!folder_exists(case_folder)) begin
+            stop_run({"no case folder ", case_dir});
+            return;
+        end
+        problem = file_problem("ingress.hex");
+        if (problem == "")
+            problem = file_problem("apb.hex");
+        if (problem == "")
+            problem = file_problem("egress.hex");
+        if (problem == "")
+            problem = read_counts();
+        if (problem != "") begin
+            stop_run(problem);
+            return;
+        end
 
         for (int i = 0; i < INGRESS_DEPTH; i++)
-            ingress_mem[i] = '0;
+            ingress_mem[i] = '1;
         for (int i = 0; i < APB_DEPTH; i++)
-            apb_mem[i] = '0;
+            apb_mem[i] = '1;
         for (int i = 0; i < EGRESS_DEPTH; i++)
-            egress_mem[i] = {88'h0, E_END_FRAME};
+            egress_mem[i] = '1;
         for (int i = 0; i < GROUP_DEPTH; i++)
             group_state[i] = GROUP_OPEN;
         for (int code = 0; code < 8; code++) begin
@@ -372,11 +567,36 @@ module vouzela_fw_tb;
         $readmemh({case_dir, "apb.hex"}, apb_mem);
         $readmemh({case_dir, "egress.hex"}, egress_mem);
 
+        // Records loaded
+        while (ingress_records < INGRESS_DEPTH && ingress_mem[ingress_records] != '1)
+            ingress_records++;
+        while (apb_records < APB_DEPTH && apb_mem[apb_records] != '1)
+            apb_records++;
+        while (egress_frames < EGRESS_DEPTH && egress_mem[egress_frames] != '1 &&
+               entry_frame(egress_frames) != int'(E_END_FRAME))
+            egress_frames++;
+        problem = count_problem("ingress records loaded", ingress_records, written_ingress_records);
+        if (problem == "")
+            problem = count_problem("APB records loaded", apb_records, written_apb_records);
+        if (problem == "" && (apb_records == 0 || apb_mem[apb_records - 1][7:0] != A_END))
+            problem = "APB program has no end record";
+        for (record = 0; problem == "" && record < apb_records - 1; record++)
+            if (apb_mem[record][7:0] == A_END)
+                problem = $sformatf("APB program ends at record %0d of %0d", record, apb_records);
+        if (problem == "" && egress_mem[egress_frames] == '1)
+            problem = "egress list has no end record";
+        if (problem == "")
+            problem = count_problem("egress frames loaded", egress_frames, written_egress_frames);
+        if (problem != "") begin
+            stop_run(problem);
+            return;
+        end
+
         // Index beats by frame
         beat_count = 0;
         frame_count = 0;
         in_frame = 1'b0;
-        for (record = 0; record < INGRESS_DEPTH; record++) begin
+        for (record = 0; record < ingress_records; record++) begin
             op = ingress_mem[record][7:0];
             record_beat[record] = -1;
             if (op == S_END)
@@ -406,11 +626,26 @@ module vouzela_fw_tb;
                     in_frame = 1'b0;
             end
         end
-        if (record == INGRESS_DEPTH)
-            fail("ingress program has no end");
         $display("ingress %0d frames, %0d beats, parse window %0d beats, delay %0d cycles",
                  frame_count, beat_count, window_beats, delay);
-        loaded = 1'b1;
+        if (record >= ingress_records)
+            problem = "ingress program has no end record";
+        else if (record != ingress_records - 1)
+            problem = $sformatf("ingress program ends at record %0d of %0d", record, ingress_records);
+        if (problem == "")
+            problem = count_problem("ingress frames indexed", frame_count, written_frames);
+        if (problem == "")
+            problem = count_problem("ingress beats indexed", beat_count, written_beats);
+        if (problem != "") begin
+            stop_run(problem);
+            return;
+        end
+    endtask
+
+    initial begin : load
+        load_run();
+        if (!finished)
+            loaded = 1'b1;
     end
 
     // ========================================================================
@@ -478,17 +713,18 @@ module vouzela_fw_tb;
         real phase;
         bit  random_cut;
 
-        // Power-on reset of both domains at their minimum length
+        // Power-on reset of both domains, at their minimum length by default
+        configure();
         rst_n = 1'b0;
         presetn = 1'b0;
         fork
             begin
-                repeat (4) @(posedge clk);
+                repeat (core_reset_cycles) @(posedge clk);
                 #(period_ns / 4.0);
                 rst_n = 1'b1;
             end
             begin
-                repeat (4) @(posedge pclk);
+                repeat (apb_reset_cycles) @(posedge pclk);
                 #1.0;
                 presetn = 1'b1;
             end
@@ -736,7 +972,7 @@ module vouzela_fw_tb;
         bit [63:0]  noise;
 
         // Beat transfer at this edge
-        if (source_valid && s_axis_tready) begin
+        if (source_valid && s_axis_tready === 1'b1) begin
             beat_accept[source_beat] = cycle;
             last_accept = cycle;
             last_progress = cycle;
@@ -826,8 +1062,11 @@ module vouzela_fw_tb;
     // Lost by a reset: the frame must not have been due before it
     task automatic check_lost(input int frame);
         int last_beat;
-        if (frame >= frame_count)
+        frames_lost++;
+        if (frame >= frame_count) begin
+            fail($sformatf("egress entry of frame %0d beyond the %0d frames sent", frame, frame_count));
             return;
+        end
         last_beat = frame_first_beat[frame] + frame_beats[frame] - 1;
         if (beat_accept[last_beat] >= 0 && window_ok[frame] &&
             beat_accept[frame_first_beat[frame]] > last_ready_low &&
@@ -873,6 +1112,8 @@ module vouzela_fw_tb;
             end else if (!pass_absent(sink_pointer)) begin
                 fail($sformatf("frame %0d with tuser %08h did not leave on egress",
                                frame, egress_mem[sink_pointer][87:56]));
+            end else begin
+                frames_absent++;
             end
             sink_pointer++;
         end
@@ -912,14 +1153,14 @@ module vouzela_fw_tb;
             beat = frame_first_beat[frame];
             record = ingress_mem[beat_record[beat]];
             same = beat_accept[beat] >= 0 &&
-                   m_axis_tdata == record[343:88] && m_axis_tkeep == record[87:56] &&
-                   m_axis_tuser[10:0] == record[54:44];
+                   m_axis_tdata === record[343:88] && m_axis_tkeep === record[87:56] &&
+                   m_axis_tuser[10:0] === record[54:44];
             if (same) begin
-                if (allow_a && (flags & E_PRESENT_A) != 0 && m_axis_tuser == tuser_a) begin
+                if (allow_a && (flags & E_PRESENT_A) != 0 && m_axis_tuser === tuser_a) begin
                     if (group != 0 && (flags & E_SWITCH) == 0)
                         group_state[group] = GROUP_A;
                     sink_tuser = tuser_a;
-                end else if (allow_b && (flags & E_PRESENT_B) != 0 && m_axis_tuser == tuser_b) begin
+                end else if (allow_b && (flags & E_PRESENT_B) != 0 && m_axis_tuser === tuser_b) begin
                     group_state[group] = GROUP_B;
                     sink_tuser = tuser_b;
                 end else begin
@@ -943,6 +1184,7 @@ module vouzela_fw_tb;
                 sink_frame = -1;
                 return;
             end
+            frames_absent++;
             sink_pointer++;
         end
     endtask
@@ -959,11 +1201,13 @@ module vouzela_fw_tb;
         end
 
         // Egress handshake rules
-        if (previous_valid && !previous_ready && core_cycle > 2) begin
-            if (!m_axis_tvalid)
+        if (core_cycle > 2 && $isunknown(m_axis_tvalid))
+            fail("m_axis_tvalid unknown after reset");
+        if (previous_valid === 1'b1 && !previous_ready && core_cycle > 2) begin
+            if (m_axis_tvalid !== 1'b1)
                 fail("m_axis_tvalid fell before its beat transferred");
-            else if (m_axis_tdata != previous_data || m_axis_tkeep != previous_keep ||
-                     m_axis_tlast != previous_last || m_axis_tuser != previous_user)
+            else if (m_axis_tdata !== previous_data || m_axis_tkeep !== previous_keep ||
+                     m_axis_tlast !== previous_last || m_axis_tuser !== previous_user)
                 fail("egress beat changed while m_axis_tready was low");
         end
         previous_valid = m_axis_tvalid;
@@ -973,7 +1217,7 @@ module vouzela_fw_tb;
         previous_last = m_axis_tlast;
         previous_user = m_axis_tuser;
 
-        if (!(m_axis_tvalid && m_axis_tready))
+        if (!(m_axis_tvalid === 1'b1 && m_axis_tready))
             return;
         last_progress = cycle;
         if (trace)
@@ -986,7 +1230,7 @@ module vouzela_fw_tb;
             sink_start_frame();
             sink_in_frame = 1'b1;
             sink_beat = 0;
-        end else if (sink_frame >= 0 && m_axis_tuser != sink_tuser) begin
+        end else if (sink_frame >= 0 && m_axis_tuser !== sink_tuser) begin
             fail($sformatf("frame %0d tuser changed within the frame, %08h after %08h",
                            sink_frame, m_axis_tuser, sink_tuser));
         end
@@ -999,8 +1243,8 @@ module vouzela_fw_tb;
             end else begin
                 beat = frame_first_beat[sink_frame] + sink_beat;
                 record = ingress_mem[beat_record[beat]];
-                if (m_axis_tdata != record[343:88] || m_axis_tkeep != record[87:56] ||
-                    m_axis_tlast != record[40] || m_axis_tuser != sink_tuser)
+                if (m_axis_tdata !== record[343:88] || m_axis_tkeep !== record[87:56] ||
+                    m_axis_tlast !== record[40] || m_axis_tuser !== sink_tuser)
                     fail($sformatf("frame %0d beat %0d differs: data %h keep %08h last %b tuser %08h, expected data %h keep %08h last %b tuser %08h",
                                    sink_frame, sink_beat, m_axis_tdata, m_axis_tkeep, m_axis_tlast,
                                    m_axis_tuser, record[343:88], record[87:56], record[40], sink_tuser));
@@ -1035,7 +1279,7 @@ module vouzela_fw_tb;
             end
             sink_beat++;
         end
-        if (m_axis_tlast)
+        if (m_axis_tlast !== 1'b0)
             sink_in_frame = 1'b0;
     endtask
 
@@ -1074,9 +1318,11 @@ module vouzela_fw_tb;
                 fail("m_axis_tvalid high while the core is in reset");
             return;
         end
+        if ($isunknown(s_axis_tready))
+            fail("s_axis_tready unknown after reset");
         if (core_cycle <= 8 || reset_busy)
             return;
-        if (!s_axis_tready) begin
+        if (s_axis_tready !== 1'b1) begin
             ready_low_since_stall++;
             ready_low_total++;
             if (strict_ready)
@@ -1114,9 +1360,19 @@ module vouzela_fw_tb;
     // APB master
     // ========================================================================
 
+    int operations_done = 0;
+    int operations_skipped = 0;
+    int reads_checked = 0;
+    int reads_excused = 0;
+
+    function automatic bit is_read(input bit [7:0] op);
+        return op == A_READ || op == A_TALLY || op == A_CAPTURE || op == A_COMPARE ||
+               op == A_SWEEP || op == A_NOW_BASE;
+    endfunction
+
     task automatic apb_transfer(input bit write, input bit [15:0] address, input bit [31:0] data,
                                 input int inject_kind, input int inject_delay,
-                                output bit [31:0] read_data, output bit error, output bit abandoned);
+                                output logic [31:0] read_data, output logic error, output bit abandoned);
         int waited;
         longint rise;
         abandoned = 1'b0;
@@ -1156,7 +1412,12 @@ module vouzela_fw_tb;
                     abandoned = 1'b1;
                     break;
                 end
-                if (apb_pready) begin
+                if ($isunknown(apb_pready) || (apb_pready === 1'b1 && $isunknown(apb_pslverr)) ||
+                    (apb_pready === 1'b1 && !write && $isunknown(apb_prdata))) begin
+                    fail($sformatf("APB %s %04h sampled apb_pready %b, apb_pslverr %b, apb_prdata %h",
+                                   write ? "write" : "read", address, apb_pready, apb_pslverr, apb_prdata));
+                end
+                if (apb_pready === 1'b1) begin
                     read_data = apb_prdata;
                     error = apb_pslverr;
                     break;
@@ -1206,7 +1467,7 @@ module vouzela_fw_tb;
     endfunction
 
     // Read data against the alternatives that start at the pointer
-    task automatic check_read(input bit [15:0] address, input bit [31:0] value_read);
+    task automatic check_read(input bit [15:0] address, input logic [31:0] value_read);
         int        record;
         int        match_count;
         int        match_record;
@@ -1222,7 +1483,7 @@ module vouzela_fw_tb;
             alt = apb_mem[record];
             if (condition_holds(alt[31:16], alt[15:8])) begin
                 expected = tick_adjust(alt[95:64], alt[15:8]);
-                if (((value_read ^ expected) & alt[127:96]) == 0) begin
+                if (((value_read ^ expected) & alt[127:96]) === 32'h0) begin
                     match_count++;
                     if (match_record < 0)
                         match_record = record;
@@ -1310,9 +1571,10 @@ module vouzela_fw_tb;
         bit [7:0]   flags;
         bit [15:0]  address;
         bit [31:0]  data;
-        bit [31:0]  read_data;
-        bit         error;
+        logic [31:0] read_data;
+        logic       error;
         bit         abandoned;
+        int         started;
         int         kind;
         int         inject_delay;
         int         low;
@@ -1325,9 +1587,15 @@ module vouzela_fw_tb;
         forever begin
             if (apb_reset_external) begin
                 apb_reset_external = 1'b0;
-                while (apb_mem[apb_pointer][7:0] != A_RESYNC && apb_mem[apb_pointer][7:0] != A_END)
+                while (apb_mem[apb_pointer][7:0] != A_RESYNC && apb_mem[apb_pointer][7:0] != A_END) begin
+                    if (apb_mem[apb_pointer][7:0] != A_ALT)
+                        operations_skipped++;
+                    if (is_read(apb_mem[apb_pointer][7:0]))
+                        reads_excused++;
                     apb_pointer++;
+                end
             end
+            started = apb_pointer;
             record = apb_mem[apb_pointer];
             op = record[7:0];
             flags = record[15:8];
@@ -1350,7 +1618,7 @@ module vouzela_fw_tb;
                         record[143:128] != 0) begin
                         group_state[record[143:128]] = error ? GROUP_B : GROUP_A;
                     end else if (!abandoned && (flags & F_ANY_ERROR) == 0 &&
-                                 error != ((flags & F_ERROR) != 0)) begin
+                                 error !== ((flags & F_ERROR) != 0)) begin
                         fail($sformatf("APB write %04h = %08h ended with pslverr %b", address, data, error));
                     end
                     if (abandoned && kind != INJECT_APB && !apb_reset_external)
@@ -1362,23 +1630,27 @@ module vouzela_fw_tb;
                     if (abandoned) begin
                         if (kind != INJECT_APB && !apb_reset_external)
                             fail($sformatf("APB read %04h abandoned", address));
+                        reads_excused++;
                         apb_pointer++;
                         while (apb_mem[apb_pointer][7:0] == A_ALT)
                             apb_pointer++;
                     end else if (kind == INJECT_CORE || (flags & F_ANY_ERROR) != 0) begin
                         if (record[143:128] != 0)
                             group_state[record[143:128]] = error ? GROUP_B : GROUP_A;
-                        if (!error)
+                        if (error === 1'b0) begin
                             check_read(address, read_data);
-                        else begin
+                            reads_checked++;
+                        end else begin
+                            reads_excused++;
                             apb_pointer++;
                             while (apb_mem[apb_pointer][7:0] == A_ALT)
                                 apb_pointer++;
                         end
                     end else begin
-                        if (error != ((flags & F_ERROR) != 0))
+                        if (error !== ((flags & F_ERROR) != 0))
                             fail($sformatf("APB read %04h ended with pslverr %b", address, error));
                         check_read(address, read_data);
+                        reads_checked++;
                     end
                 end
                 A_MARK: begin
@@ -1412,9 +1684,10 @@ module vouzela_fw_tb;
                         @(posedge pclk);
                     low = tally_bound(code, clear_last[code], access_start, 1'b0);
                     high = tally_bound(code, clear_first[code], access_end, 1'b1);
-                    if (error || abandoned || int'(read_data) < low || int'(read_data) > high)
+                    if (error !== 1'b0 || abandoned || int'(read_data) < low || int'(read_data) > high)
                         fail($sformatf("COUNT%0d read %0d during traffic, expected %0d to %0d",
                                        code, read_data, low, high));
+                    reads_checked++;
                     apb_pointer++;
                 end
                 A_CAPTURE: begin
@@ -1422,8 +1695,9 @@ module vouzela_fw_tb;
                     capture_value[record[51:48]] = read_data & record[127:96];
                     capture_start[record[51:48]] = access_start;
                     capture_end[record[51:48]] = access_end;
-                    if (error || abandoned)
+                    if (error !== 1'b0 || abandoned)
                         fail($sformatf("APB read %04h failed", address));
+                    reads_checked++;
                     apb_pointer++;
                 end
                 A_COMPARE: begin
@@ -1439,11 +1713,15 @@ module vouzela_fw_tb;
                         fail($sformatf("APB read %04h returned %08h, %s the captured %08h", address,
                                        read_data, ((flags & F_DIFFER) != 0) ? "same as" : "not",
                                        capture_value[record[51:48]]));
+                    if (error !== 1'b0 || abandoned)
+                        fail($sformatf("APB read %04h failed", address));
+                    reads_checked++;
                     apb_pointer++;
                 end
                 A_SWEEP: begin
                     apb_transfer(1'b0, address, 32'h0, 0, 0, read_data, error, abandoned);
-                    check_sweep(record, read_data, error || abandoned);
+                    check_sweep(record, read_data, error !== 1'b0 || abandoned);
+                    reads_checked++;
                     apb_pointer++;
                 end
                 A_ARM: begin
@@ -1478,8 +1756,9 @@ module vouzela_fw_tb;
                 A_NOW_BASE: begin
                     // Relative tick fields count from the tick read here
                     apb_transfer(1'b0, address, 32'h0, 0, 0, read_data, error, abandoned);
-                    if (error || abandoned)
+                    if (error !== 1'b0 || abandoned)
                         fail($sformatf("APB read %04h failed", address));
+                    reads_checked++;
                     tick_base = int'(read_data[10:0]) - int'(data);
                     apb_pointer++;
                 end
@@ -1488,6 +1767,8 @@ module vouzela_fw_tb;
                     apb_pointer++;
                 end
             endcase
+            if (apb_pointer != started)
+                operations_done++;
         end
         apb_done = 1'b1;
     end
@@ -1531,7 +1812,40 @@ module vouzela_fw_tb;
         end
     endtask
 
+    // Every record of the three programs must be accounted for at the end
+    task automatic check_counts();
+        string problem;
+        problem = count_problem("APB operations performed or skipped by a reset",
+                                operations_done + operations_skipped, written_apb_operations);
+        if (problem == "")
+            problem = count_problem("APB reads checked or excused", reads_checked + reads_excused,
+                                    written_apb_reads);
+        if (problem == "" && reads_excused > written_apb_reads_optional)
+            problem = $sformatf("%0d APB reads excused, at most %0d may be", reads_excused,
+                                written_apb_reads_optional);
+        if (problem == "")
+            problem = count_problem("egress entries passed", sink_pointer, written_egress_frames);
+        if (problem == "")
+            problem = count_problem("egress entries received, absent or lost",
+                                    frames_received + frames_absent + frames_lost, written_egress_frames);
+        if (problem == "" && frames_absent > written_egress_optional)
+            problem = $sformatf("%0d egress frames absent, at most %0d may be", frames_absent,
+                                written_egress_optional);
+        if (problem == "" && written_resets == 0 && frames_lost > 0)
+            problem = $sformatf("%0d egress frames lost in a run without resets", frames_lost);
+        if (problem == "" && frames_received == 0)
+            problem = "no egress frame was checked";
+        if (problem == "" && reads_checked == 0)
+            problem = "no APB read was checked";
+        if (problem != "")
+            fail(problem);
+        $display("checked %0d egress frames (%0d absent, %0d lost to resets), %0d APB reads (%0d excused)",
+                 frames_received, frames_absent, frames_lost, reads_checked, reads_excused);
+    endtask
+
     task automatic finish_run();
+        if (finished)
+            return;
         sink_flush(frame_count + 1);
         if (entry_frame(sink_pointer) != int'(E_END_FRAME))
             fail($sformatf("expected frame %0d never left", entry_frame(sink_pointer)));
@@ -1541,6 +1855,9 @@ module vouzela_fw_tb;
         if (ready_low_total > stall_cycles_total)
             fail($sformatf("s_axis_tready low for %0d cycles against %0d cycles of egress stall",
                            ready_low_total, stall_cycles_total));
+        check_counts();
+        if (finished)
+            return;
         report();
         finished = 1'b1;
         if (errors == 0)

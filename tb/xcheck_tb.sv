@@ -152,8 +152,26 @@ module xcheck_tb;
     // Run length and result
     // ========================================================================
 
+    // A misspelled or unreadable length stops the run with an error, to
+    // avoid a silent run of the default length
+    function automatic bit read_length();
+        string text;
+        if (!$value$plusargs("pclk_cycles=%s", text))
+            return !$test$plusargs("pclk");
+        if (text.len() == 0)
+            return 1'b0;
+        for (int i = 0; i < text.len(); i++)
+            if (text[i] < "0" || text[i] > "9")
+                return 1'b0;
+        pclk_cycles = text.atoi();
+        return pclk_cycles > 0;
+    endfunction
+
     initial begin
-        void'($value$plusargs("pclk_cycles=%d", pclk_cycles));
+        if (!read_length()) begin
+            $error("XCHECK no run length: +pclk_cycles=N with N above 0 is needed");
+            $finish;
+        end
         wait (presetn === 1'b1 && rst_n === 1'b1);
         repeat (pclk_cycles) @(posedge pclk);
         @(negedge pclk);
@@ -161,6 +179,9 @@ module xcheck_tb;
         foreach (unknown_count[name])
             $display("XCHECK COUNT %s %0d", name, unknown_count[name]);
         $display("XCHECK DONE core_cycles=%0d apb_cycles=%0d unknown=%0d", core_samples, apb_samples, unknowns);
+        if (apb_samples < pclk_cycles || core_samples < pclk_cycles)
+            $error("XCHECK sampled %0d clk and %0d pclk cycles of at least %0d", core_samples, apb_samples,
+                   pclk_cycles);
         $finish;
     end
 
