@@ -8,12 +8,14 @@ set -e
 root=$(cd "$(dirname "$0")/.." && pwd)
 work=$root/build/checks/four_state
 start=$root/tb/four_state_tb.sv
+design=design.json
 bare=0
 runs=
 
 while [ $# -gt 0 ]; do
     case $1 in
-        --work) work=$2; shift 2 ;;
+        --work)   work=$2; shift 2 ;;
+        --design) design=$2; shift 2 ;;
         --bare) bare=1; shift ;;
         -*)     echo "four_state.sh: unknown option $1" >&2; exit 2 ;;
         *)      runs="$runs $1"; shift ;;
@@ -33,11 +35,19 @@ fi
 mkdir -p "$work"
 list=$work/files.f
 
-python3 - "$root" "$FLOW_HOME" > "$list" <<'PYTHON'
+if [ ! -f "$root/$design" ]; then
+    echo "CHECK four_state FAIL missing $design"
+    exit 1
+fi
+period=$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["clocks"][0]["period_ns"])' "$root/$design")
+
+python3 - "$root" "$FLOW_HOME" "$design" > "$list" <<'PYTHON'
 import json, os, sys
-root, flow_home = sys.argv[1:3]
-design = json.load(open(os.path.join(root, "design.json")))
-print(os.path.join(flow_home, "platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v"))
+root, flow_home, design_file = sys.argv[1:4]
+design = json.load(open(os.path.join(root, design_file)))
+# The RTL of 1.1 and later instantiates kit cells in its reset bypass
+for model in ("SEQ_RVT_TT_220101", "INVBUF_RVT_TT_201020", "AO_RVT_TT_201020"):
+    print(os.path.join(flow_home, "platforms/asap7/verilog/stdcell/asap7sc7p5t_" + model + ".v"))
 for name in design["macros"]:
     print(os.path.join(root, "macros", name + ".v"))
 for path in design["files"] + design["bench"]["files"]:
@@ -71,7 +81,7 @@ printf "%-12s %-7s %s\n" run result detail
 for run in $runs; do
     log=$work/$run.log
     code=0
-    "$root/tools/simulate.sh" rtl $top "$list" +test=$run > "$log" 2>&1 || code=$?
+    "$root/tools/simulate.sh" rtl $top "$list" +test=$run +period_ns=$period > "$log" 2>&1 || code=$?
 
     verdict=$(grep '^BENCH ' "$log" || true)
     frames=$(sed -n 's/^ingress \([0-9]*\) frames.*/\1/p' "$log")
