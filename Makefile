@@ -6,7 +6,7 @@ include tools/tools.mk
 include flow/common.mk
 
 
-.PHONY: ci ci-flow function cases-check case-mutants checks-selftest xcheck-rtl model four-state
+.PHONY: ci ci-flow function cases-check case-mutants checks-selftest xcheck-rtl model four-state fault-patches
 .PHONY: all kit synth floorplan scan_swap pdn place_global scan_stitch place_detail place \
         cts route_global route_detail route eco final views gds signoff quick-signoff ir-decompose \
         ci check_floorplan check_floorplan_bad strap_share strap_share_bad early equivalence picture clean FORCE
@@ -219,6 +219,7 @@ signoff: final check_floorplan eco1-views grade-final ge1-views
 	$(MAKE) --no-print-directory grade-checks grade-paths || status=1; \
 	$(SIGNOFF) run $(GE1_CONFIG) --record --out $(BUILD)/signoff/grade_eco1 || status=1; \
 	$(MAKE) --no-print-directory ge1-checks reset-tick reset-tick-bad || status=1; \
+	$(MAKE) --no-print-directory four-state-gates reset-rule || status=1; \
 	exit $$status
 
 # Drop split by grid part and load, from a sign-off run: make ir-decompose RUN=build/signoff/NAME
@@ -246,8 +247,29 @@ case-mutants:
 
 # The bench in four states, from a defined power-up state of the APB
 # request and the tables
+FOUR_STATE_ARGS ?=
+
 four-state:
-	tools/four_state.sh
+	tools/four_state.sh $(FOUR_STATE_ARGS)
+
+# The same on the final netlists of 1.1 and 2.1, each with its own bench,
+# cases and clk period
+.PHONY: four-state-gates
+four-state-gates: $(ECO1_DESIGN) $(GE1_DESIGN)
+	tools/four_state_gates.sh --release $(BUILD)/eco1 --release $(BUILD)/grade_1ghz_eco1
+
+# Power-up reset lengths and order in two states from random start states,
+# on the bench of design.json or another: make reset-rule RESET_RULE_BENCH=FILE
+.PHONY: reset-rule
+RESET_RULE_BENCH ?=
+
+reset-rule:
+	tools/reset_rule.sh $(if $(RESET_RULE_BENCH),--bench $(RESET_RULE_BENCH))
+
+# The planted faults of every release's sign-off, against the cases and RTL
+# copies that make builds
+fault-patches: $(ECO1_DESIGN) $(GRADE_DESIGN) $(GE1_DESIGN)
+	scripts/fault_patches.sh --check
 
 checks-selftest: $(KIT_OUT)
 	scripts/selftest.sh
@@ -262,9 +284,10 @@ model:
 # the flow through global placement with its own checks, early sign-off and
 # equivalence, the 1 GHz grade's function checks, placement, floorplan check
 # and early sign-off, the function checks of 2.1's patched RTL and tests, the
-# reset tick of every release's RTL, and the bench in four states
+# reset tick of every release's RTL, the bench in four states and the planted
+# faults' patches
 ci: function eco1-function cases-check case-mutants checks-selftest xcheck-rtl ci-flow grade-ci ge1-function \
-	reset-tick-rtl four-state
+	reset-tick-rtl four-state fault-patches
 
 clean:
 	rm -rf $(BUILD)/kit $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/scan_swap $(BUILD)/pdn \
