@@ -46,3 +46,27 @@ scheme = "other"
 from   = ["rst_n"]
 modes  = ["func"]
 reason = "with test_mode low the core reset reaches the registers only through its two-flop reset synchronizer, and otherwise gates the stream handshake outputs"
+
+# ============================================================================
+# Planted bench faults
+# ============================================================================
+
+# The patches are written by scripts/fault_patches.sh from the cases and RTL
+# that this release reads. Verilator runs in two states, so the unknown read
+# data is caught by the bench in the four-state simulator.
+[[fault]]
+patch = "tests/cases/faults/vouzela_fw/missing_case_file.patch"
+fails = "bench:run/test=short"
+
+[[fault]]
+patch = "tests/cases/faults/vouzela_fw/egress_short.patch"
+fails = "bench:run/test=mixed_b"
+
+[[fault]]
+patch = "tests/cases/faults/vouzela_fw/ingress_no_end.patch"
+fails = "bench:run/test=gaps_b"
+
+[[fault]]
+patch   = "tests/cases/faults/vouzela_fw/apb_read_x.patch"
+command = "make four-state FOUR_STATE_ARGS='--design design.json workload'"
+says    = "APB read 0504 sampled apb_pready"

@@ -61,3 +61,27 @@ reason = "the core reset enters through its two-flop reset synchronizer; the byp
 start  = "build/final/vouzela_fw.def"
 keep   = ["ports", "pins", "pin_order", "outline"]
 reason = "the grade is a drop-in replacement for release 1.0: the top level's floorplan, grid and routing must not change, so the outline, the ports and their pins and order stay those of the routed 1.0 block"
+
+# ============================================================================
+# Planted bench faults
+# ============================================================================
+
+# The patches are written by scripts/fault_patches.sh from the cases and RTL
+# that this release reads. Verilator runs in two states, so the unknown read
+# data is caught by the bench in the four-state simulator.
+[[fault]]
+patch = "tests/cases/faults/vouzela_fw_1ghz/missing_case_file.patch"
+fails = "bench:run/test=short"
+
+[[fault]]
+patch = "tests/cases/faults/vouzela_fw_1ghz/egress_short.patch"
+fails = "bench:run/test=mixed_b"
+
+[[fault]]
+patch = "tests/cases/faults/vouzela_fw_1ghz/ingress_no_end.patch"
+fails = "bench:run/test=gaps_b"
+
+[[fault]]
+patch   = "tests/cases/faults/vouzela_fw_1ghz/apb_read_x.patch"
+command = "make four-state FOUR_STATE_ARGS='--design build/grade_1ghz/design.json workload'"
+says    = "APB read 0504 sampled apb_pready"

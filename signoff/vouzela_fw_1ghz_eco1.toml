@@ -84,3 +84,27 @@ max    = 0
 [[goal]]
 figure = "cells_resized"
 max    = 0
+
+# ============================================================================
+# Planted bench faults
+# ============================================================================
+
+# The patches are written by scripts/fault_patches.sh from the cases and RTL
+# that this release reads. Verilator runs in two states, so the unknown read
+# data is caught by the bench in the four-state simulator.
+[[fault]]
+patch = "tests/cases/faults/vouzela_fw_1ghz_eco1/missing_case_file.patch"
+fails = "bench:run/test=short"
+
+[[fault]]
+patch = "tests/cases/faults/vouzela_fw_1ghz_eco1/egress_short.patch"
+fails = "bench:run/test=mixed_b"
+
+[[fault]]
+patch = "tests/cases/faults/vouzela_fw_1ghz_eco1/ingress_no_end.patch"
+fails = "bench:run/test=gaps_b"
+
+[[fault]]
+patch   = "tests/cases/faults/vouzela_fw_1ghz_eco1/apb_read_x.patch"
+command = "make four-state FOUR_STATE_ARGS='--design build/grade_1ghz_eco1/design.json workload'"
+says    = "APB read 0504 sampled apb_pready"
