@@ -126,7 +126,7 @@ xargs -P "$jobs" -L 1 sh -c '
     log=$work/$0_$3_$4.log
     code=0
     SIM_THREADS=1 "$root/tools/simulate.sh" random vouzela_fw_tb "$list" +test=$3 +period_ns=$period \
-        +core_reset_cycles=$1 +apb_reset_cycles=$2 --two-state=random:$4 > "$log" 2>&1 || code=$?
+        +core_reset_cycles=$1 +apb_reset_cycles=$2 +below_minimum --two-state=random:$4 > "$log" 2>&1 || code=$?
     echo $code > "$log.code"
 ' < "$work/jobs.txt" || true
 
