@@ -26,6 +26,11 @@ strap and a fix that needs more gates of one kind than a group holds.
 Findings S-1 to S-12 are that review's. Where a finding led to no test, the
 last column says so.
 
+The revised testbench was reviewed by one reader with the requirements, the
+specification and the bench alone, who looked for ways that a run could pass
+without checking and planted each case in a scratch copy. Findings TB-1 to
+TB-5 are that review's. TB-4 is open.
+
 1 Findings
 ==========
 
@@ -205,3 +210,28 @@ The table lists each finding with its severity.
      - low
      - The base's endpoints are counted again by the same dump. The base has 263 endpoints under 100 ps (worst 51.2 ps in the flow's dump, +58.6 ps at sign-off), 109 of them in the flow-state loop, and the plan says so.
      - ``make spare-paths`` on the base (R28c)
+   * - TB-1
+     - ``apb_pready`` high for the two ``pclk`` cycles after ``presetn`` rises, outside any access (``(ready | apb_reset) & port_reset_n``). Every run passes, because the bench checks ``apb_pready`` only while ``presetn`` is low, although its notes state the same rule as for ``rst_n``.
+     - med.
+     - The bench fails when ``apb_pready`` is not 0 at either of the first two ``pclk`` edges after ``presetn`` rises. ``apb_pready`` outside an access phase is left free, as APB allows.
+     - planted fault ``ready_after_reset`` of each release (run ``short``)
+   * - TB-2
+     - An APB read record with mask 0, or a line too short to hold its mask, matches any read data and counts as checked. ``mixed`` with every read set to a wrong value and mask 0 passes.
+     - med.
+     - At load the bench fails a read, alternative, capture or compare record with mask 0 unless it expects ``apb_pslverr``. A short line reads as mask 0 and is caught the same way. Record widths are not checked otherwise.
+     - planted fault ``read_mask_zero`` of each release (run ``mixed``)
+   * - TB-3
+     - The resets performed are never compared with the count that the generator wrote. ``resets`` with 10 injected core resets left out prints 143 against 153 and passes.
+     - med.
+     - The end-of-run accounting requires the resets applied to equal the count.
+     - planted fault ``reset_not_applied`` of each release (run ``resets``)
+   * - TB-4
+     - Frames lost to a reset have no bound. In ``resets`` 326 to 465 of the 1,241 egress entries are lost over seeds 1 to 5, and a frame with a ``tvalid`` gap in its window is never required to leave before a reset.
+     - low
+     - Open. The generator would have to write the frames that a reset may take, which its model does not track.
+     - none (Vouzela-FW Runs, section 31)
+   * - TB-5
+     - ``+core_reset_cycles=3`` is accepted and ``mixed`` passes with a 3-cycle power-up reset, although the notes say a length below 4 stops the run.
+     - low
+     - Lengths below 4 need ``+below_minimum``, which only the power-up reset study passes.
+     - a run of ``mixed`` with ``+core_reset_cycles=3`` stops at load (Vouzela-FW Runs, section 31)

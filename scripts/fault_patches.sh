@@ -46,7 +46,7 @@ release() {
     mkdir -p "$folder"
 
     for path in "$cases/short/apb.hex" "$cases/mixed_b/egress.hex" "$cases/gaps_b/ingress.hex" \
-                "$rtl/fw_apb_if.v"; do
+                "$cases/mixed/apb.hex" "$cases/resets/apb.hex" "$rtl/fw_apb_if.v"; do
         [ -s "$path" ] || fail "$path is missing or empty"
     done
 
@@ -89,6 +89,34 @@ release() {
         header "bit 0 of apb_prdata is unknown on reads of COUNT[1]"
         difference "$rtl/fw_apb_if.v"
     } > "$folder/apb_read_x.patch"
+
+    # A read that matches any data: mask 0 on the first plain read of mixed
+    awk -F_ 'done || $0 !~ /_0[0-9a-f]_02 *(\/\/|$)/ || $2 == "00000000" { print; next }
+             { sub(/^[0-9a-f]+_[0-9a-f]+_/, $1 "_00000000_"); print; done = 1 }' \
+        "$cases/mixed/apb.hex" > "$scratch/changed"
+    {
+        header "the first plain read of run mixed has mask 0"
+        difference "$cases/mixed/apb.hex"
+    } > "$folder/read_mask_zero.patch"
+
+    # One injected core reset of run resets left out
+    awk -F_ 'done || $4 !~ /^1/ || $0 !~ /_0[0-9a-f]_0[12] *(\/\/|$)/ { print; next }
+             { sub(/_1[0-9a-f][0-9a-f][0-9a-f]_/, "_0000_"); print; done = 1 }' \
+        "$cases/resets/apb.hex" > "$scratch/changed"
+    {
+        header "the first injected core reset of run resets is left out"
+        difference "$cases/resets/apb.hex"
+    } > "$folder/reset_not_applied.patch"
+
+    # apb_pready high while the APB reset is still synchronized
+    grep -q '^    assign apb_pready = ready & port_reset_n;$' "$rtl/fw_apb_if.v" || \
+        fail "$rtl/fw_apb_if.v has no apb_pready assignment"
+    sed 's/^    assign apb_pready = ready & port_reset_n;$/    assign apb_pready = (ready | apb_reset) \& port_reset_n;/' \
+        "$rtl/fw_apb_if.v" > "$scratch/changed"
+    {
+        header "apb_pready is high during the APB reset after presetn rises"
+        difference "$rtl/fw_apb_if.v"
+    } > "$folder/ready_after_reset.patch"
 }
 
 release vouzela_fw           tests/cases                          rtl

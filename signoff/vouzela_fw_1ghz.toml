@@ -85,3 +85,15 @@ fails = "bench:run/test=gaps_b"
 patch   = "tests/cases/faults/vouzela_fw_1ghz/apb_read_x.patch"
 command = "make four-state FOUR_STATE_ARGS='--design build/grade_1ghz/design.json workload'"
 says    = "APB read 0504 sampled apb_pready"
+
+[[fault]]
+patch = "tests/cases/faults/vouzela_fw_1ghz/read_mask_zero.patch"
+fails = "bench:run/test=mixed"
+
+[[fault]]
+patch = "tests/cases/faults/vouzela_fw_1ghz/reset_not_applied.patch"
+fails = "bench:run/test=resets"
+
+[[fault]]
+patch = "tests/cases/faults/vouzela_fw_1ghz/ready_after_reset.patch"
+fails = "bench:run/test=short"

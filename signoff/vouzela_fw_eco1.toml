@@ -107,3 +107,15 @@ fails = "bench:run/test=gaps_b"
 patch   = "tests/cases/faults/vouzela_fw_eco1/apb_read_x.patch"
 command = "make four-state FOUR_STATE_ARGS='--design build/eco1/design.json workload'"
 says    = "APB read 0504 sampled apb_pready"
+
+[[fault]]
+patch = "tests/cases/faults/vouzela_fw_eco1/read_mask_zero.patch"
+fails = "bench:run/test=mixed"
+
+[[fault]]
+patch = "tests/cases/faults/vouzela_fw_eco1/reset_not_applied.patch"
+fails = "bench:run/test=resets"
+
+[[fault]]
+patch = "tests/cases/faults/vouzela_fw_eco1/ready_after_reset.patch"
+fails = "bench:run/test=short"

@@ -166,6 +166,7 @@ module vouzela_fw_tb;
     real   period_ns = 1.176;
     real   core_period = 1.176;
     int    seed = 1;
+    bit    below_minimum = 1'b0;
     int    core_reset_cycles = 4;
     int    apb_reset_cycles = 4;
     bit    trace = 1'b0;
@@ -222,8 +223,8 @@ module vouzela_fw_tb;
         return 1'b1;
     endfunction
 
-    // Reset lengths below the minimum of 4 are accepted for the power-up
-    // reset study, which runs outside sign-off.
+    // Reset lengths below the minimum of 4 are accepted only with
+    // +below_minimum, for the power-up reset study outside sign-off.
     // A plusarg that starts with a known name but does not parse stops the
     // run at load, to avoid a silent fall-back to the default. The blocks
     // that need plusargs at time 0 each call this first, because their
@@ -256,20 +257,23 @@ module vouzela_fw_tb;
             setup_error = "a +seed plusarg other than +seed=N";
         end
 
+        below_minimum = $test$plusargs("below_minimum");
         if ($value$plusargs("core_reset_cycles=%s", text)) begin
-            if (is_number(text, 1'b0) && text.atoi() >= 1)
+            if (is_number(text, 1'b0) && (text.atoi() >= 4 || (text.atoi() >= 1 && below_minimum)))
                 core_reset_cycles = text.atoi();
             else
-                setup_error = {"+core_reset_cycles=", text, " is not a count of 1 or more"};
+                setup_error = {"+core_reset_cycles=", text,
+                               " is not a count of 4 or more, or of 1 or more with +below_minimum"};
         end else if ($test$plusargs("core_reset")) begin
             setup_error = "a +core_reset plusarg other than +core_reset_cycles=N";
         end
 
         if ($value$plusargs("apb_reset_cycles=%s", text)) begin
-            if (is_number(text, 1'b0) && text.atoi() >= 1)
+            if (is_number(text, 1'b0) && (text.atoi() >= 4 || (text.atoi() >= 1 && below_minimum)))
                 apb_reset_cycles = text.atoi();
             else
-                setup_error = {"+apb_reset_cycles=", text, " is not a count of 1 or more"};
+                setup_error = {"+apb_reset_cycles=", text,
+                               " is not a count of 4 or more, or of 1 or more with +below_minimum"};
         end else if ($test$plusargs("apb_reset")) begin
             setup_error = "a +apb_reset plusarg other than +apb_reset_cycles=N";
         end
@@ -583,6 +587,15 @@ module vouzela_fw_tb;
         for (record = 0; problem == "" && record < apb_records - 1; record++)
             if (apb_mem[record][7:0] == A_END)
                 problem = $sformatf("APB program ends at record %0d of %0d", record, apb_records);
+
+        // A read record with mask 0 would match any data, so only a read
+        // that expects apb_pslverr may have one
+        for (record = 0; problem == "" && record < apb_records; record++) begin
+            op = apb_mem[record][7:0];
+            if ((op == A_READ || op == A_ALT || op == A_CAPTURE || op == A_COMPARE) &&
+                apb_mem[record][127:96] == 32'h0 && (apb_mem[record][15:8] & F_ERROR) == 0)
+                problem = $sformatf("APB record %0d reads with mask 0", record);
+        end
         if (problem == "" && egress_mem[egress_frames] == '1)
             problem = "egress list has no end record";
         if (problem == "")
@@ -1774,9 +1787,18 @@ module vouzela_fw_tb;
     end
 
     // APB reset rules
+    int apb_cycles_since_reset = 0;
+
     always @(posedge pclk) begin
-        if (!presetn && apb_pready !== 1'b0)
-            fail("apb_pready high while presetn is low");
+        if (!presetn) begin
+            apb_cycles_since_reset = 0;
+            if (apb_pready !== 1'b0)
+                fail("apb_pready high while presetn is low");
+        end else if (apb_cycles_since_reset < 2) begin
+            apb_cycles_since_reset++;
+            if (apb_pready !== 1'b0)
+                fail("apb_pready high within two pclk cycles after presetn rose");
+        end
     end
 
     // ========================================================================
@@ -1831,6 +1853,8 @@ module vouzela_fw_tb;
         if (problem == "" && frames_absent > written_egress_optional)
             problem = $sformatf("%0d egress frames absent, at most %0d may be", frames_absent,
                                 written_egress_optional);
+        if (problem == "")
+            problem = count_problem("resets applied", resets_done, written_resets);
         if (problem == "" && written_resets == 0 && frames_lost > 0)
             problem = $sformatf("%0d egress frames lost in a run without resets", frames_lost);
         if (problem == "" && frames_received == 0)
