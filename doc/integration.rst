@@ -71,13 +71,82 @@ including the block's Liberty at SS and FF, is therefore an estimate.
 3 Clocks and Resets
 ===================
 
-``clk`` (850 MHz) and ``pclk`` (100 MHz) are asynchronous. Both must run while
-either reset is asserted. ``rst_n`` must stay low for at least 4 ``clk``
-cycles and ``presetn`` for at least 4 ``pclk`` cycles. The resets may be
-released in either order, because each domain's reset passes its own
-two-flop synchronizer and an APB access that reaches the core while the core
-is still in reset ends with ``apb_pslverr`` and has no effect. A reset of one
-domain alone leaves the other running, as the specification describes.
+``clk`` (850 MHz) and ``pclk`` (100 MHz) are asynchronous. Each reset is
+active low and passes a two-flop synchronizer on its own clock, whose stages
+have no asynchronous clear. Counting the rising edges of that clock with the
+port low, the first edge sets the first stage, the second sets the second
+stage, and the third is the first edge at which the domain's registers take
+their reset values. The domain leaves reset at the second edge after the port
+rises. Both clocks must therefore run during either reset.
+
+The raw port also closes the domain's handshake outputs, but only while it is
+low: ``s_axis_tready`` is ``ingress_ready & rst_n``, ``m_axis_tvalid`` is
+``egress_valid & rst_n`` and ``apb_pready`` is ``ready & presetn``. The
+registers behind them are cleared at the third edge. A port released before
+that edge reopens its outputs with the registers' power-up values, so each
+reset must stay low for at least 3 edges of its clock. A fourth cycle is
+required because an assertion that is asynchronous to the clock may be missed
+by the first stage at its first edge.
+
+The power-up sequence must meet the rules in the table below. The cycle
+counts also hold for the 1 GHz grade.
+
+=================== ====================================== =====================================
+Item                Rule                                   Logic
+=================== ====================================== =====================================
+Power-up            ``rst_n`` and ``presetn`` low from     every register and synchronizer
+                    power-up                               stage starts with any value
+``rst_n`` low       at least 4 ``clk`` cycles              two stages, reset at the third
+                                                           edge, one cycle of margin
+``presetn`` low     at least 4 ``pclk`` cycles             as for ``rst_n``
+Release order       either reset first                     each domain has its own
+                                                           synchronizer
+Reset of one        allowed at any time after power-up,    specification, section 11.2
+domain              the other domain runs on
+``apb_psel``        low while ``presetn`` is low           the request fields load without
+                                                           a reset term
+APB access during   ends with ``apb_pslverr``, reads 0     ``core_in_reset_p`` and
+core reset          and has no effect                      ``resp_error``
+First APB access    sampled at least 3 ``clk`` plus 4      ``core_in_reset_p`` lags
+that must succeed   ``pclk`` cycles after ``rst_n`` rises  ``core_reset`` by two ``pclk``
+                    (43.5 ns at 850 MHz)                   edges
+=================== ====================================== =====================================
+
+The resets may overlap or not, as long as both are low from power-up. The APB
+request register ``u_apb_if.req`` keeps its power-up value until the APB reset
+clears it or its handshake ends. If that value is 1, the core's responder,
+which ``core_reset`` clears only while no request is seen, takes the request
+in at the first core reset edge at the latest. Its write strobe is masked
+there, and the acknowledge then blocks the responder until ``req`` falls, so
+the power-up request has no effect whichever reset is released first.
+
+An APB access is refused while ``core_in_reset_p``, the core reset state
+synchronized to ``pclk``, is high. It ends with ``apb_pslverr`` and read data
+0, and the core performs nothing. ``core_in_reset_p`` rises two ``pclk`` edges
+after ``core_reset`` and falls two edges after it, so the refusal also covers a
+tail of the core reset after ``rst_n`` has risen. ``core_reset`` falls at most
+3 ``clk`` edges after ``rst_n`` rises and the state crosses within 3 ``pclk``
+edges, which gives the bound in the table when the access phase is sampled one
+edge later. Software that starts earlier must expect ``apb_pslverr``. An
+access that reached the core before its reset completes normally, as the
+specification describes.
+
+``apb_psel`` must stay low while ``presetn`` is low. The APB reset holds
+``req`` at 0, but the request address, data and direction load whenever an
+access phase is seen, and at power-up the reset takes effect only at the third
+``pclk`` edge. An access held on the bus during that time can raise ``req``
+before the reset and be performed by the core after its own reset has ended.
+
+Two-state runs from random start states show the rules at 850 MHz (Vouzela-FW
+Runs, section 33). At 4 and 4 cycles, and with ``presetn`` released before
+``rst_n``, every run passes. With the core reset ending 15.7 ns before the
+bench's first access is sampled, that access ends with ``apb_pslverr``. With
+``rst_n`` low for 3 cycles every run passes, since at power-up the first stage
+is not missed. With 2 cycles or 1, ``s_axis_tready`` is high before the third
+edge in most start states, and with 1 cycle a frame from the power-up state of
+the delay line can leave on ``m_axis``. ``presetn`` at 3, 2 and 1 cycles
+passed, because the bench starts its first access only after the APB reset
+edge.
 
 When ``rst_n`` asserts, ``s_axis_tready`` and ``m_axis_tvalid`` fall at once,
 through logic from the port, and ``apb_pready`` falls with ``presetn``. An

@@ -188,18 +188,21 @@ rebuilt both bit for bit and signed them off again with the same figures.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: function checks (lock, design, bench, coverage, mutants) of 1.0, lock, design and bench of the patched 1.1 RTL, the test cases regenerated and compared, run `aging` on the prescaler mutants, own-check self-tests, the four-state reset check on the RTL, and the flow through global placement with the floorplan check, strap shares, early sign-off and equivalence, for the 1 GHz grade lock, design and bench, its flow through global placement, the floorplan check and early sign-off, lock, design and bench of 2.1's patched copy, the reset tick of every release's RTL and the bench in four states |
+| `make ci` | the test command: function checks (lock, design, bench, coverage, mutants) of 1.0, lock, design and bench of the patched 1.1 RTL, the test cases regenerated and compared, run `aging` on the prescaler mutants, own-check self-tests, the four-state reset check on the RTL, and the flow through global placement with the floorplan check, strap shares, early sign-off and equivalence, for the 1 GHz grade lock, design and bench, its flow through global placement, the floorplan check and early sign-off, lock, design and bench of 2.1's patched copy, the reset tick of every release's RTL, the bench in four states and the patches of the planted bench faults |
 | `make final` | the whole flow to GDS and the hand-off views (abstract LEF, Liberty for SS, TT and FF, netlist, SPEF per corner, plain SDC by mode, pin order, picture), with the checks of the SDC, LEF, pin order and Liberty views (`doc/integration.rst`) |
-| `make signoff` | `make final`, the ECO of release 1.1, the 1 GHz grade, the spare base and the ECO of release 2.1 with their views, then the whole sign-off runs of 1.0, 1.1, 2.0 and 2.1, one after the other, each with its own checks |
+| `make signoff` | `make final`, the ECO of release 1.1, the 1 GHz grade, the spare base and the ECO of release 2.1 with their views, then the whole sign-off runs of 1.0, 1.1, 2.0 and 2.1, one after the other, each with its own checks and its planted bench faults, the bench in four states on the 1.1 and 2.1 netlists and the power-up reset runs |
 | `make grade-final` | release 2.0: the patched sources under `build/grade_1ghz/src`, the whole flow at 1 GHz in that folder, and the views with their checks |
 | `make grade-checks` | the grade's own checks: reset X check, scan shift, SLVT share, GDS layers, strap shares, floorplan, reset reach, and the abstract LEF and pin order against 1.0's |
 | `make grade-congestion-map` | `doc/congestion_1ghz.png`: the gcells over capacity at the end of global routing, the grade's above 1.x's |
 | `make case-mutants` | run `aging` on the RTL and on each prescaler mutant of `tests/cases/prescaler_mutants/`, at 1.0 and 1.176 ns; each mutant must fail it |
 | `make grade-paths` | the grade's setup endpoints within 100 ps of failing, by class (`make grade-paths-1.1` for the 1.1 database timed at 1 GHz) |
-| `make spare-final` | the 2.1 base: the grade's flow with the spare stage in `build/grade_1ghz_spare` (`make spare-checks`, `spare-paths`, `spare-access` and `spare-flop-trial` for its own checks, endpoint classes, the routing of every spare pin and every spare flop clocked on a copy) |
+| `make spare-final` | the 2.1 base: the grade's flow with the spare stage in `build/grade_1ghz_spare` (`make spare-checks`, `spare-paths`, `spare-access` and `spare-flop-trial` for its own checks, endpoint classes, the routing of every spare pin and every spare flop clocked on a copy; `make spare-terms` splits the setup paths of 2.0 and the base into their delay terms, `runs/`, section 30) |
 | `make ge1-views` | release 2.1: the patched sources and tests under `build/grade_1ghz_eco1/src`, synthesis of the patched RTL, the ECO on the routed base, the final stage and the views with their checks (`make ge1-checks` adds the own checks) |
 | `make reset-tick` | the reset value of `TIME_PRESCALE` and the tick from reset on the RTL and both netlists of every release (`make reset-tick-bad` sees it fail on the 2.0 netlist with 2.1's values) |
-| `make four-state` | the bench in four states from a defined power-up state (`runs/`, section 26) |
+| `make four-state` | the bench in four states from a defined power-up state (`runs/`, section 26); `FOUR_STATE_ARGS='--design FILE RUN'` runs another release's RTL |
+| `make four-state-gates` | the same on the final netlists of 1.1 and 2.1, each at its own period (`runs/`, section 32) |
+| `make reset-rule` | the power-up reset lengths and orders of the integration notes, in two states from random starts (`runs/`, section 33) |
+| `make fault-patches` | the patches of the planted bench faults (`tests/cases/faults/`) compared with those that `scripts/fault_patches.sh` writes |
 | `make eco1-views` | release 1.1: the patched RTL, its synthesis, the ECO on the routed 1.0 database, and the 1.1 views with their checks under `build/eco1/final/` |
 | `make model` | the Murphi models of the flow-state rules (outside CI, needs the `rumur` package) |
 | `make picture` | the README's layout picture from the final layout |
