@@ -26,6 +26,15 @@ core edge above their lanes, and the stream pins on the south edge.
 | 1.1 | 6a93f86 | test bypass of both reset synchronizers drawn from kit cells, by ECO on the routed 1.0 database (`eco/eco1.patch`, `flow/eco1.tcl`) | `make signoff`, views in `build/eco1/final/` | R23, `signoff/vouzela_fw_eco1.toml` |
 | 1.0 | 865adef | first release | `make final` alone, or `make signoff`; views in `build/final/` | R21, `signoff/vouzela_fw.toml` |
 
+Every release above was signed off with the bench as it stood at da19a3e.
+Commit 87db03d revises the bench so that it fails on case files that it
+cannot read and on unknown APB responses, and adds seven planted bench
+faults to each release's sign-off and new own checks (`runs/`, sections 31
+to 33). On a clean checkout of 87db03d, `make signoff` (R29) ends SIGNOFF
+PASS on all four releases with every planted fault caught and the layouts
+unchanged. The `--release` runs of R29 have not been made yet, so the
+releases are not yet signed off with the revised bench.
+
 Release 1.1 changes no function of the block. In 1.0 synthesis had built the
 core's bypass from an OA222 whose consensus term kept a timing arc from
 `rst_n` to all 3,677 reset endpoints of the core in functional mode. In 1.1
