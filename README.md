@@ -32,7 +32,8 @@ cannot read and on unknown APB responses, and adds seven planted bench
 faults to each release's sign-off and new own checks (`runs/`, sections 31
 to 33). On a clean checkout of 87db03d, `make signoff` (R29) ends SIGNOFF
 PASS on all four releases with every planted fault caught and the layouts
-unchanged. The `--release` runs of R29 have not been made yet, so the
+unchanged. Of the `--release` runs of R29 on that build, those of 1.0 and
+1.1 end SIGNOFF PASS and those of 2.0 and 2.1 have not been made yet, so the
 releases are not yet signed off with the revised bench.
 
 Release 1.1 changes no function of the block. In 1.0 synthesis had built the
