@@ -416,7 +416,8 @@ RVT, LVT and SLVT cells (specification, section Speed Grade at 1 GHz). Its
 views are in ``build/grade_1ghz/final/views/`` and compare with those of 1.0
 as below. Release 2.0 is signed off by the release run R27 of commit
 e542417, whose database and views are bit for bit those of R25 and R26,
-and the release run R28 of da19a3e rebuilt them bit for bit again.
+and the release runs R28 of da19a3e and R29 of 87db03d rebuilt them bit for
+bit again.
 
 =================== ==========================================================
 View                Release 2.0 against 1.0
@@ -567,7 +568,9 @@ figures at sign-off: setup slack +58.8 ps at SS, hold +32.9, +21.3 and
 (estimated, as for 2.0), static drop 2.75% on each rail, port register skew
 12.6 ps, and 52,184 standard cells, 833 of them spares. The same run rebuilt
 1.0, 1.1 and 2.0 bit for bit, but for the GDS date fields, and signed them
-off again.
+off again. The release run R29 of commit 87db03d, with the revised
+testbench, rebuilt all four releases in the same way and signed each of
+them off again with the same figures.
 
 11.1 Spare Cells for a Later Metal Fix
 --------------------------------------

@@ -1166,7 +1166,9 @@ repaired by a change of layer.
 Release 2.1 is signed off by the release run R28 of commit da19a3e (run
 table, R28). The table gives the base and 2.1 at sign-off against the
 grade. The base's figures are those of R28c, whose final layout R28 rebuilt
-bit for bit; 2.1's are those of R28.
+bit for bit; 2.1's are those of R28. The release run R29 of commit 87db03d
+rebuilt 2.0 and 2.1 bit for bit (the GDS date fields aside) and signed them
+off again with the revised testbench and the same figures.
 
 =============================== ================ ================ ==============
 Figure                          Grade (R27)      2.1 (R28)        Limit

@@ -21,20 +21,24 @@ core edge above their lanes, and the stream pins on the south edge.
 
 | Release | Commit | Change | Built by | Signed off by |
 |---|---|---|---|---|
-| 2.1 | da19a3e | `TIME_PRESCALE` resets to 999, a 1 us tick at 1 GHz (`eco/grade_1ghz_eco1.patch`), made in metal and vias alone by a scripted ECO (`flow/grade_eco1.tcl`) on a new layout of 2.0 that carries 833 spare cells (`flow/spares.tcl`, `flow/grade_spare.mk`); the bench, model and cases of a patched copy (`eco/grade_1ghz_eco1_tests.patch`) | `make ge1-views` or `make signoff`, views in `build/grade_1ghz_eco1/final/` | R28, `signoff/vouzela_fw_1ghz_eco1.toml` |
-| 2.0 | e542417 | 1 GHz speed grade: the 1.1 RTL with `clk` at 1 ns (`eco/grade_1ghz.patch`), laid out again from synthesis with RVT, LVT and SLVT cells in 1.0's outline, pins, pin order and grid (`flow/grade.mk`, `flow/grade_1ghz.tcl`). Its layout is that of 95f0d05; e542417 adds the bench case `aging` timed for every core period | `make grade-final` or `make signoff`, views in `build/grade_1ghz/final/` | R27, `signoff/vouzela_fw_1ghz.toml` |
-| 1.1 | 6a93f86 | test bypass of both reset synchronizers drawn from kit cells, by ECO on the routed 1.0 database (`eco/eco1.patch`, `flow/eco1.tcl`) | `make signoff`, views in `build/eco1/final/` | R23, `signoff/vouzela_fw_eco1.toml` |
-| 1.0 | 865adef | first release | `make final` alone, or `make signoff`; views in `build/final/` | R21, `signoff/vouzela_fw.toml` |
+| 2.1 | da19a3e | `TIME_PRESCALE` resets to 999, a 1 us tick at 1 GHz (`eco/grade_1ghz_eco1.patch`), made in metal and vias alone by a scripted ECO (`flow/grade_eco1.tcl`) on a new layout of 2.0 that carries 833 spare cells (`flow/spares.tcl`, `flow/grade_spare.mk`); the bench, model and cases of a patched copy (`eco/grade_1ghz_eco1_tests.patch`) | `make ge1-views` or `make signoff`, views in `build/grade_1ghz_eco1/final/` | R29 of 87db03d with the revised bench (first: R28 with the bench of its own commit), `signoff/vouzela_fw_1ghz_eco1.toml` |
+| 2.0 | e542417 | 1 GHz speed grade: the 1.1 RTL with `clk` at 1 ns (`eco/grade_1ghz.patch`), laid out again from synthesis with RVT, LVT and SLVT cells in 1.0's outline, pins, pin order and grid (`flow/grade.mk`, `flow/grade_1ghz.tcl`). Its layout is that of 95f0d05; e542417 adds the bench case `aging` timed for every core period | `make grade-final` or `make signoff`, views in `build/grade_1ghz/final/` | R29 of 87db03d with the revised bench (first: R27 with the bench of its own commit), `signoff/vouzela_fw_1ghz.toml` |
+| 1.1 | 6a93f86 | test bypass of both reset synchronizers drawn from kit cells, by ECO on the routed 1.0 database (`eco/eco1.patch`, `flow/eco1.tcl`) | `make signoff`, views in `build/eco1/final/` | R29 of 87db03d with the revised bench (first: R23 with the bench of its own commit), `signoff/vouzela_fw_eco1.toml` |
+| 1.0 | 865adef | first release | `make final` alone, or `make signoff`; views in `build/final/` | R29 of 87db03d with the revised bench (first: R21 with the bench of its own commit), `signoff/vouzela_fw.toml` |
 
-Every release above was signed off with the bench as it stood at da19a3e.
 Commit 87db03d revises the bench so that it fails on case files that it
 cannot read and on unknown APB responses, and adds seven planted bench
 faults to each release's sign-off and new own checks (`runs/`, sections 31
-to 33). On a clean checkout of 87db03d, `make signoff` (R29) ends SIGNOFF
-PASS on all four releases with every planted fault caught and the layouts
-unchanged. Of the `--release` runs of R29 on that build, those of 1.0 and
-1.1 end SIGNOFF PASS and those of 2.0 and 2.1 have not been made yet, so the
-releases are not yet signed off with the revised bench.
+to 33). Before it, the four releases were last signed off by R28 with the
+bench of da19a3e. On a clean checkout of 87db03d with
+an empty build folder, `make signoff` (R29) ends SIGNOFF PASS on all four
+releases with every planted fault caught, and `signoff run --release` on
+the same build ends SIGNOFF PASS on each of the four (30 checks passed for
+1.0 and 31 for each of the others, 7 of 7 faults caught in each). The
+databases, DEFs, netlists, parasitics and views of all four are SHA-256
+equal to R28's, and the GDS files differ in their date fields alone
+(`runs/`, section 34). All four releases are therefore signed off with the
+revised bench by R29.
 
 Release 1.1 changes no function of the block. In 1.0 synthesis had built the
 core's bypass from an OA222 whose consensus term kept a timing arc from
