@@ -202,25 +202,20 @@ ci-flow: $(PLACED_DEF) check_floorplan check_floorplan_bad strap_share strap_sha
 # Sign-off
 # ============================================================================
 
-# The whole sign-off runs of releases 1.0, 1.1, 2.0 (the 1 GHz grade) and 2.1,
-# one after the other, each with its own checks. Every check runs, and the target
-# fails if any did.
-signoff: final check_floorplan eco1-views grade-final ge1-views
+# Own checks of 1.0 on its build as make final leaves it
+.PHONY: final-checks
+final-checks:
 	@status=0; \
-	$(SIGNOFF) run signoff/$(TOP).toml --record --out $(BUILD)/signoff/signoff || status=1; \
 	$(PYTHON) scripts/xcheck_reset.py --rtl --netlist $(SYNTH_NET) --netlist $(FINAL_NET) || status=1; \
 	$(PYTHON) scripts/scan_shift.py --netlist $(FINAL_NET) --chains $(BUILD)/place/chains.txt || status=1; \
 	$(PYTHON) scripts/slvt_share.py --netlist $(FINAL_NET) || status=1; \
 	$(PYTHON_EXE) scripts/gds_layers.py --gds $(FINAL_GDS) || status=1; \
 	$(PYTHON) scripts/strap_share.py --def $(BUILD)/pdn/$(TOP).def --lef $(BUILD)/kit/tech.lef || status=1; \
-	$(SIGNOFF) run signoff/$(TOP)_eco1.toml --record --out $(BUILD)/signoff/eco1 || status=1; \
-	$(MAKE) --no-print-directory eco1-checks || status=1; \
-	$(SIGNOFF) run $(GRADE_CONFIG) --record --out $(BUILD)/signoff/grade || status=1; \
-	$(MAKE) --no-print-directory grade-checks grade-paths || status=1; \
-	$(SIGNOFF) run $(GE1_CONFIG) --record --out $(BUILD)/signoff/grade_eco1 || status=1; \
-	$(MAKE) --no-print-directory ge1-checks reset-tick reset-tick-bad || status=1; \
-	$(MAKE) --no-print-directory four-state-gates reset-rule || status=1; \
 	exit $$status
+
+# The sign-off run of every release with its own checks, side by side, and
+# the release runs
+include flow/release.mk
 
 # Drop split by grid part and load, from a sign-off run: make ir-decompose RUN=build/signoff/NAME
 RUN ?= $(BUILD)/signoff/signoff
