@@ -164,3 +164,34 @@ proc report_corner_slack {scenes} {
             [worst_slack -min -scene $scene] [total_negative_slack -min -scene $scene]]
     }
 }
+
+# A routed block is timed as sign-off times it: the parasitics first, since
+# the port budgets refer to the mean clock arrival on the extracted tree, then
+# the constraints, and the parasitics once more, because the timer keeps the
+# reduced nets that it made while the constraints asked for arrivals. The
+# names in the SPEF are split at its own divider.
+proc read_spef_divided {spef} {
+    set handle [open $spef]
+    set divider ""
+    while {[gets $handle line] >= 0 && $divider eq ""} {
+        regexp {^\*DIVIDER\s+(\S)} $line -> divider
+    }
+    close $handle
+    if {$divider eq ""} {
+        error "read_extracted: $spef has no *DIVIDER line"
+    }
+    set_hierarchy_separator $divider
+    read_spef $spef
+    set_hierarchy_separator /
+}
+
+proc read_extracted {spef sdc} {
+    read_spef_divided $spef
+    set ::clock_tree_built 1
+    read_constraints $sdc
+    set_propagated_clock [all_clocks]
+    set_operating_conditions -analysis_type on_chip_variation
+    set ::sta_recovery_removal_checks_enabled 1
+    set ::sta_gated_clock_checks_enabled 1
+    read_spef_divided $spef
+}

@@ -10,7 +10,7 @@
 
 .PHONY: grade-src grade-synth grade-place grade-final grade-views grade-checks grade-early \
         grade-floorplan-check grade-function grade-ci grade-paths grade-paths-1.1 grade-picture \
-        grade-congestion-map
+        grade-congestion-map dump-check
 
 GRADE          := $(BUILD)/grade_1ghz
 GRADE_SRC      := $(GRADE)/src
@@ -104,11 +104,16 @@ grade-checks: grade-final
 	fi; \
 	exit $$status
 
+# Sign-off run folder whose parasitics the path dumps take, such as
+# build/signoff/grade; empty for the final stage's own
+PATHS_SIGNOFF ?=
+paths_spef     = $(if $(PATHS_SIGNOFF),$(abspath $(PATHS_SIGNOFF))/parasitics/$(1).spef,final/views/$(TOP)_$(1).spef)
+
 # Setup endpoints by class at 1 GHz, at SS with extracted parasitics: folder
 # of a final database, grade's SDC, output prefix, slack bound in ps
 define path_classes
 	@mkdir -p $(dir $(3))
-	cd $(1) && DUMP_DB=final/$(TOP).odb DUMP_SDC=$(2) DUMP_SPEF=final/views/$(TOP)_SS.spef DUMP_SLACK_MAX=$(4) \
+	cd $(1) && DUMP_DB=final/$(TOP).odb DUMP_SDC=$(2) DUMP_SPEF=$(call paths_spef,SS) DUMP_SLACK_MAX=$(4) \
 		DUMP_OUT=$(3).txt DUMP_REPORT=$(3).rpt \
 		$(call pnr_stage,flow/path_dump.tcl,$(3).log) > /dev/null || { tail -20 $(3).log; exit 1; }
 	$(PYTHON) scripts/path_classes.py $(3).txt | tee $(3).classes
@@ -122,6 +127,28 @@ grade-paths: grade-final
 # failing endpoint
 grade-paths-1.1: $(ECO1_FINAL)/$(TOP).odb $(GRADE_DESIGN)
 	$(call path_classes,$(ECO1),$(CURDIR)/$(GRADE_SRC)/constraints/func.sdc,$(CURDIR)/$(GRADE_CHECKS)/paths_1.1_SS,0)
+
+# The dump against sign-off on the grade: setup at SS and hold at SS, TT and
+# FF on the sign-off run's parasitics, each worst path and slack within 1 ps
+# of that run's reports (after make signoff). It runs in the open timer,
+# whose clock sinks for the port budgets are sign-off's.
+DUMP_SIGNOFF ?= $(BUILD)/signoff/grade
+DUMP_DIR     ?= $(CURDIR)/$(GRADE_CHECKS)/dump
+
+dump-check: $(GRADE_FINAL)/$(TOP).odb
+	@mkdir -p $(DUMP_DIR)
+	@status=0; \
+	for check in max,SS,setup min,SS,hold min,TT,hold min,FF,hold; do \
+		delay=$${check%%,*}; rest=$${check#*,}; corner=$${rest%%,*}; report=$${rest#*,}; \
+		prefix=$(DUMP_DIR)/$${report}_$$corner; \
+		( cd $(GRADE) && DUMP_DEF=final/$(TOP).def DUMP_SDC=$(CURDIR)/$(GRADE_SRC)/constraints/func.sdc \
+			DUMP_SPEF=$(abspath $(DUMP_SIGNOFF))/parasitics/$$corner.spef DUMP_PATH_DELAY=$$delay \
+			DUMP_CORNER=$$corner DUMP_SLACK_MAX=100 DUMP_OUT=$$prefix.txt DUMP_REPORT=$$prefix.rpt \
+			$(call open_stage,flow/path_dump.tcl,$$prefix.log) > /dev/null ) || { tail -20 $$prefix.log; status=1; continue; }; \
+		$(PYTHON) scripts/dump_check.py $$prefix.txt $(abspath $(DUMP_SIGNOFF))/timing/func/$$corner/$$report.rpt \
+			--path-delay $$delay || status=1; \
+	done; \
+	exit $$status
 
 # ============================================================================
 # Function and continuous integration
