@@ -137,6 +137,7 @@ include flow/views.mk
 final: final-views
 
 include flow/eco1.mk
+include flow/survey.mk
 include flow/grade.mk
 include flow/grade_spare.mk
 include flow/grade_eco1.mk
