@@ -177,54 +177,71 @@ proc place_at {inst x y orient} {
     $inst setPlacementStatus FIRM
 }
 
-# Macro row, west half: K0 P0 K1 P1 then the state columns S0/S1 and S2/S3,
-# all facing east (MY) with the pin channel on their east side.
-set x $core_left
-foreach bank {0 1} {
-    foreach inst [list [dict get $key_banks $bank] [dict get $policy_banks $bank]] {
-        place_at $inst $x [expr {$core_top - [macro_height $inst]}] MY
-        set x [expr {$x + [macro_width $inst] + $pin_channel}]
+# Macro row: columns from each side edge inwards, each stacked from the core
+# top. The west macros face east (MY) with the pin channel on their east
+# side, the east macros face west (R0) with the channel on their west side.
+proc column_macros {column} {
+    global key_banks policy_banks state_banks
+    set insts {}
+    foreach name [split $column /] {
+        if {![regexp {^([KPS])(\d+)$} $name -> kind index]} {
+            error "floorplan: no macro $name in the macro row"
+        }
+        set banks [dict get {K key_banks P policy_banks S state_banks} $kind]
+        lappend insts [dict get [set $banks] $index]
     }
+    return $insts
 }
-foreach column {{0 1} {2 3}} {
+
+proc column_width {insts} {
+    set width 0.0
+    foreach inst $insts {
+        set width [expr {max($width, [macro_width $inst])}]
+    }
+    return $width
+}
+
+set x $core_left
+foreach column $west_columns {
+    set insts [column_macros $column]
     set y $core_top
-    foreach bank $column {
-        set inst [dict get $state_banks $bank]
+    foreach inst $insts {
         set y [expr {$y - [macro_height $inst]}]
         place_at $inst $x $y MY
         set y [expr {$y - $state_gap}]
     }
-    set x [expr {$x + [macro_width $inst] + $pin_channel}]
+    set x [expr {$x + [column_width $insts] + $pin_channel}]
 }
 set west_end $x
 
-# East half, from the east edge: P3 K3 P2 K2 then S7/S6 and S5/S4, all
-# facing west (R0) with the pin channel on their west side.
 set x $core_right
-foreach bank {3 2} {
-    foreach inst [list [dict get $policy_banks $bank] [dict get $key_banks $bank]] {
-        set x [expr {$x - [macro_width $inst]}]
-        place_at $inst $x [expr {$core_top - [macro_height $inst]}] R0
-        set x [expr {$x - $pin_channel}]
-    }
-}
-foreach column {{6 7} {4 5}} {
+foreach column $east_columns {
+    set insts [column_macros $column]
+    set width [column_width $insts]
     set y $core_top
-    foreach bank $column {
-        set inst [dict get $state_banks $bank]
+    foreach inst $insts {
         set y [expr {$y - [macro_height $inst]}]
-        place_at $inst [expr {$x - [macro_width $inst]}] $y R0
+        place_at $inst [expr {$x - $width}] $y R0
         set y [expr {$y - $state_gap}]
     }
-    set x [expr {$x - [macro_width $inst] - $pin_channel}]
+    set x [expr {$x - $width - $pin_channel}]
 }
 set east_end $x
 
-# Displacement at the centre, facing west
+# Displacement at the centre, facing west, or next to the west macro row,
+# facing east
 set inst [lindex $displacement 0]
-place_at $inst [expr {$die_centre - [macro_width $inst] / 2.0}] [expr {$core_top - [macro_height $inst]}] R0
-if {$die_centre - [macro_width $inst] / 2.0 - $pin_channel < $west_end || $die_centre + [macro_width $inst] / 2.0 > $east_end} {
-    error "floorplan: the macro row does not fit the core width"
+if {$displacement_side eq "west"} {
+    place_at $inst $west_end [expr {$core_top - [macro_height $inst]}] MY
+    set west_end [expr {$west_end + [macro_width $inst] + $pin_channel}]
+    if {$west_end > $east_end} {
+        error "floorplan: the macro row does not fit the core width"
+    }
+} else {
+    place_at $inst [expr {$die_centre - [macro_width $inst] / 2.0}] [expr {$core_top - [macro_height $inst]}] R0
+    if {$die_centre - [macro_width $inst] / 2.0 - $pin_channel < $west_end || $die_centre + [macro_width $inst] / 2.0 > $east_end} {
+        error "floorplan: the macro row does not fit the core width"
+    }
 }
 
 # ============================================================================
@@ -376,6 +393,35 @@ foreach inst [$block getInsts] {
     }
     set blockage [odb::dbBlockage_create $block $x1 [$box yMin] $x2 [$box yMax]]
     $blockage setSoft
+}
+
+# A variant may keep the rows under the state columns free of logic, down to
+# the foot of the lowest macro of the row, so that the bank buses of the outer
+# macros have the corridor's M2 and M4 to themselves. The blockage is soft,
+# since the taps stand there already, and global placement keeps out of it.
+if {$corridor_masters ne ""} {
+    set foot [[$block getCoreArea] yMax]
+    foreach column [concat $west_columns $east_columns] {
+        foreach inst [column_macros $column] {
+            set foot [expr {min($foot, [[$inst getBBox] yMin] - [um $macro_halo])}]
+        }
+    }
+    foreach column [concat $west_columns $east_columns] {
+        set inst [lindex [column_macros $column] end]
+        if {[[$inst getMaster] getName] ni $corridor_masters} {
+            continue
+        }
+        set box [$inst getBBox]
+        if {[$inst getOrient] eq "MY"} {
+            set x1 [expr {[$box xMin] - [um $macro_halo]}]
+            set x2 [expr {[$box xMax] + [um $pin_channel]}]
+        } else {
+            set x1 [expr {[$box xMin] - [um $pin_channel]}]
+            set x2 [expr {[$box xMax] + [um $macro_halo]}]
+        }
+        set blockage [odb::dbBlockage_create $block $x1 $foot $x2 [expr {[$box yMin] - [um $macro_halo]}]]
+        $blockage setSoft
+    }
 }
 
 # ============================================================================

@@ -59,6 +59,15 @@ add_pdn_stripe -grid core -layer M7 -width $m7_strap_width -pitch $supply_pitch 
 set core_dy    [dbu_um [[$block getCoreArea] dy]]
 set vdd_last   [expr {0.513 + $m6_strap_pitch * floor(($core_dy - 0.513) / $m6_strap_pitch)}]
 set edge_gap   0.639
+
+# A core that holds no whole number of pitches ends the pattern far inside
+# its north edge, and the north strap ends then run alone down to it. One
+# more VDD stripe 0.513 um inside that edge mirrors the south edge's.
+if {$core_dy - 0.513 - $vdd_last > $m6_edge_gap_max} {
+    set vdd_last [expr {$core_dy - 0.513}]
+    add_pdn_stripe -grid core -layer M6 -width $m6_strap_width -pitch $supply_pitch -number_of_straps 1 \
+        -offset $vdd_last -nets VDD
+}
 add_pdn_stripe -grid core -layer M6 -width $m6_strap_width -pitch $supply_pitch -number_of_straps 1 \
     -offset [expr {0.513 + $edge_gap}] -nets VSS
 add_pdn_stripe -grid core -layer M6 -width $m6_strap_width -pitch $supply_pitch -number_of_straps 1 \

@@ -85,6 +85,13 @@ set macro_halo        1.08
 set pin_channel       5.4
 set state_gap         2.16
 
+# Macro row: key (K), policy (P) and state (S) macros in columns from the
+# west and east core edges inwards, a slash stacking them from the core top
+set west_columns      {K0 P0 K1 P1 S0/S1 S2/S3}
+set east_columns      {P3 K3 P2 K2 S6/S7 S4/S5}
+set displacement_side centre
+set corridor_masters  {}
+
 # Delay-line macros sit on the south edge of the stream band, just clear of
 # the core edge by their halo.
 set delay_line_y      1.08
@@ -126,6 +133,7 @@ set m6_band_pitch     2.16
 set m6_band_width     0.288
 set m6_band_height    25.92
 set m6_m7_cut_pitch   {0.08 0.08}
+set m6_edge_gap_max   1.5
 
 # ============================================================================
 # Scan

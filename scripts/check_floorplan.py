@@ -75,7 +75,8 @@ def statements(handle):
 
 
 def read_def(path):
-    design = {"units": 1000, "components": {}, "pins": {}, "nets": {}, "layers": set(), "die": None}
+    design = {"units": 1000, "components": {}, "pins": {}, "nets": {}, "layers": set(), "die": None,
+              "stripes": {}}
     section = None
     with open(path) as handle:
         for words in statements(handle):
@@ -115,6 +116,11 @@ def read_def(path):
                 for index, word in enumerate(words):
                     if word in ("ROUTED", "NEW"):
                         design["layers"].add(words[index + 1])
+                        # Horizontal M6 stripes by rail: y, x from and to
+                        shape = words[index + 1:index + 14]
+                        if len(shape) == 13 and shape[0] == "M6" and shape[4] == "STRIPE" and shape[7] == shape[11]:
+                            design["stripes"].setdefault(words[1], []).append(
+                                (int(shape[7]), int(shape[6]), int(shape[10]), int(shape[1])))
     return design
 
 
@@ -180,6 +186,7 @@ def check_macros(design, settings, sizes, report):
     halo = float(settings["macro_halo"]) * units
     grid = float(settings["macro_grid_y"]) * units
     found = defaultdict(list)
+    tops = {}
     boxes = []
     for name, (master, place) in design["components"].items():
         if master not in sizes or not master.startswith("fake"):
@@ -201,13 +208,29 @@ def check_macros(design, settings, sizes, report):
             wanted = "FN" if west else "N"
             report.check(orient == wanted, "%s%d faces %s (%s half, wants %s)"
                          % (role, index, orient, "west" if west else "east", wanted))
-            if role in ("K", "P") or index % 2 == 0:
-                report.check(0 <= core_top - (y + height) < grid, "%s%d top at the core top" % (role, index))
+            tops["%s%d" % (role, index)] = (y + height, y)
         elif role == "DL":
             wanted = "FN" if index < 3 else "N"
             report.check(orient == wanted, "DL%d faces %s (wants %s)" % (index, orient, wanted))
+        elif role == "D" and settings.get("displacement_side") == "west":
+            report.check(orient == "FN" and x + width / 2.0 < centre and 0 <= core_top - (y + height) < grid,
+                         "displacement macro west of the centre at the core top, facing east")
         elif role == "D":
             report.check(abs(x + width / 2.0 - centre) < 2 * units, "displacement macro at the centre")
+    # Each column of the macro row hangs from the core top, a stacked macro
+    # one gap below the one above it
+    gap = float(settings["state_gap"]) * units
+    for column in settings["west_columns"].split() + settings["east_columns"].split():
+        above = None
+        for name in column.split("/"):
+            if name not in tops:
+                continue
+            top, bottom = tops[name]
+            if above is None:
+                report.check(0 <= core_top - top < grid, "%s top at the core top" % name)
+            else:
+                report.check(0 <= above - gap - top < grid, "%s %.2f um below the macro above it" % (name, gap / units))
+            above = bottom
     for role, count in (("K", 4), ("P", 4), ("S", 8), ("DL", 7), ("D", 1)):
         report.check(sorted(found[role]) == list(range(count)) if role != "D" else found[role] == [0],
                      "%d %s macros found" % (len(found[role]), role))
@@ -224,6 +247,25 @@ def check_macros(design, settings, sizes, report):
                     intruders += 1
                     break
     report.check(intruders == 0, "%d cells inside macro keep-outs" % intruders)
+
+
+def check_grid(design, settings, report):
+    # Each rail's outermost full-width M6 stripe lies near each core edge, so
+    # that the strap ends at the pins meet the mesh at once
+    units = float(design["units"])
+    x1, y1, x2, y2 = design["die"]
+    margin = float(settings["core_margin"]) * units
+    reach = float(settings["m6_edge_gap_max"]) * units
+    for rail in ("VDD", "VSS"):
+        rows = [y for y, left, right, width in design["stripes"].get(rail, []) if right - left > (x2 - x1) / 2.0]
+        if not rows:
+            report.check(False, "no M6 stripe of %s" % rail)
+            continue
+        south = min(rows) - (y1 + margin)
+        north = (y2 - margin) - max(rows)
+        report.check(south <= reach and north <= reach,
+                     "%s M6 stripes %.2f um inside the south and %.2f um inside the north core edge"
+                     % (rail, south / units, north / units))
 
 
 def lane_pins(lane):
@@ -264,6 +306,19 @@ def check_pins(design, settings, report):
     positions = [pins[name][1][0] if name in pins and pins[name][1] else None for name in sequence]
     ordered = None not in positions and all(a < b for a, b in zip(positions, positions[1:]))
     report.check(ordered, "stream pins in lane order with the control group between lanes 15 and 16")
+
+    # South pins evenly spaced at the pin pitch, or closer on tracks where the
+    # core edge is shorter than the row of pins at that pitch
+    if None not in positions:
+        units = float(design["units"])
+        track = 0.048
+        margin = float(settings["core_margin"])
+        span = (x2 - x1) / units - 2 * margin - 2 * float(settings["pin_channel"])
+        expected = min(float(settings["pin_pitch"]), int(span / (len(sequence) - 1) / track + 1e-9) * track)
+        gaps = {positions[index + 1] - positions[index] for index in range(len(positions) - 1)}
+        report.check(gaps == {int(round(expected * units))},
+                     "south pins at %s um (expected %.3f um)"
+                     % (", ".join("%.3f" % (gap / units) for gap in sorted(gaps)[:4]), expected))
 
     if north and all(pins[name][1] for name in north):
         xs = [pins[name][1][0] for name in north]
@@ -400,6 +455,7 @@ def main():
         check_outline(design, settings, sizes, report)
         check_macros(design, settings, sizes, report)
         check_pins(design, settings, report)
+        check_grid(design, settings, report)
         check_scan(design, settings, report)
 
     print("check_floorplan: %d failures" % report.failures)
