@@ -67,14 +67,24 @@ if {[info exists ::env(SPARE_ACCESS_BLOCK)] && $::env(SPARE_ACCESS_BLOCK) ne ""}
 
 global_route -start_incremental
 
+# One ring for each kind of spare, through the groups that hold it, since
+# the groups in the macro channels hold fewer kinds
+set kinds {}
+foreach group $names {
+    foreach kind [dict keys [dict get $groups $group]] {
+        dict lappend kinds $kind $group
+    }
+}
+
 set nets {}
 set pins 0
-foreach group $names index [lsearch -all $names *] {
-    set next [lindex $names [expr {($index + 1) % [llength $names]}]]
-    dict for {kind inst} [dict get $groups $group] {
-        if {![dict exists $groups $next $kind]} {
-            fail "$next has no $kind"
-        }
+dict for {kind members} $kinds {
+    if {[llength $members] < 2} {
+        fail "only $members holds a $kind"
+    }
+    foreach group $members index [lsearch -all $members *] {
+        set next [lindex $members [expr {($index + 1) % [llength $members]}]]
+        set inst [dict get $groups $group $kind]
         set target [dict get $groups $next $kind]
         $inst setDoNotTouch 0
         $target setDoNotTouch 0

@@ -146,60 +146,225 @@ set cell_count 0
 set largest_move 0
 set centres {}
 
+set points {}
 for {set row_index 0} {$row_index < $spare_rows} {incr row_index} {
     for {set column 0} {$column < $spare_columns} {incr column} {
-        set x [expr {$origin_x + $column * $pitch_x}]
-        set y [expr {$origin_y + $row_index * $pitch_y}]
-        # A point deep inside the macro rows has no logic round it to serve
-        set nearby [nearby_keepouts $x $y]
-        lassign [nearest_place $x $y] place distance
-        if {$place eq ""} {
-            puts "spares: no row within $spare_search_um um of grid point $column,$row_index"
+        lappend points [list $column $row_index [expr {$origin_x + $column * $pitch_x}] \
+            [expr {$origin_y + $row_index * $pitch_y}]]
+    }
+}
+
+# A variant may add a group at the middle of each grid cell of the centre,
+# between the columns of spare_centre_between that face it and above the
+# macros of spare_centre_above, where the tightest paths lie. They are
+# numbered from column 30.
+if {[info exists spare_centre_between]} {
+    set centre_west 0
+    set centre_east [[$block getDieArea] xMax]
+    set centre_bottom 0
+    foreach inst [$block getInsts] {
+        set box [$inst getBBox]
+        set name [[$inst getMaster] getName]
+        if {$name eq $spare_centre_between && [$inst getOrient] eq "MY"} {
+            set centre_west [expr {max($centre_west, [$box xMax] + [um $pin_channel])}]
+        } elseif {$name eq $spare_centre_between} {
+            set centre_east [expr {min($centre_east, [$box xMin] - [um $pin_channel])}]
+        } elseif {$name eq $spare_centre_above} {
+            set centre_bottom [expr {max($centre_bottom, [$box yMax] + [um $macro_halo])}]
+        }
+    }
+    for {set row_index 0} {$row_index < $spare_rows - 1} {incr row_index} {
+        for {set column 0} {$column < $spare_columns - 1} {incr column} {
+            set x [expr {$origin_x + ($column + 0.5) * $pitch_x}]
+            set y [expr {$origin_y + ($row_index + 0.5) * $pitch_y}]
+            if {$x >= $centre_west && $x + $group_width <= $centre_east && $y >= $centre_bottom} {
+                lappend points [list [expr {30 + $column}] $row_index [expr {round($x)}] [expr {round($y)}]]
+            }
+        }
+    }
+}
+
+foreach point $points {
+    lassign $point column row_index x y
+    # A point deep inside the macro rows has no logic round it to serve
+    set nearby [nearby_keepouts $x $y]
+    lassign [nearest_place $x $y] place distance
+    if {$place eq ""} {
+        puts "spares: no row within $spare_search_um um of grid point $column,$row_index"
+        continue
+    }
+    lassign $place left row
+    lassign $row bottom row_left row_right orient
+    set group [format "spare_%02d_%d" $column $row_index]
+
+    # Tie cell first, then the group's cells side by side
+    set tie_net [odb::dbNet_create $block ${group}_zero]
+    set tie [odb::dbInst_create $block $tie_master ${group}_tie]
+    $tie setOrient $orient
+    $tie setLocation $left $bottom
+    $tie setPlacementStatus FIRM
+    [$tie findITerm L] connect $tie_net
+    set cursor [expr {$left + [$tie_master getWidth]}]
+    set names [list [$tie getName]]
+
+    foreach {label master} $masters {
+        set inst [odb::dbInst_create $block $master ${group}_$label]
+        $inst setOrient $orient
+        $inst setLocation $cursor $bottom
+        $inst setPlacementStatus FIRM
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isInputSignal]} {
+                $iterm connect $tie_net
+            }
+        }
+        set cursor [expr {$cursor + [$master getWidth]}]
+        lappend names [$inst getName]
+    }
+
+    # Every spare is fixed in place, so that legalization keeps the group
+    # whole. The flop is not dont_touch, since that stops the tree builder.
+    foreach name $names {
+        if {![string match *_dff* $name]} {
+            [$block findInst $name] setDoNotTouch 1
+        }
+    }
+    $tie_net setDoNotTouch 1
+
+    lappend centres [list [expr {$left + $group_width / 2}] [expr {$bottom + $row_height / 2}]]
+    lappend keepouts [list $left $bottom [expr {$left + $group_width}] [expr {$bottom + $row_height}]]
+    set cell_count [expr {$cell_count + [llength $names]}]
+    set moved [expr {double($distance) / [$block getDbUnitsPerMicron]}]
+    set largest_move [expr {max($largest_move, $moved)}]
+    puts $report [format "%s %.3f %.3f %.2f %d" $group [dbu_um $left] [dbu_um $bottom] $moved [llength $names]]
+}
+
+# ============================================================================
+# Channel groups
+# ============================================================================
+
+# A variant may put smaller groups in the pin channels of the macro row, where
+# the grid's groups cannot go. Each sits against the channel's far side from
+# the pins, clear of both halos, at the middle of its share of the height.
+if {[info exists spare_channel_group]} {
+    set channel_masters {}
+    set channel_width [$tie_master getWidth]
+    foreach {label master_name} $spare_channel_group {
+        set master [$db findMaster $master_name]
+        if {$master eq "NULL"} {
+            fail "no master $master_name"
+        }
+        lappend channel_masters $label $master
+        set channel_width [expr {$channel_width + [$master getWidth]}]
+    }
+
+    # Hard keep-outs alone: the macros, their halos, and fixed cells, which
+    # include the taps and the groups placed so far
+    set hard {}
+    foreach blockage [$block getBlockages] {
+        if {![$blockage isSoft]} {
+            set box [$blockage getBBox]
+            lappend hard [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+    }
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] in {FIRM LOCKED COVER}} {
+            set box [$inst getBBox]
+            lappend hard [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+    }
+
+    proc channel_fits {x y width} {
+        global hard row_height
+        foreach box $hard {
+            lassign $box left bottom right top
+            if {$x < $right && $x + $width > $left && $y < $top && $y + $row_height > $bottom} {
+                return 0
+            }
+        }
+        return 1
+    }
+
+    set channel_index 20
+    foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [$block getInsts]] {
+        if {[[$inst getMaster] getName] ni $spare_channel_masters} {
             continue
         }
-        lassign $place left row
-        lassign $row bottom row_left row_right orient
-        set group [format "spare_%02d_%d" $column $row_index]
-
-        # Tie cell first, then the group's cells side by side
-        set tie_net [odb::dbNet_create $block ${group}_zero]
-        set tie [odb::dbInst_create $block $tie_master ${group}_tie]
-        $tie setOrient $orient
-        $tie setLocation $left $bottom
-        $tie setPlacementStatus FIRM
-        [$tie findITerm L] connect $tie_net
-        set cursor [expr {$left + [$tie_master getWidth]}]
-        set names [list [$tie getName]]
-
-        foreach {label master} $masters {
-            set inst [odb::dbInst_create $block $master ${group}_$label]
-            $inst setOrient $orient
-            $inst setLocation $cursor $bottom
-            $inst setPlacementStatus FIRM
-            foreach iterm [$inst getITerms] {
-                if {[$iterm isInputSignal]} {
-                    $iterm connect $tie_net
+        set box [$inst getBBox]
+        set channel [um $pin_channel]
+        if {[$inst getOrient] eq "MY"} {
+            set far [expr {[$box xMax] + $channel}]
+            set step [expr {-$site_width}]
+            set limit [$box xMax]
+        } else {
+            set far [expr {[$box xMin] - $channel}]
+            set step $site_width
+            set limit [$box xMin]
+        }
+        set height [expr {[$box yMax] - [$box yMin]}]
+        set shares [expr {max(1, int(round(double($height) / [um $spare_channel_pitch])))}]
+        for {set share 0} {$share < $shares} {incr share} {
+            set target [expr {round([$box yMin] + ($share + 0.5) * $height / $shares)}]
+            set place {}
+            foreach entry [lsort -integer -index 0 [lmap row $rows {list [expr {abs([lindex $row 0] - $target)}] $row}]] {
+                lassign [lindex $entry 1] row_y row_left row_right orient
+                if {$row_y < [$box yMin] || $row_y + $row_height > [$box yMax]} {
+                    continue
+                }
+                # From the far side towards the pins, on the site grid
+                set x [expr {$step < 0 ? $far - $channel_width : $far}]
+                set x [expr {$row_left + (($x - $row_left) / $site_width) * $site_width}]
+                while {($step < 0 && $x >= $limit) || ($step > 0 && $x + $channel_width <= $limit)} {
+                    if {$x >= $row_left && $x + $channel_width <= $row_right && [channel_fits $x $row_y $channel_width]} {
+                        set place [list $x $row_y $orient]
+                        break
+                    }
+                    set x [expr {$x + $step}]
+                }
+                if {$place ne ""} {
+                    break
                 }
             }
-            set cursor [expr {$cursor + [$master getWidth]}]
-            lappend names [$inst getName]
-        }
+            if {$place eq ""} {
+                fail "no place for a channel group beside [$inst getName]"
+            }
+            lassign $place left bottom orient
+            set group [format "spare_%02d_%d" $channel_index $share]
 
-        # Every spare is fixed in place, so that legalization keeps the group
-        # whole. The flop is not dont_touch, since that stops the tree builder.
-        foreach name $names {
-            if {![string match *_dff* $name]} {
+            set tie_net [odb::dbNet_create $block ${group}_zero]
+            set tie [odb::dbInst_create $block $tie_master ${group}_tie]
+            $tie setOrient $orient
+            $tie setLocation $left $bottom
+            $tie setPlacementStatus FIRM
+            [$tie findITerm L] connect $tie_net
+            set cursor [expr {$left + [$tie_master getWidth]}]
+            set names [list [$tie getName]]
+            foreach {label master} $channel_masters {
+                set cell [odb::dbInst_create $block $master ${group}_$label]
+                $cell setOrient $orient
+                $cell setLocation $cursor $bottom
+                $cell setPlacementStatus FIRM
+                foreach iterm [$cell getITerms] {
+                    if {[$iterm isInputSignal]} {
+                        $iterm connect $tie_net
+                    }
+                }
+                set cursor [expr {$cursor + [$master getWidth]}]
+                lappend names [$cell getName]
+            }
+            foreach name $names {
                 [$block findInst $name] setDoNotTouch 1
             }
-        }
-        $tie_net setDoNotTouch 1
+            $tie_net setDoNotTouch 1
 
-        lappend centres [list [expr {$left + $group_width / 2}] [expr {$bottom + $row_height / 2}]]
-        lappend keepouts [list $left $bottom [expr {$left + $group_width}] [expr {$bottom + $row_height}]]
-        set cell_count [expr {$cell_count + [llength $names]}]
-        set moved [expr {double($distance) / [$block getDbUnitsPerMicron]}]
-        set largest_move [expr {max($largest_move, $moved)}]
-        puts $report [format "%s %.3f %.3f %.2f %d" $group [dbu_um $left] [dbu_um $bottom] $moved [llength $names]]
+            lappend centres [list [expr {$left + $channel_width / 2}] [expr {$bottom + $row_height / 2}]]
+            set box_new [list $left $bottom [expr {$left + $channel_width}] [expr {$bottom + $row_height}]]
+            lappend keepouts $box_new
+            lappend hard $box_new
+            set cell_count [expr {$cell_count + [llength $names]}]
+            puts $report [format "%s %.3f %.3f %.2f %d" $group [dbu_um $left] [dbu_um $bottom] \
+                [dbu_um [expr {abs($bottom + $row_height / 2 - $target)}]] [llength $names]]
+        }
+        incr channel_index
     }
 }
 close $report
@@ -209,10 +374,9 @@ close $report
 # ============================================================================
 
 # Manhattan distance from each logic cell to the nearest group, taps and
-# end caps aside. The cells
-# beside a macro, within its halo and pin channel (hold buffers and the
-# banks' clock gates), are counted apart, since no group fits between the
-# north macros.
+# end caps aside. Without channel groups the cells beside a macro, within
+# its halo and pin channel (hold buffers and the banks' clock gates), are
+# counted apart, since no grid group fits between the north macros.
 set beside [um [expr {$macro_halo + $pin_channel}]]
 set channels {}
 foreach inst [$block getInsts] {
@@ -254,7 +418,7 @@ foreach inst [$block getInsts] {
             set nearest $distance
         }
     }
-    if {[in_channel $x $y]} {
+    if {[in_channel $x $y] && ![info exists spare_channel_group]} {
         if {$nearest > $farthest_channel} {
             set farthest_channel $nearest
             set farthest_channel_cell [$inst getName]
@@ -265,8 +429,10 @@ foreach inst [$block getInsts] {
     }
 }
 set farthest_um [dbu_um $farthest]
-puts [format "spares: farthest cell in a pin channel %.2f um from a group (%s)" \
-    [dbu_um $farthest_channel] $farthest_channel_cell]
+if {![info exists spare_channel_group]} {
+    puts [format "spares: farthest cell in a pin channel %.2f um from a group (%s)" \
+        [dbu_um $farthest_channel] $farthest_channel_cell]
+}
 
 puts [format "spares: %d groups, %d cells, largest move %.2f um, farthest cell %.2f um from a group (%s)" \
     [llength $centres] $cell_count $largest_move $farthest_um $farthest_cell]
