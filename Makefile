@@ -141,6 +141,7 @@ include flow/survey.mk
 include flow/grade.mk
 include flow/grade_spare.mk
 include flow/grade_eco1.mk
+include flow/compact.mk
 include flow/reset_tick.mk
 
 PLACED_DEF := $(BUILD)/place/$(TOP).def
@@ -248,11 +249,11 @@ FOUR_STATE_ARGS ?=
 four-state:
 	tools/four_state.sh $(FOUR_STATE_ARGS)
 
-# The same on the final netlists of 1.1 and 2.1, each with its own bench,
+# The same on the final netlists of 1.1, 2.1 and 3.0, each with its own bench,
 # cases and clk period
 .PHONY: four-state-gates
-four-state-gates: $(ECO1_DESIGN) $(GE1_DESIGN)
-	tools/four_state_gates.sh --release $(BUILD)/eco1 --release $(BUILD)/grade_1ghz_eco1
+four-state-gates: $(ECO1_DESIGN) $(GE1_DESIGN) $(COMPACT_DESIGN)
+	tools/four_state_gates.sh --release $(BUILD)/eco1 --release $(BUILD)/grade_1ghz_eco1 --release $(BUILD)/compact
 
 # Power-up reset lengths and order in two states from random start states,
 # on the bench of design.json or another: make reset-rule RESET_RULE_BENCH=FILE
@@ -264,7 +265,7 @@ reset-rule:
 
 # The planted faults of every release's sign-off, against the cases and RTL
 # copies that make builds
-fault-patches: $(ECO1_DESIGN) $(GRADE_DESIGN) $(GE1_DESIGN)
+fault-patches: $(ECO1_DESIGN) $(GRADE_DESIGN) $(GE1_DESIGN) $(COMPACT_DESIGN)
 	scripts/fault_patches.sh --check
 
 checks-selftest: $(KIT_OUT)
@@ -280,10 +281,11 @@ model:
 # the flow through global placement with its own checks, early sign-off and
 # equivalence, the 1 GHz grade's function checks, placement, floorplan check
 # and early sign-off, the function checks of 2.1's patched RTL and tests, the
-# reset tick of every release's RTL, the bench in four states and the planted
-# faults' patches
+# compact outline's flow through placement with its floorplan check and early
+# sign-off, the reset tick of every release's RTL, the bench in four states
+# and the planted faults' patches
 ci: function eco1-function cases-check case-mutants checks-selftest xcheck-rtl ci-flow grade-ci ge1-function \
-	reset-tick-rtl four-state fault-patches
+	compact-ci reset-tick-rtl four-state fault-patches
 
 clean:
 	rm -rf $(BUILD)/kit $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/scan_swap $(BUILD)/pdn \

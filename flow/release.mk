@@ -8,10 +8,7 @@
 # Releases
 # ============================================================================
 
-RELEASES := 1.0 1.1 2.0 2.1
-
-# Release 3.0 joins once flow/compact.mk is included and has compact-checks
-# RELEASES += 3.0
+RELEASES := 1.0 1.1 2.0 2.1 3.0
 
 # Sign-off configuration, output folder under build/signoff, targets that
 # build the release, its own checks, and what those checks take as made
@@ -49,9 +46,9 @@ RELEASE_MADE_3.0   := compact-final
 CROSS_CHECKS                 := reset-tick reset-tick-bad four-state-gates reset-rule
 CROSS_NEEDS_reset-tick       := $(RESET_TICK_RELEASES)
 CROSS_NEEDS_reset-tick-bad   := 2.0
-CROSS_NEEDS_four-state-gates := 1.1 2.1
+CROSS_NEEDS_four-state-gates := 1.1 2.1 3.0
 CROSS_NEEDS_reset-rule       :=
-CROSS_MADE_four-state-gates  := $(ECO1_DESIGN) $(GE1_DESIGN)
+CROSS_MADE_four-state-gates  := $(ECO1_DESIGN) $(GE1_DESIGN) $(COMPACT_DESIGN)
 
 # ============================================================================
 # Concurrency

@@ -4,7 +4,7 @@
 
 .PHONY: reset-tick reset-tick-rtl reset-tick-bad
 
-RESET_TICK_RELEASES ?= 1.0 1.1 2.0 2.1
+RESET_TICK_RELEASES ?= 1.0 1.1 2.0 2.1 3.0
 RESET_TICK_WORK     ?= $(BUILD)/checks/reset_tick
 
 # ============================================================================
@@ -17,11 +17,13 @@ RESET_TICK_DESIGN_1.0 ?= design.json
 RESET_TICK_DESIGN_1.1 ?= $(BUILD)/eco1/design.json
 RESET_TICK_DESIGN_2.0 ?= $(BUILD)/grade_1ghz/design.json
 RESET_TICK_DESIGN_2.1 ?= $(BUILD)/grade_1ghz_eco1/design.json
+RESET_TICK_DESIGN_3.0 ?= $(BUILD)/compact/design.json
 
 RESET_TICK_NETS_1.0   ?= $(BUILD)/synth/$(TOP).v $(BUILD)/final/$(TOP).v
 RESET_TICK_NETS_1.1   ?= $(BUILD)/eco1/synth/$(TOP).v $(BUILD)/eco1/final/$(TOP).v
 RESET_TICK_NETS_2.0   ?= $(BUILD)/grade_1ghz/synth/$(TOP).v $(BUILD)/grade_1ghz/final/$(TOP).v
 RESET_TICK_NETS_2.1   ?= $(BUILD)/grade_1ghz_eco1/synth/$(TOP).v $(BUILD)/grade_1ghz_eco1/final/$(TOP).v
+RESET_TICK_NETS_3.0   ?= $(BUILD)/compact/synth/$(TOP).v $(BUILD)/compact/final/$(TOP).v
 
 # ============================================================================
 # Every release, RTL, synthesized and final netlists
@@ -37,7 +39,7 @@ reset-tick:
 	exit $$status
 
 # The RTL of every release alone, for continuous integration
-reset-tick-rtl: $(ECO1_DESIGN) $(GRADE_DESIGN) $(GE1_DESIGN)
+reset-tick-rtl: $(ECO1_DESIGN) $(GRADE_DESIGN) $(GE1_DESIGN) $(COMPACT_DESIGN)
 	@status=0; \
 	$(foreach release,$(RESET_TICK_RELEASES), \
 	$(PYTHON) scripts/reset_tick.py --release $(release) --rtl --design $(RESET_TICK_DESIGN_$(release)) \

@@ -3,7 +3,7 @@
 # fault_patches.sh  planted bench faults of every release
 # ----------------------------------------------------------------------------
 
-# The cases and RTL of 1.1, 2.0 and 2.1 are the copies that make builds under
+# The cases and RTL of 1.1, 2.0, 2.1 and 3.0 are the copies that make builds under
 # build/, so those copies must exist before the patches are written or checked.
 
 set -e
@@ -123,13 +123,14 @@ release vouzela_fw           tests/cases                          rtl
 release vouzela_fw_eco1      tests/cases                          build/eco1/src/rtl
 release vouzela_fw_1ghz      tests/cases                          build/grade_1ghz/src/rtl
 release vouzela_fw_1ghz_eco1 build/grade_1ghz_eco1/src/tests/cases build/grade_1ghz_eco1/src/rtl
+release vouzela_fw_compact   tests/cases                          build/compact/src/rtl
 
 # ============================================================================
 # Write or compare
 # ============================================================================
 
 if [ $check = 1 ]; then
-    for config in vouzela_fw vouzela_fw_eco1 vouzela_fw_1ghz vouzela_fw_1ghz_eco1; do
+    for config in vouzela_fw vouzela_fw_eco1 vouzela_fw_1ghz vouzela_fw_1ghz_eco1 vouzela_fw_compact; do
         for patch in "$scratch/$config"/*.patch; do
             name=$(basename "$patch")
             cmp -s "$patch" "$out/$config/$name" || fail "tests/cases/faults/$config/$name is not current"
@@ -137,7 +138,7 @@ if [ $check = 1 ]; then
     done
     echo "CHECK fault_patches PASS"
 else
-    for config in vouzela_fw vouzela_fw_eco1 vouzela_fw_1ghz vouzela_fw_1ghz_eco1; do
+    for config in vouzela_fw vouzela_fw_eco1 vouzela_fw_1ghz vouzela_fw_1ghz_eco1 vouzela_fw_compact; do
         mkdir -p "$out/$config"
         cp "$scratch/$config"/*.patch "$out/$config/"
     done
