@@ -96,9 +96,21 @@ class Layout:
         self.macros = read_table(folder, "macros.csv")
         blockages = read_table(folder, "blockages.csv")
         self.hard = [box(row) for row in blockages if row["kind"] == "hard"]
-        self.soft = [box(row) for row in blockages if row["kind"] == "soft"]
+        # A soft blockage on a macro's flank, as tall as the macro, is its pin
+        # channel; any other soft blockage is a corridor kept free of logic
+        flanks = set()
+        for macro in self.macro_boxes():
+            flanks.add((round(macro[1], 3), round(macro[3], 3), round(macro[0], 3)))
+            flanks.add((round(macro[1], 3), round(macro[3], 3), round(macro[2], 3)))
+        self.soft, self.corridors = [], []
+        for row in blockages:
+            if row["kind"] == "soft":
+                found = box(row)
+                edges = {(round(found[1], 3), round(found[3], 3), round(found[0], 3)),
+                         (round(found[1], 3), round(found[3], 3), round(found[2], 3))}
+                (self.soft if edges & flanks else self.corridors).append(found)
         if len(self.hard) != len(self.macros) or len(self.soft) != len(self.macros):
-            fail("%d hard and %d soft blockages for %d macros" % (len(self.hard), len(self.soft), len(self.macros)))
+            fail("%d hard blockages and %d pin channels for %d macros" % (len(self.hard), len(self.soft), len(self.macros)))
         for index, first in enumerate(self.soft):
             for second in self.soft[index + 1:]:
                 if overlap(first, second) > 0:
