@@ -31,6 +31,16 @@ specification and the bench alone, who looked for ways that a run could pass
 without checking and planted each case in a scratch copy. Findings TB-1 to
 TB-5 are that review's. TB-4 is open.
 
+The compact floorplan of release 3.0 (specification, section Compact
+Outline) was reviewed before any layout by one reader with the requirements,
+the specification, the plan and the survey of the routed 1.1 database alone,
+who worked the pins against the edge, the macros and channels against the
+height, the tracks for the bank buses at cuts through the centre's ends and
+the inner state columns, the hold buffers at the macro pins, the drop at the
+new strap count, the spare reach and the scan chains, and stopped with four
+serious findings. Findings C-1 to C-4 are the serious ones, C-5 to C-9 the
+minor ones.
+
 1 Findings
 ==========
 
@@ -235,3 +245,49 @@ The table lists each finding with its severity.
      - low
      - Lengths below 4 need ``+below_minimum``, which only the power-up reset study passes.
      - a run of ``mixed`` with ``+core_reset_cycles=3`` stops at load (Vouzela-FW Runs, section 31)
+   * - C-1
+     - The core M6 pattern counts from the south edge, so on 3.0's core its last VDD stripe lies 8.4 um inside the north edge and the north strap ends carry VDD alone that far, the fault that cost 11 mV in R15. A linear estimate from R15 and R17/R19 puts the state bank's VDD drop at about 23.5 mV against the 21 mV limit, and the plan's 17.5 mV left it out.
+     - high
+     - The grid adds a VDD stripe 0.513 um inside the north core edge, with the extra VSS stripe 0.639 um below it, whenever the pattern ends more than 1.5 um short of that edge (not in 1.0, 0.84 um). The drop forecast is redone with the feed region at both edges, and the slow-corner bound of the specification is stated to hold only up to 17.0 mV.
+     - floorplan check: each rail's outermost M6 stripe within 1.5 um of each core edge; sign-off's drop on the routed layout
+   * - C-2
+     - The bank buses cross the inner state columns through a corridor 16.8 um tall above the band (1.1: 30.6 um). 1.1's 1,656 crossings above 30 um at the east inner column meet about 1,665 tracks of router capacity in 3.0 (99%, against 70%), and M6 under the column is over 100%. The plan forecast overflow in the centre only.
+     - high
+     - The plan derives the crossing at the inner columns, names it as the likeliest overflow, and judges the first global route there: each inner-column cut within 90% of adjusted capacity on M2, M4 and M6, and no overflow. A fallback floorplan, with the state columns standing on the band top, is named in advance.
+     - ``scripts/guide_cuts.py`` on the first global route (1.0's route reads 86% at worst, and it fails at a 50% bound); run record of the floorplan trial
+   * - C-3
+     - The band table placed 7,060 of the 7,960 um2 of cells. 1.1 has 905 um2 under and beside the state columns (the table allotted 150) and 583 um2 in the corners and gaps that vanish, and the stream band's placeable area included the slices' soft channels (3,991 um2 without them, so 39% and not 35%).
+     - med.
+     - The table assigns every 1.1 cell to the band of 3.0 that takes its place, without the soft channels: centre 58 to 62%, stream band 39%. Global placement aims at 0.60.
+     - density by band of the first placement against the table (survey of the compact layout), in the trial's run record
+   * - C-4
+     - The x1 bound held only for endpoints with 150 ps or more (780 endpoints below that in 1.1), the stage's 32 um to a group's centre allows a 34.9 um x1 detour (145 ps, not 137), channel cells were not checked after the tree and the repairs, which add them, and the stage allowed 1,000 spares against 2% of 1.1's cells (971).
+     - med.
+     - The reach is given as a function of slack from the study's worst case, nine more groups stand in the centre where the tight endpoints lie (x1 reach 17.2 um, 101 ps there), the limit is 971 cells, the bound counts the x1 cells' place in the group, and the final layout is checked for every cell. A fix on an endpoint under about 100 ps must be made off its path, and the plan says so.
+     - spare stage log (groups, cells, farthest cell); ``scripts/spare_reach.py`` on the final layout, which fails on 2.1's (66 cells beyond 32 um)
+   * - C-5
+     - The plan said the bank buses get shorter by a tenth. For logic between K1 and K2 the key banks' pin edges lie 479 um away in sum, 3.8% more than in 1.1, and only the policy banks' shorten (-25%).
+     - low
+     - The argument is corrected, with K2 26 um farther from the die centre on the bank of the worst key read (+201 ps).
+     - bus groups of the compact layout's survey
+   * - C-6
+     - 434 rows and 682 sites give a die of 296.784 x 119.34 um (35,418 um2, ratio 2.487), larger and 0.27 um taller than the planned 433 x 683.
+     - low
+     - The outline is 434 rows and 682 sites, since height is the scarce dimension.
+     - floorplan check: ratio and utilization
+   * - C-7
+     - The cut of the M6 band to 21.6 um was justified by a 19.5% share, but the counting rule gives 18.9% with 25.9 um, and the effect on the slices' drop was not given.
+     - low
+     - The shares are given by the rule (18.3% with the north stripes), and the stripes removed lie above the slices, the smallest part of 1.1's drop.
+     - strap shares of the grid; sign-off's drop
+   * - C-8
+     - The spare count was given as about 860 and about 770.
+     - low
+     - One count from the groups: 920 cells.
+     - spare stage log
+   * - C-9
+     - The pin span subtracts two pin channels at the core edges, where none lies.
+     - low
+     - The derivation states the flow's rule as it is (the core edge less 5.4 um at each end), which gives the same 0.432 um pitch.
+     - floorplan check: south pin pitch
+

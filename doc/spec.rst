@@ -1207,3 +1207,338 @@ in the grade and RVT in the base account for 26.8 ps of that. With sign-off's
 parasitics, 66 endpoints of the base lie within 100 ps of failing at SS,
 against 6 in the grade (Vouzela-FW Runs, section 30). The repair's result
 depends on where it starts, so the 18 ps are not a fixed cost of the spares.
+
+18 Compact Outline
+==================
+
+Release 3.0 is the release 1.1 function at 850 MHz in a 2.5:1 outline of at
+most 80% of 1.0's die area, 35,422 um2, with spare cells as in release 2.1.
+It is laid out again from synthesis of the 1.1 RTL. The ports and their
+order along each edge are 1.1's, and the pin places, the outline and the
+grid are its own. Every other target of 1.0 holds.
+
+18.1 Where 1.1's Area Goes
+--------------------------
+
+The routed 1.1 database was surveyed by region, layer and bus
+(``make area-survey``, Vouzela-FW Runs, section 35). The table below gives
+the core's use. Its 43,276 um2 hold 7,811 um2 of cells and taps.
+
+=============================== ============ ========
+Use                             Area (um2)   Share
+=============================== ============ ========
+macros                          12,091       27.9%
+hard halos                      2,335        5.4%
+pin channels, empty             3,188        7.4%
+standard cells and taps         7,811        18.0%
+free placeable area             17,851       41.3%
+=============================== ============ ========
+
+The cells sit between the state register files, at 43% of the placeable
+area there, and in the stream band, at 24 to 30%. The corners under the
+outer key and policy banks hold 3.9% (west) and 17.6% (east) and the gaps
+of the macro row 3.8 to 6.1%. M4 and M6 are the busiest layers, at 58 to 75%
+and 67 to 81% of their tracks in the centre, while M5 and M7 stay under 18%.
+1.0's global route ended with 14 overflowed gcell edges on M2 to M4, all in
+the centre. The key and policy bank nets are the long ones (156 and 138 um
+on average, more than half on M6), since they run from the outer banks to
+logic at about x = 113 to 140 um. The tightest paths are local to the centre
+and do not cross the macro row: the flow-state loop (+62 ps at SS on the
+final stage's parasitics), the state bank inputs (+63 ps), the crossbar to
+the hash and key compare (+76 ps) and the capture to the parse window
+(+98 ps). The key bank reads keep 201 ps and the policy bank reads 383 ps.
+
+The free space is therefore the corners and the gaps of the macro row, where
+the bank buses only pass over, and not the centre or the stream band.
+
+18.2 Outline
+------------
+
+A 2.5:1 die of 35,422 um2 is 297.6 x 119.0 um. With the 1.08 um margin and the
+core snapped to whole rows (0.27 um) and sites (0.432 um), the largest outline
+within the limit and within 1% of the ratio has 434 rows and 682 sites: a core
+of 294.624 x 117.18 um and a die of 296.784 x 119.34 um, 35,418 um2 at a ratio
+of 2.487. Height is the scarce dimension, so this outline is preferred to
+433 rows and 683 sites (35,390 um2, 0.27 um lower). The cells and taps of 1.1
+(7,811 um2) with about 920 spare cells (90 um2, section 18.8) and the macros
+take 57.9% of the core, against 46% in 1.0.
+
+18.3 Macro Placement
+--------------------
+
+The key banks are 84 um tall and the stream band needs 20 um for the
+delay-line slices and their halos, so of the core's 117.2 um only 13 um
+remain between the band and the banks. Two placements were weighed.
+
+- 1.0's macro row in the new width keeps K0 P0 K1 P1 and the state columns
+  side by side from each edge. It takes 116 um from each side and 24 um for
+  the displacement macro, so the centre between the state columns narrows
+  from 98 to 63 um. At about 86 um of height that centre holds about
+  4,500 um2 of placeable area for the 3,980 um2 of cells that 1.0 has there,
+  88%, and the busiest M4 and M6 tracks would lose a third of their width.
+- Stacking each side's two policy banks in one column, P0 above P1 and P3
+  above P2, 2.16 um apart as the state register files are, takes 94 um from
+  each side. The centre is then 106.9 um wide, against 98.4 um in 1.0, and
+  the area lost is that of the corners and gaps that 1.0 left nearly empty.
+
+The second is the floorplan of 3.0. From the west core edge the columns are
+K0, K1, P0 over P1, S0 over S1 and S2 over S3, facing east, and from the east
+edge K3, K2, P3 over P2, S6 over S7 and S4 over S5, facing west, each hanging
+from the core top with a 5.4 um pin channel in front of its pin edge. The
+displacement macro hangs from the core top beside the west state columns,
+facing east (it stood at the centre in the first trial, section 18.10). Every
+macro has its pins on M4 along one edge, read data at the bottom and the
+enables and clock at the top, so each pin edge faces the back of the next
+column or the centre, as in 1.0. The table gives the places in die
+coordinates as placed, after the snap to the M5 tracks.
+
+============ =================== ============== ==============================
+Column       x (um)              Bottom (um)    Pin channel (um)
+============ =================== ============== ==============================
+K0           1.12 to 17.84       34.22          17.84 to 23.24
+K1           23.10 to 39.82      34.22          39.82 to 45.22
+P0, P1       45.14 to 61.86      76.22, 32.06   61.86 to 67.26
+S0, S1       67.61 to 75.97      84.62, 48.86   75.97 to 81.37
+S2, S3       81.00 to 89.36      84.62, 48.86   89.36 to 94.76
+D            94.82 to 111.54     76.22          111.54 to 116.94
+S4, S5       207.16 to 215.52    84.62, 48.86   201.76 to 207.16
+S6, S7       220.98 to 229.34    84.62, 48.86   215.58 to 220.98
+P3, P2       234.81 to 251.53    76.22, 32.06   229.41 to 234.81
+K2           256.84 to 273.56    34.22          251.44 to 256.84
+K3           278.87 to 295.59    34.22          273.47 to 278.87
+============ =================== ============== ==============================
+
+The bank buses run over the macro row on M6, since the macros block M1 to M4.
+For logic between K1 and K2, the four key banks' pin edges lie 478 um away in
+sum, against 462 um in 1.1 (+3.6%), and the policy banks' 345 um against
+461 um (-25%). K2's pin edge lies 26 um farther from the die centre than in
+1.1, on the bank of 1.1's worst key read (+201 ps), which keeps enough slack.
+
+18.4 Bands
+----------
+
+The table gives each band's placeable area, without the soft pin channels,
+and the cells expected in it. 1.1's cells are assigned to the band of 3.0
+that takes their place: those of the corners and gaps of the macro row
+(583 um2) and most of those under and beside the state columns (905 um2)
+move to the centre, since the corridor under the state columns is smaller.
+
+================================= =========== ============= ==========
+Band                              Placeable   Cells         Density
+                                  (um2)       (um2)
+================================= =========== ============= ==========
+stream band, below the slice      3,990       1,560         39%
+halos (y up to 20.0 um)
+above the slices, 20.0 to         3,230       790 to 1,100  25 to 34%
+31.0 um
+centre between the inner state    8,260       4,800 to      58 to 62%
+columns (95.0 to 201.8 um),                   5,100
+less the displacement macro
+corridor under the state          920         up to 370     up to 40%
+columns (31.0 to 47.8 um)
+pin channels                      3,000       300           10%
+================================= =========== ============= ==========
+
+The centre then holds about 40% more cells per area than in 1.0. Global
+placement aimed at 0.60 in the first trial, just above the centre's expected
+share, and at 0.50 from the second on (1.0: 0.45), which spreads the cells
+into the band above the slices and under the outer banks (section 18.10).
+
+The bank buses of each side cross the inner state column of their side to
+reach the centre, either over it on M6 or under it, between the band and
+the column's foot. That corridor is 16.8 um tall above y = 31 um, against
+30.6 um in 1.0. At the east inner column 1.0's global route carried 1,258
+horizontal guides across the stretch from 30 to 62.6 um (M2 467, M4 472, M6
+319) and 467 over the column on M6 (section 35 of the run records, by
+``scripts/guide_cuts.py``). In 3.0 the corridor offers about 885 tracks
+after the router's reserve and the column's M6 about 870, 1,755 in all, so
+the same demand would fill 98% of the cut, against about 70% in 1.0. The
+east-side logic that made part of 1.0's demand (the east corner and the
+gaps, 360 um2) moves to the centre in 3.0, so the demand should fall, but the
+cut is the likeliest place of overflow. The first global route is judged
+there too: each inner-column cut must stay within 90% of its adjusted
+capacity on M2, M4 and M6, and the route must end with no overflow. Should
+it fail there, the fallback floorplan stands the state columns on the band
+top instead of hanging them from the core top, so that the corridor opens
+above them to 27.8 um beside the key banks' write-data pins. The trials of
+section 18.10 cleared the corridor without it: soft blockages keep global
+placement out of the rows under each state column, down to the foot of the
+policy stack (31.0 um), so that the corridor's M2 and M4 carry the buses and
+not the local wiring of cells placed there.
+
+Global routing is expected to end with no more than 60 overflowed edges on
+M2 to M4, in the centre and at the inner-column cuts. Setup at SS is
+expected at +40 to +80 ps on the flow's own parasitics: the worst classes
+are local to the centre, whose size stays, and the bank reads have 200 ps or
+more. Hold is expected as 1.1's, +5 ps or more.
+
+18.5 Pins
+---------
+
+The 625 stream pins need 299.5 um at 1.0's 0.48 um pitch, and the core edge
+is 294.6 um long. The flow keeps 1.0's rule, which spans the pins over the
+core edge less 5.4 um at each end, 283.8 um here. The pitch is therefore the
+largest multiple of the 0.048 um M5 track that fits, 0.432 um (nine tracks),
+and the stream pins span 269.6 um, centred on the die, every pin on an M5
+track. The lane order and the control group between lanes 15 and 16 are
+1.0's. At the top level the row is up to 15 um shorter at each end than
+1.0's, which the switch core's wiring takes up in about 31 horizontal
+tracks. The 123 north pins keep 0.48 um and span 58.6 um at the centre of the
+north edge, above the displacement macro, as in 1.0. Each delay-line slice
+stays centred under the M7 pair nearest the centre of its lanes' pins.
+
+18.6 Power Grid
+---------------
+
+The M7 pairs stay 12 um apart from the west die edge, where the top-level grid
+meets them: 25 pairs end in supply pins on both edges (1.0: 28), with 24 inner
+pairs between them, and M7 takes 23.8% of its tracks by the counting rule of
+section 14.1. The other layers keep 1.0's widths and pitches. The core M6
+pattern counts from the south edge, so on a core of 117.18 um its last VDD
+stripe would lie 8.2 um inside the north edge, and the north strap ends would
+carry the VDD current that far alone, the fault of section 14.3 on the other
+rail. The grid therefore adds a VDD stripe 0.513 um inside the north edge,
+with the extra VSS stripe 0.639 um below it, whenever the pattern ends more
+than 1.5 um short of that edge, which it does not in 1.0 (0.84 um). The M6
+band over the delay-line slices is cut from 25.9 to 21.6 um, which still
+covers the slices (they end 19 um above the die edge). By the counting rule
+M6 then takes 18.3% of its tracks (17.8% without the north stripes), and
+would take 18.9% with the 25.9 um band. The stripes removed lie above the
+slices, which had the smallest share of the drop in 1.1 (12.5 and 11.3 mV
+against 16.9 mV). From the fourth trial on the band's stripes stand 4.32 um
+apart, twice 1.0's pitch, since at 2.16 um they took 43% of the band's M6
+tracks, where the traffic along the band passes the middle slice (section
+18.10). M6 then takes 15.4% of its tracks. Halving the band doubles its M6
+share of the slices' drop, about 3 mV in 1.1's study, which leaves the
+slices below the state register files.
+
+The even part of the drop of section 14.2, ``I R H / (8 W)``, depends only on
+the ratio, so it stays at about 15.5 mV for the same current. With the edge
+stripes at both edges as in 1.0, the slices and the state register files keep
+their places against the north and south edges, so the largest change is
+the feed region, where each of 25 pairs carries 12% more current than each of
+28 did: about 0.6 mV at the worst point. The drop is expected at about
+17.5 mV (2.5%) at TT, against 16.9 mV in 1.1 and the 21 mV limit. The bound of
+section 14.4 for the slow corner then gives 17.5 x 1.11 = 19.4 mV, 0.5 mV
+above 3% of 0.63 V, so it holds only if the measured drop is 17.0 mV or less.
+
+18.7 Clock Tree
+---------------
+
+``clk`` enters at the centre of the north edge. The farthest sink is about
+148 um east or west and 118 um south, 266 um by Manhattan distance against
+297 um in 1.0, so the tree of section 15 keeps its structure and its port
+register skew bound (40 ps of the mean).
+
+18.8 Spare Cells
+----------------
+
+The spare groups of section 17.1 are placed on a grid of 10 x 5 points
+30.24 um by 27.0 um apart, centred on the core, as in 2.1. Points that fall
+on the macro row move to the nearest place within 20 um where a group fits,
+or are dropped: 16 of the 50, in the columns under the banks, which leaves
+34 groups. One more group stands in the middle of each grid cell between the
+inner state columns and above the slices, where the tightest endpoints lie
+(the flow-state loop and the crossbar): 9 points, one of which falls on the
+displacement macro and moves beside it. Each pin channel of the macro row
+gets channel groups of the eight gates that a fix there needs (two INVx1,
+BUFx2, NAND2x1, NOR2x1, AND2x2, OR2x2, AO22x1) with their TIELOx1, 2.54 um
+wide in one row. Between the two halos a channel leaves 3.24 um, so the
+group fits, against the side away from the macro's pins. A channel gets one
+group for each 42 um of its height, at the middle of each share: two beside
+each key bank and one beside each policy bank, state register file and the
+displacement macro, 21 groups. The spares are then 43 x 17 + 21 x 9 = 920
+cells, 1.9% of 1.1's 48,572, within the stage's bound of 971 (2%). With the
+corridors of section 18.4, two grid points under the state columns find no
+place within 20 um, and the layout holds 62 groups and 886 cells. Each
+channel group takes 0.69 um2, which leaves at least 85% of every channel free
+for the hold buffers of the macro pins.
+
+Release 2.1 listed two weaknesses. The bound for a detour through an x1
+spare now rests on the worst case of the detour study, which measured up to
+61 ps more than the wire term (section 17.2). The largest detour d that keeps
+an endpoint of slack S from failing is then
+
+- through an x1 spare, 2.21 d + 0.0056 d^2 = S - 61 ps: 16.9 um at 100 ps,
+  35.5 um at 150 ps, 50 um at 200 ps;
+- through an X2 spare, 1.66 d + 0.0056 d^2 = S - 61 ps: 21.9 um at 100 ps,
+  46.4 um at 150 ps.
+
+Outside the centre every cell lies within 28.6 um of a group's centre, and
+the stage fails above 32 um. The x1 cells sit up to 2.9 um from the centre
+of their group, so an x1 detour is at most 34.9 um (145 ps), which fits every
+endpoint with 150 ps or more. Inside the centre every cell lies within about
+14.3 um of a group's centre, 17.2 um of its farthest x1 cell (101 ps). In 1.1
+at 850 MHz, 174 endpoints have less than 100 ps of setup slack, 610 less than
+137 ps and 780 less than 150 ps on the final stage's parasitics (Vouzela-FW
+Runs, section 35), most of them in the centre. A fix on an endpoint with
+less than about 100 ps cannot take any spare's detour and must be made off
+its critical path, at an enable or select, which the fix must state. The
+cells beside the north macros, out of reach in 2.1 (57 um), now lie within
+about 24 um of a channel group.
+
+The spare stage checks the reach of every placed cell, the channel cells
+included, and the final layout is checked again with every cell that the
+tree and the repairs added (``scripts/spare_reach.py``), which fails on 2.1's
+layout (66 cells beyond 32 um).
+
+18.9 Predictions
+----------------
+
+The first placement and global route are judged against the table below.
+
+=================================== =====================================
+Figure                              Expected
+=================================== =====================================
+utilization                         57.9%
+density, centre band                58 to 62%
+density, stream band                39%
+global route overflow               none wanted, at most 60 edges on M2
+                                    to M4, centre and inner-column cuts
+inner-column cuts                   within 90% of adjusted capacity
+setup slack, SS, flow               +40 to +80 ps
+hold slack                          +5 ps or more
+M6 and M7 strap tracks              18.3% and 23.8%
+static drop, TT                     about 17.5 mV
+spare cells                         920
+=================================== =====================================
+
+18.10 Floorplan Trials
+----------------------
+
+Each trial was judged at global routing, by the overflow, the slack after the
+route's repair and the guides across three cuts: the east and west inner
+state columns (x = 211.4 and 85.4 um) and the die centre (x = 148 um), by
+``scripts/guide_cuts.py`` (Vouzela-FW Runs, section 36). The table gives the
+figures of the flow's own timing. Overflow counts the gcells that the final
+global route lists over capacity.
+
+===== ================================ ========= ============ ============ ===================
+Run   Change                           Overflow  Setup after  Hold after   Worst cut
+                                                 the route    the route
+===== ================================ ========= ============ ============ ===================
+R31a  the plan: policy stacks, D at    90        -97.9 ps     +0.6 ps      centre, 120% on M6
+      the centre, density 0.60                                             over DL3
+R31b  D beside the west state          96        -4.1 ps      -4.9 ps      east corridor, 111%
+      columns, density 0.50                                                on M6
+R31c  soft corridors under the state   20        -15.7 ps     +0.8 ps      centre band, 104%
+      columns                                                              on M4
+R31d  M6 band at 4.32 um               15        +38.0 ps     -0.5 ps      centre band, 107%
+                                                                           on M6 over DL3
+===== ================================ ========= ============ ============ ===================
+
+R31a packed the cells into one block in the centre (bins near 60%) and left
+the corners under the outer banks empty. Its worst path ran through the
+crossbar's selector decode, whose fanout the repair had strung through four
+inverters of about 100 ps each, and its overflow lay on the centre line,
+where the displacement macro and DL3 leave only M6 for the traffic between
+the halves. Moving the displacement macro off the centre line and spreading
+the cells cleared the centre line, but shifted the logic east, and the east
+bank buses then overflowed the corridor under the east state columns and
+dived into the band below it (R31b). The soft corridors took 430 um2 of cells
+out of those rows and brought the overflow from 96 to 20 edges (R31c). The
+rest lay in the band at the middle slice, where the M6 band's stripes took
+43% of the tracks, and halving them left 15 edges on the south rows next to
+three slices and at the foot of the displacement macro (R31d). Detailed
+routing of R31d ended with no marker, and the flow's timing after the last
+repair read +64.3 ps of setup at SS and +10.0 ps of hold at FF.
