@@ -20,7 +20,7 @@ def main():
     parser.add_argument("--kit", required=True)
     parser.add_argument("--flavours", default="R L")
     parser.add_argument("--max-um", type=float, required=True, help="largest Manhattan distance allowed")
-    parser.add_argument("--channel-from", type=int, default=20, help="first group number of the channel groups")
+    parser.add_argument("--channel-groups", default="20-29", help="group numbers of the channel groups, FIRST-LAST")
     args = parser.parse_args()
 
     sizes = read_sizes(read_kit(args.kit, args.flavours.split()))
@@ -60,7 +60,8 @@ def main():
         if distance > args.max_um:
             beyond += 1
 
-    channel = sum(1 for key in members if key[0] >= args.channel_from)
+    first, last = (int(value) for value in args.channel_groups.split("-"))
+    channel = sum(1 for key in members if first <= key[0] <= last)
     verdict = "PASS" if beyond == 0 else "FAIL"
     print("CHECK spare_reach %s %d logic cells, %d groups (%d in pin channels), farthest %.2f um from a group "
           "(%s, group %d_%d), %d beyond %.1f um"
