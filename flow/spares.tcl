@@ -329,6 +329,9 @@ if {[info exists spare_channel_group]} {
             }
             lassign $place left bottom orient
             set group [format "spare_%02d_%d" $channel_index $share]
+            if {[$block findInst ${group}_tie] ne "NULL"} {
+                fail "channel group $group has the name of a centre group"
+            }
 
             set tie_net [odb::dbNet_create $block ${group}_zero]
             set tie [odb::dbInst_create $block $tie_master ${group}_tie]

@@ -20,7 +20,7 @@ def main():
     parser.add_argument("--kit", required=True)
     parser.add_argument("--flavours", default="R L")
     parser.add_argument("--max-um", type=float, required=True, help="largest Manhattan distance allowed")
-    parser.add_argument("--channel-groups", default="20-29", help="group numbers of the channel groups, FIRST-LAST")
+
     args = parser.parse_args()
 
     sizes = read_sizes(read_kit(args.kit, args.flavours.split()))
@@ -32,13 +32,17 @@ def main():
         return place[0] / units + width / 2.0, place[1] / units + height / 2.0
 
     members = defaultdict(list)
+    flops = set()
     cells = []
     for name, (master, place) in design["components"].items():
         if place is None or master not in sizes or master.startswith("fake"):
             continue
         found = GROUP.match(name.replace("\\", ""))
         if found:
-            members[(int(found.group(1)), int(found.group(2)))].append(centre(master, place))
+            key = (int(found.group(1)), int(found.group(2)))
+            members[key].append(centre(master, place))
+            if master.startswith("DFF"):
+                flops.add(key)
         elif not master.startswith(SKIPPED):
             cells.append((name, centre(master, place)))
     if not members or not cells:
@@ -60,8 +64,8 @@ def main():
         if distance > args.max_um:
             beyond += 1
 
-    first, last = (int(value) for value in args.channel_groups.split("-"))
-    channel = sum(1 for key in members if first <= key[0] <= last)
+    # The groups in the pin channels are the ones without a flop
+    channel = sum(1 for key in members if key not in flops)
     verdict = "PASS" if beyond == 0 else "FAIL"
     print("CHECK spare_reach %s %d logic cells, %d groups (%d in pin channels), farthest %.2f um from a group "
           "(%s, group %d_%d), %d beyond %.1f um"

@@ -53,6 +53,21 @@ modes  = ["func"]
 reason = "the core reset enters through its two-flop reset synchronizer; the bypass cell passes only the second stage in functional mode"
 
 # ============================================================================
+# Scan chain end in the APB domain
+# ============================================================================
+
+# Chains are stitched by place, and chain 5 of this outline ends on a pclk
+# register beside the north pins, which drives scan_out[5]. In functional
+# mode the scan outputs are idle, and the top level reads them only in
+# shift mode, where both clocks run in phase.
+[[crossing]]
+scheme = "other"
+from   = ["u_apb_if.req_wdata[3]"]
+to     = ["scan_out"]
+modes  = ["func"]
+reason = "scan_out[5] follows the last flop of chain 5, a pclk register, and is read only in shift mode; in functional mode the top level leaves the scan outputs unread"
+
+# ============================================================================
 # Frozen: the ports and pin order of the routed 1.1 block
 # ============================================================================
 
