@@ -599,7 +599,70 @@ leaf net of ``clk``: with all 49 so clocked on a copy of the base, hold fell
 from +13.1 to +9.4 ps and no slew passed 320 ps (``make spare-flop-trial``),
 while the farthest leaves broke both.
 
-12 Open Items
+12 Release 3.0, the Compact Outline
+===================================
+
+Release 3.0 is the release 1.1 function at 850 MHz in a die of 80% of 1.0's
+area (specification, section Compact Outline). Its ports, clocks, resets,
+registers, budgets and modes are those of 1.1, so software and the switch
+core's lanes need no change. The top level changes where the table below
+says.
+
+=================== ==========================================================
+Item                Release 3.0 against 1.x
+=================== ==========================================================
+outline             296.784 x 119.34 um (35,418 um2), against
+                    332.64 x 133.11 um
+stream pins         south edge, M5, 0.432 um apart (0.48 um in 1.x), lane 0
+                    from the west and the same order; the row spans 269.6 um,
+                    centred, from x = 13.836 um
+north pins          the same group and 0.48 um pitch, centred on the new
+                    north edge (y = 119.34 um)
+supply pins         the M7 strap ends at 12k + 5.4 um (VDD) and 12k + 6.6 um
+                    (VSS) from the west edge, 25 pairs on each edge (28 in
+                    1.x), 0.544 um wide and deep
+pin order view      1.1's pins and edges in 1.1's order, with the new places
+                    (checked by ``make compact-checks``)
+abstract LEF        a new outline, pins and obstructions
+Liberty, SDC        Liberty rebuilt at SS, TT and FF from the 3.0 database;
+                    the same constraints as 1.1
+netlist, GDS, SPEF  a new layout with 886 spare cells
+=================== ==========================================================
+
+The top-level grid must meet all 50 strap ends of each rail. With the
+testbench's workload the block draws 101.0 mW at TT in the first sign-off
+run of 3.0 (R31e), 144.3 mA on each rail, of which the south strap ends take
+75.2 mA of VDD and 80.0 mA of VSS and the north ends 69.1 and 64.3 mA. No
+strap end carries more than 4.5 mA (VDD) or 5.2 mA (VSS), both at the west
+policy and state columns. The drop inside the block was 16.8 mV on VDD
+(2.40%) and 16.4 mV on VSS (2.34%) with every strap end held at the supply,
+so the top level's own drop to the strap ends adds to it. The strap end
+currents come from the same run's resistive network, read at the M7
+segments that join each pin.
+
+A top level balanced on the 1.x views must be balanced again on the 3.0
+Liberty, since the clock tree is new (mean ``clk`` arrival 339 ps at SS).
+
+12.1 Spare Cells
+----------------
+
+The 3.0 layout carries 62 spare groups. 41 are full groups of 2.1's 17 cells
+(section 11.1), on a grid of 10 x 5 points 30.24 um by 27.0 um apart and in
+the middle of each grid cell between the state columns, named
+``spare_<column>_<row>_<kind>`` by grid column and row, the centre groups
+from column 30. 21 are smaller groups of nine cells in the pin channels of
+the key, policy, state and displacement macros: a TIELOx1, two INVx1, BUFx2,
+NAND2x1, NOR2x1, AND2x2, OR2x2 and AO22x1, numbered from column 20 in the
+order of their macros' names, with the channel's share as the row. A group
+without a flop is a channel group. ``build/compact/spares/spares.txt`` lists
+every group's place. Every cell of the layout lies within 28.0 um of a
+group's centre, the channel cells included (``scripts/spare_reach.py``), and
+every spare pin was routed once on a copy of the final database (``make
+compact-checks``). A fix follows the rules of section 11.1, with the detour
+bounds of the specification's section Compact Outline, which rest on the
+worst case of 2.1's detour study.
+
+13 Open Items
 =============
 
 The items below are open or rest on estimates. None of them is a failing
@@ -625,3 +688,7 @@ check.
   ``clk`` leaves kept hold at +9.4 ps (``make spare-flop-trial``).
 - Hold at FF inside the 2.0 block is +8.1 ps, and no flat timing of the
   block inside a top level was run here (section 10).
+- Release 3.0 is not yet signed off by a release run, and no detour study
+  was run on its layout, so its spare bounds rest on 2.1's study (section
+  12.1). A fix on an endpoint of 3.0 with less than about 100 ps of setup
+  slack must be made off its critical path.

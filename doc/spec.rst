@@ -1542,3 +1542,28 @@ rest lay in the band at the middle slice, where the M6 band's stripes took
 three slices and at the foot of the displacement macro (R31d). Detailed
 routing of R31d ended with no marker, and the flow's timing after the last
 repair read +64.3 ps of setup at SS and +10.0 ps of hold at FF.
+
+The table compares the predictions of section 18.9 with the layout of R31d,
+whose first sign-off run is R31e.
+
+=================================== ===================== =========================
+Figure                              Expected              R31d and R31e
+=================================== ===================== =========================
+utilization                         57.9%                 58.2% (final layout)
+density, centre band                58 to 62%             50.6%
+density, stream band                39%                   45.9%
+global route overflow               none, at most 60      15 gcells
+inner-column cuts                   within 90%            67% (east), 56% (west)
+setup slack, SS                     +40 to +80 ps (flow)  +64.3 ps (flow), +87.9 ps
+                                                          (sign-off)
+hold slack                          +5 ps or more         +9.8 ps at FF (sign-off)
+M6 and M7 strap tracks              18.3% and 23.8%       15.4% and 22.9% (with the
+                                                          M6 band at 4.32 um)
+static drop, TT                     about 17.5 mV         16.8 mV (VDD), 16.4 mV (VSS)
+spare cells                         920                   886 (62 groups)
+=================================== ===================== =========================
+
+The centre holds fewer cells than predicted because the density of 0.50 and
+the corridors spread them into the bands. The drop is below the 17.0 mV up to
+which the slow-corner bound of section 18.6 holds (16.8 x 1.11 = 18.6 mV,
+against 18.9 mV).

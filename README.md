@@ -21,6 +21,7 @@ core edge above their lanes, and the stream pins on the south edge.
 
 | Release | Commit | Change | Built by | Signed off by |
 |---|---|---|---|---|
+| 3.0 | b2a2675 | compact outline: the 1.1 function at 850 MHz in a 296.784 x 119.34 um die (35,418 um2, 80% of 1.0's) with 886 spare cells, laid out again from synthesis of the 1.1 RTL (`flow/compact.mk`, `flow/compact.tcl`) | `make compact-final` or `make signoff`, views in `build/compact/final/` | not yet signed off: the release run R32 of b2a2675 is in progress (`runs/`, section 37) |
 | 2.1 | da19a3e | `TIME_PRESCALE` resets to 999, a 1 us tick at 1 GHz (`eco/grade_1ghz_eco1.patch`), made in metal and vias alone by a scripted ECO (`flow/grade_eco1.tcl`) on a new layout of 2.0 that carries 833 spare cells (`flow/spares.tcl`, `flow/grade_spare.mk`); the bench, model and cases of a patched copy (`eco/grade_1ghz_eco1_tests.patch`) | `make ge1-views` or `make signoff`, views in `build/grade_1ghz_eco1/final/` | R29 of 87db03d with the revised bench (first: R28 with the bench of its own commit), `signoff/vouzela_fw_1ghz_eco1.toml` |
 | 2.0 | e542417 | 1 GHz speed grade: the 1.1 RTL with `clk` at 1 ns (`eco/grade_1ghz.patch`), laid out again from synthesis with RVT, LVT and SLVT cells in 1.0's outline, pins, pin order and grid (`flow/grade.mk`, `flow/grade_1ghz.tcl`). Its layout is that of 95f0d05; e542417 adds the bench case `aging` timed for every core period | `make grade-final` or `make signoff`, views in `build/grade_1ghz/final/` | R29 of 87db03d with the revised bench (first: R27 with the bench of its own commit), `signoff/vouzela_fw_1ghz.toml` |
 | 1.1 | 6a93f86 | test bypass of both reset synchronizers drawn from kit cells, by ECO on the routed 1.0 database (`eco/eco1.patch`, `flow/eco1.tcl`) | `make signoff`, views in `build/eco1/final/` | R29 of 87db03d with the revised bench (first: R23 with the bench of its own commit), `signoff/vouzela_fw_eco1.toml` |
@@ -162,6 +163,58 @@ of R28c.
 | Hand-off views | each checked | SDC read back in both modes at SS and FF, LEF and pin order checked, Liberty within 6.6 ps of flat timing | --- | met |
 | Spare cells | under about 2% of the cells | 833 of 52,184 (1.6%), every logic cell within 28.6 um of a group, every spare pin routable (`make spare-access`) | the same | met |
 | Cells, power | --- | 52,184 placed, 117.4 mW | the same | --- |
+
+## Release 3.0: the compact outline
+
+![Routed layout of release 3.0](doc/layout_compact.png)
+
+Release 3.0 is the release 1.1 function at 850 MHz in 80% of 1.0's area, for
+the cost-down gateway. The picture shows its routed layout without the
+supply straps: the key banks, the stacked policy banks and the state
+register files along the north edge, the displacement macro beside the west
+state columns, and the delay-line slices over their lanes on the south edge.
+The outline keeps the 2.5:1 shape and the pin order of 1.x, and the stream
+pins stand 0.432 um apart where 1.x has 0.48 um (specification, section
+Compact Outline; integration notes, section 12).
+
+![Spare groups of release 3.0](doc/layout_compact_spare.png)
+
+The map shows the 62 spare groups of 3.0 (red): 41 full groups on the grid
+and in the centre, and 21 smaller ones in the pin channels of the macro row,
+which 2.1 left out of reach.
+
+Release 3.0 is **not yet signed off**. Its first sign-off run (R31e, on the
+layout of R31d) passed 28 checks and failed two: the crossings check found
+the end of scan chain 5, a pclk register, driving `scan_out[5]` in
+functional mode, which commit b2a2675 lists, and the record check had no
+row of the new configuration, which a run with `--record` writes. The
+crossings check then passed alone on the same layout. The release run R32
+of b2a2675, `make signoff` from a clean checkout with an empty build folder,
+is in progress. The table gives R31e's figures against 1.1's.
+
+| Target | Goal (3.0) | Measured (3.0, R31e) | Measured (1.1, R23) | Status (3.0) |
+|---|---|---|---|---|
+| Die area | at most 35,422 um2 | 35,418 um2 (296.784 x 119.34 um, ratio 2.487) | 44,278 um2 | met |
+| Utilization | the project's own measure | 58.2% of the core at the final layout (`make compact-survey`), 56.1% at legalization (floorplan check, 58% within 3 points) | 45.9% (1.0 and 1.1) | --- |
+| Core clock, SS with 5% OCV | 1.176 ns | setup slack +87.9 ps, both modes | +80 ps | met |
+| Hold, SS, TT and FF | 0 or more | +34.0, +16.6, +9.8 ps | +4.9 ps worst | met |
+| Throughput, latency | 425 Mframes/s, at most 20 cycles | 425.17 Mframes/s, 19 cycles | the same | met |
+| Bench, coverage, mutants, gate-level runs | all pass, 90%, 26 of 30 and 14 of 20 | bench 15 of 15 items, 100% of lines and branches, 100% of both mutant sets, gate-level 22 of 22 items | the same | met |
+| Planted bench faults | every one caught | 7 of 7 | 7 of 7 | met |
+| SLVT share | at most 32% | 0% | 0% | met |
+| Static IR drop | at most 3% per rail | VDD 2.40%, VSS 2.34% (16.8 and 16.4 mV) | 2.35%, 2.42% | met |
+| Strap tracks | M7 at most 30%, M6 at most 20% | M7 22.9%, M6 15.4% | 23.0%, 18.0% | met |
+| M7 strap pairs | every 12 um from the west edge | 25 pairs with pins at both ends, 24 inner pairs | 28 | met |
+| Ports and pin order | those of 1.1 | equal (frozen check against routed 1.1; pin order by name and edge) | --- | met |
+| Pin sides and pitch | stream south, the rest north | 625 south at 0.432 um, 123 north at 0.48 um | 0.48 um | met |
+| Scan chains | 16 within 10% of mean | 16 chains of 496 to 497 flops, all shift | the same | met |
+| Port register skew, clock slew | 40 ps of the mean, 60 ps | 16.4 ps, 29.7 ps | 14.8 ps, 25.0 ps | met |
+| DRC, LVS, routing | clean | clean, 0 router markers | clean | met |
+| Crossings | every one listed | the scan chain end found and listed in b2a2675 (passes alone) | --- | open until R32 |
+| Spare cells | under 2% of the cells | 886 of 52,803 (1.7%), every cell within 28.0 um of a group (`scripts/spare_reach.py`), every spare pin routable (`make compact-checks`) | --- | met |
+| Hand-off views | each checked | SDC read back in both modes at SS and FF, LEF and pin order checked, Liberty within 6.0 ps of flat timing | within 8.1 ps | met |
+| Power, workload, TT | --- | 101.0 mW | 100.5 mW | --- |
+| Cells | the design's own | 52,803 placed, 886 of them spares | 48,572 | --- |
 
 ## Targets and results of releases 1.0 and 1.1
 
