@@ -255,9 +255,13 @@ rebuilt both bit for bit and signed them off again with the same figures.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: function checks (lock, design, bench, coverage, mutants) of 1.0, lock, design and bench of the patched 1.1 RTL, the test cases regenerated and compared, run `aging` on the prescaler mutants, own-check self-tests, the four-state reset check on the RTL, and the flow through global placement with the floorplan check, strap shares, early sign-off and equivalence, for the 1 GHz grade lock, design and bench, its flow through global placement, the floorplan check and early sign-off, lock, design and bench of 2.1's patched copy, the reset tick of every release's RTL, the bench in four states and the patches of the planted bench faults |
+| `make ci` | the test command: function checks (lock, design, bench, coverage, mutants) of 1.0, lock, design and bench of the patched 1.1 RTL, the test cases regenerated and compared, run `aging` on the prescaler mutants, own-check self-tests, the four-state reset check on the RTL, and the flow through global placement with the floorplan check, strap shares, early sign-off and equivalence, for the 1 GHz grade lock, design and bench, its flow through global placement, the floorplan check and early sign-off, lock, design and bench of 2.1's patched copy, the compact outline's flow through placement with its floorplan check and early sign-off, the reset tick of every release's RTL, the bench in four states and the patches of the planted bench faults |
 | `make final` | the whole flow to GDS and the hand-off views (abstract LEF, Liberty for SS, TT and FF, netlist, SPEF per corner, plain SDC by mode, pin order, picture), with the checks of the SDC, LEF, pin order and Liberty views (`doc/integration.rst`) |
-| `make signoff` | `make final`, the ECO of release 1.1, the 1 GHz grade, the spare base and the ECO of release 2.1 with their views, then the whole sign-off runs of 1.0, 1.1, 2.0 and 2.1, one after the other, each with its own checks and its planted bench faults, the bench in four states on the 1.1 and 2.1 netlists and the power-up reset runs |
+| `make signoff` | builds 1.0, the ECO of release 1.1, the 1 GHz grade, the spare base and the ECO of release 2.1, and release 3.0, with their views, side by side (`flow/release.mk`), and runs the whole sign-off of each release with its own checks and planted bench faults as soon as its build is done, two sign-off runs at a time, then the reset tick of every release, the bench in four states on the 1.1, 2.1 and 3.0 netlists and the power-up reset runs; it prints a table of every step with its exit status and minutes |
+| `make release` | after `make signoff`, `signoff run --release` on all five configurations, two at a time, each into `build/signoff/release_NAME`; every one must end SIGNOFF PASS |
+| `make compact-final` | release 3.0: the patched sources under `build/compact/src`, the whole flow with the spare stage in that folder, and the views with their checks (`make compact-checks` adds the own checks, `make compact-survey` the area survey of the final layout) |
+| `make area-survey` | the area, density, routing and bus survey of the routed 1.1 database (`runs/`, section 35) |
+| `make dump-check` | the path dump of the 2.0 database against a sign-off run's worst setup and hold paths at each corner, within 1 ps (after `make signoff`) |
 | `make grade-final` | release 2.0: the patched sources under `build/grade_1ghz/src`, the whole flow at 1 GHz in that folder, and the views with their checks |
 | `make grade-checks` | the grade's own checks: reset X check, scan shift, SLVT share, GDS layers, strap shares, floorplan, reset reach, and the abstract LEF and pin order against 1.0's |
 | `make grade-congestion-map` | `doc/congestion_1ghz.png`: the gcells over capacity at the end of global routing, the grade's above 1.x's |
@@ -283,10 +287,12 @@ from the committed files.
 - `signoff`, the sign-off command of this machine, configured in
   `signoff/vouzela_fw.toml` (release 1.0), `signoff/vouzela_fw_eco1.toml`
   (release 1.1), `signoff/vouzela_fw_1ghz.toml` (release 2.0),
-  `signoff/vouzela_fw_1ghz_eco1.toml` (release 2.1) and
-  `signoff/vouzela_fw_1ghz_spare.toml` (the base of 2.1), which share
+  `signoff/vouzela_fw_1ghz_eco1.toml` (release 2.1),
+  `signoff/vouzela_fw_1ghz_spare.toml` (the base of 2.1) and
+  `signoff/vouzela_fw_compact.toml` (release 3.0), which share
   `signoff/vouzela_fw.common.toml`, with the locked limits in
-  `signoff/vouzela_fw.limits.toml` and `signoff/vouzela_fw_1ghz.limits.toml`.
+  `signoff/vouzela_fw.limits.toml`, `signoff/vouzela_fw_1ghz.limits.toml`
+  and `signoff/vouzela_fw_compact.limits.toml`.
   Open items of every configuration stand in `tb/pending`. Only its SIGNOFF
   PASS signs the design off.
 - GNU patch, which applies the release patches to a copy of the sources.
