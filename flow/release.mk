@@ -42,6 +42,11 @@ RELEASE_BUILD_3.0  := compact-final
 RELEASE_CHECKS_3.0 := compact-checks
 RELEASE_MADE_3.0   := compact-final
 
+# Other builds that a release's sign-off run and checks read: 3.0 is frozen
+# against routed 1.1 and compares its pin order with 1.1's, and its spare
+# reach check reads 2.1's final layout as its bad input
+RELEASE_NEEDS_3.0  := $(RELEASE_BUILD_1.1) $(RELEASE_BUILD_2.1)
+
 # Checks across releases, with the releases whose builds they read
 CROSS_CHECKS                 := reset-tick reset-tick-bad four-state-gates reset-rule
 CROSS_NEEDS_reset-tick       := $(RESET_TICK_RELEASES)
@@ -119,7 +124,7 @@ define release_steps
 run/$(1)/build: $(RELEASE_BUILD_$(1))
 	$$(call build_done,$(SIGNOFF_RUN_STATUS)/$(1)/build)
 
-run/$(1)/signoff: $(RELEASE_BUILD_$(1)) $(RELEASE_BUILD_1.0)
+run/$(1)/signoff: $(RELEASE_BUILD_$(1)) $(RELEASE_BUILD_1.0) $(RELEASE_NEEDS_$(1))
 	$$(call run_step,$(SIGNOFF_RUN_STATUS)/$(1)/signoff,$(BUILD)/signoff/$(RELEASE_OUT_$(1)).console.log,$(SIGNOFF) run $(RELEASE_CONFIG_$(1)) --record -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/$(RELEASE_OUT_$(1)),slot)
 
 $(foreach check,$(RELEASE_CHECKS_$(1)),$(call check_step,$(1),$(check)))
@@ -129,10 +134,10 @@ run/$(1)/release:
 endef
 
 # One own check of a release, after its build and 1.0's, whose views it
-# compares: release, check target
+# compares, and after the builds that it reads besides: release, check target
 define check_step
-run/$(1)/$(2): $(RELEASE_BUILD_$(1)) $(RELEASE_BUILD_1.0)
-	$$(call run_step,$(SIGNOFF_RUN_STATUS)/$(1)/$(2),$(BUILD)/signoff/$(RELEASE_OUT_$(1)).$(2).log,$$(CHECK_MAKE) $(addprefix -o ,$(RELEASE_MADE_$(1))) $(2))
+run/$(1)/$(2): $(RELEASE_BUILD_$(1)) $(RELEASE_BUILD_1.0) $(RELEASE_NEEDS_$(1))
+	$$(call run_step,$(SIGNOFF_RUN_STATUS)/$(1)/$(2),$(BUILD)/signoff/$(RELEASE_OUT_$(1)).$(2).log,$$(CHECK_MAKE) $(addprefix -o ,$(RELEASE_MADE_$(1)) $(RELEASE_NEEDS_$(1))) $(2))
 
 endef
 
