@@ -21,7 +21,7 @@ core edge above their lanes, and the stream pins on the south edge.
 
 | Release | Commit | Change | Built by | Signed off by |
 |---|---|---|---|---|
-| 3.0 | b2a2675 | compact outline: the 1.1 function at 850 MHz in a 296.784 x 119.34 um die (35,418 um2, 80% of 1.0's) with 886 spare cells, laid out again from synthesis of the 1.1 RTL (`flow/compact.mk`, `flow/compact.tcl`) | `make compact-final` or `make signoff`, views in `build/compact/final/` | not yet signed off: the release run R32 of b2a2675 is in progress (`runs/`, section 37) |
+| 3.0 | 435a932 | compact outline: the 1.1 function at 850 MHz in a 296.784 x 119.34 um die (35,418 um2, 80% of 1.0's) with 886 spare cells, laid out again from synthesis of the 1.1 RTL (`flow/compact.mk`, `flow/compact.tcl`) | `make compact-final` or `make signoff`, views in `build/compact/final/` | not yet signed off: the release run R32 of 435a932 is in progress (`runs/`, section 37) |
 | 2.1 | da19a3e | `TIME_PRESCALE` resets to 999, a 1 us tick at 1 GHz (`eco/grade_1ghz_eco1.patch`), made in metal and vias alone by a scripted ECO (`flow/grade_eco1.tcl`) on a new layout of 2.0 that carries 833 spare cells (`flow/spares.tcl`, `flow/grade_spare.mk`); the bench, model and cases of a patched copy (`eco/grade_1ghz_eco1_tests.patch`) | `make ge1-views` or `make signoff`, views in `build/grade_1ghz_eco1/final/` | R29 of 87db03d with the revised bench (first: R28 with the bench of its own commit), `signoff/vouzela_fw_1ghz_eco1.toml` |
 | 2.0 | e542417 | 1 GHz speed grade: the 1.1 RTL with `clk` at 1 ns (`eco/grade_1ghz.patch`), laid out again from synthesis with RVT, LVT and SLVT cells in 1.0's outline, pins, pin order and grid (`flow/grade.mk`, `flow/grade_1ghz.tcl`). Its layout is that of 95f0d05; e542417 adds the bench case `aging` timed for every core period | `make grade-final` or `make signoff`, views in `build/grade_1ghz/final/` | R29 of 87db03d with the revised bench (first: R27 with the bench of its own commit), `signoff/vouzela_fw_1ghz.toml` |
 | 1.1 | 6a93f86 | test bypass of both reset synchronizers drawn from kit cells, by ECO on the routed 1.0 database (`eco/eco1.patch`, `flow/eco1.tcl`) | `make signoff`, views in `build/eco1/final/` | R29 of 87db03d with the revised bench (first: R23 with the bench of its own commit), `signoff/vouzela_fw_eco1.toml` |
@@ -189,7 +189,7 @@ the end of scan chain 5, a pclk register, driving `scan_out[5]` in
 functional mode, which commit b2a2675 lists, and the record check had no
 row of the new configuration, which a run with `--record` writes. The
 crossings check then passed alone on the same layout. The release run R32
-of b2a2675, `make signoff` from a clean checkout with an empty build folder,
+of 435a932, `make signoff` from a clean checkout with an empty build folder,
 is in progress. The table gives R31e's figures against 1.1's.
 
 | Target | Goal (3.0) | Measured (3.0, R31e) | Measured (1.1, R23) | Status (3.0) |
