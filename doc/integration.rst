@@ -660,7 +660,8 @@ group's centre, the channel cells included (``scripts/spare_reach.py``), and
 every spare pin was routed once on a copy of the final database (``make
 compact-checks``). A fix follows the rules of section 11.1, with the detour
 bounds of the specification's section Compact Outline, which rest on the
-worst case of 2.1's detour study.
+worst case of the detour studies of 2.1's base and of 3.0 itself (62.3 ps
+over the wire term).
 
 13 Open Items
 =============
@@ -688,7 +689,6 @@ check.
   ``clk`` leaves kept hold at +9.4 ps (``make spare-flop-trial``).
 - Hold at FF inside the 2.0 block is +8.1 ps, and no flat timing of the
   block inside a top level was run here (section 10).
-- Release 3.0 is not yet signed off by a release run, and no detour study
-  was run on its layout, so its spare bounds rest on 2.1's study (section
-  12.1). A fix on an endpoint of 3.0 with less than about 100 ps of setup
-  slack must be made off its critical path.
+- A fix on an endpoint of 3.0 with less than about 100 ps of setup slack
+  cannot take any spare's detour and must be made off its critical path
+  (section 12.1).

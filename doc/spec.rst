@@ -1456,19 +1456,21 @@ for the hold buffers of the macro pins.
 
 Release 2.1 listed two weaknesses. The bound for a detour through an x1
 spare now rests on the worst case of the detour study, which measured up to
-61 ps more than the wire term (section 17.2). The largest detour d that keeps
-an endpoint of slack S from failing is then
+61 ps more than the wire term on 2.1's base (section 17.2) and up to 62.3 ps
+on 3.0's own layout (45 detours of 4.9 to 25.5 um, 27.8 ps on average,
+Vouzela-FW Runs, section 37). With the larger, the largest detour d that
+keeps an endpoint of slack S from failing is
 
-- through an x1 spare, 2.21 d + 0.0056 d^2 = S - 61 ps: 16.9 um at 100 ps,
-  35.5 um at 150 ps, 50 um at 200 ps;
-- through an X2 spare, 1.66 d + 0.0056 d^2 = S - 61 ps: 21.9 um at 100 ps,
-  46.4 um at 150 ps.
+- through an x1 spare, 2.21 d + 0.0056 d^2 = S - 62.3 ps: 16.4 um at
+  100 ps, 36.3 um at 150 ps, 54.7 um at 200 ps;
+- through an X2 spare, 1.66 d + 0.0056 d^2 = S - 62.3 ps: 21.2 um at
+  100 ps, 45.8 um at 150 ps.
 
 Outside the centre every cell lies within 28.6 um of a group's centre, and
 the stage fails above 32 um. The x1 cells sit up to 2.9 um from the centre
-of their group, so an x1 detour is at most 34.9 um (145 ps), which fits every
+of their group, so an x1 detour is at most 34.9 um (146 ps), which fits every
 endpoint with 150 ps or more. Inside the centre every cell lies within about
-14.3 um of a group's centre, 17.2 um of its farthest x1 cell (101 ps). In 1.1
+14.3 um of a group's centre, 17.2 um of its farthest x1 cell (102 ps). In 1.1
 at 850 MHz, 174 endpoints have less than 100 ps of setup slack, 610 less than
 137 ps and 780 less than 150 ps on the final stage's parasitics (Vouzela-FW
 Runs, section 35), most of them in the centre. A fix on an endpoint with

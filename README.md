@@ -8,7 +8,8 @@ rate, checks its freshness counter and tracks its connection. Permitted frames
 leave with their verdict in TUSER, and all others are removed. Software loads
 the tables and reads the drop counters over APB. The block is one flat level,
 `vouzela_fw`, in ASAP7 with the metal stack cut to M7, at 850 MHz, with 24
-SRAM macros, and in a 1 GHz speed grade of the same footprint.
+SRAM macros, in a 1 GHz speed grade of the same footprint, and at 850 MHz in
+a compact outline of 80% of that area (release 3.0).
 
 ![Routed layout](doc/layout.png)
 
@@ -281,6 +282,13 @@ rebuilt both bit for bit and signed them off again with the same figures.
 
 The build folder `build/` is made by the flow. Every result can be rebuilt
 from the committed files.
+
+`make ci` runs one target after the other. On a clone of this commit's
+flow it passed in 29.5 minutes while the release run R32 used the same
+machine (load about 25 on 15 cores). Before 3.0 it took 17 to 18.5 minutes
+alone, and the compact outline's stages add about 3, so alone it is expected
+at about 21 minutes, over the 20 minutes wanted; it was not timed alone.
+Nothing is left out of it for that.
 
 ## Tools needed
 
