@@ -71,6 +71,24 @@ vouzela_fw_1ghz_spare,setup_slack_ns,0.058623
 vouzela_fw_1ghz_spare,synth_cells,38489
 vouzela_fw_1ghz_spare,timed_endpoints,36838
 vouzela_fw_1ghz_spare,wire_length_um,812326
+vouzela_fw_compact,bench_cycles,17351
+vouzela_fw_compact,bench_frame_rate_mfps,425.17
+vouzela_fw_compact,bench_latency_cycles,19
+vouzela_fw_compact,bench_traffic_end_ns,19290.5
+vouzela_fw_compact,bench_traffic_start_ns,14564.2
+vouzela_fw_compact,cell_area_um2,7784.01
+vouzela_fw_compact,core_area_um2,34524
+vouzela_fw_compact,die_area_um2,35418.2
+vouzela_fw_compact,excepted_endpoints,7568
+vouzela_fw_compact,exceptions,17
+vouzela_fw_compact,hold_slack_ns,0.009756
+vouzela_fw_compact,max_delays_ns,11.176
+vouzela_fw_compact,period_ns,1.176
+vouzela_fw_compact,power_mw,101.01
+vouzela_fw_compact,setup_slack_ns,0.087924
+vouzela_fw_compact,synth_cells,38446
+vouzela_fw_compact,timed_endpoints,36838
+vouzela_fw_compact,wire_length_um,839768
 vouzela_fw_eco1,bench_cycles,17351
 vouzela_fw_eco1,bench_frame_rate_mfps,425.17
 vouzela_fw_eco1,bench_latency_cycles,19
