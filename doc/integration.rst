@@ -630,8 +630,8 @@ netlist, GDS, SPEF  a new layout with 886 spare cells
 =================== ==========================================================
 
 The top-level grid must meet all 50 strap ends of each rail. With the
-testbench's workload the block draws 101.0 mW at TT in the first sign-off
-run of 3.0 (R31e), 144.3 mA on each rail, of which the south strap ends take
+testbench's workload the block draws 101.0 mW at TT in the sign-off runs
+R31e and R32, 144.3 mA on each rail, of which the south strap ends take
 75.2 mA of VDD and 80.0 mA of VSS and the north ends 69.1 and 64.3 mA. No
 strap end carries more than 4.5 mA (VDD) or 5.2 mA (VSS), both at the west
 policy and state columns. The drop inside the block was 16.8 mV on VDD
@@ -642,6 +642,10 @@ segments that join each pin.
 
 A top level balanced on the 1.x views must be balanced again on the 3.0
 Liberty, since the clock tree is new (mean ``clk`` arrival 339 ps at SS).
+
+Release 3.0 is signed off by the release run R32 of commit 435a932
+(``make signoff`` and ``signoff run --release``), whose layout is bit for bit
+that of the development run R31d, the GDS date fields aside.
 
 12.1 Spare Cells
 ----------------

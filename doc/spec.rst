@@ -1565,6 +1565,9 @@ static drop, TT                     about 17.5 mV         16.8 mV (VDD), 16.4 mV
 spare cells                         920                   886 (62 groups)
 =================================== ===================== =========================
 
+The release run R32 of commit 435a932 built the layout of R31d bit for bit
+and signed it off (Vouzela-FW Runs, section 37), with the same figures.
+
 The centre holds fewer cells than predicted because the density of 0.50 and
 the corridors spread them into the bands. The drop is below the 17.0 mV up to
 which the slow-corner bound of section 18.6 holds (16.8 x 1.11 = 18.6 mV,

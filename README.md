@@ -22,11 +22,19 @@ core edge above their lanes, and the stream pins on the south edge.
 
 | Release | Commit | Change | Built by | Signed off by |
 |---|---|---|---|---|
-| 3.0 | 435a932 | compact outline: the 1.1 function at 850 MHz in a 296.784 x 119.34 um die (35,418 um2, 80% of 1.0's) with 886 spare cells, laid out again from synthesis of the 1.1 RTL (`flow/compact.mk`, `flow/compact.tcl`) | `make compact-final` or `make signoff`, views in `build/compact/final/` | not yet signed off: the release run R32 of 435a932 is in progress (`runs/`, section 37) |
+| 3.0 | 435a932 | compact outline: the 1.1 function at 850 MHz in a 296.784 x 119.34 um die (35,418 um2, 80% of 1.0's) with 886 spare cells, laid out again from synthesis of the 1.1 RTL (`flow/compact.mk`, `flow/compact.tcl`) | `make compact-final` or `make signoff`, views in `build/compact/final/` | R32 of 435a932 (`make signoff` and `--release`), `signoff/vouzela_fw_compact.toml` |
 | 2.1 | da19a3e | `TIME_PRESCALE` resets to 999, a 1 us tick at 1 GHz (`eco/grade_1ghz_eco1.patch`), made in metal and vias alone by a scripted ECO (`flow/grade_eco1.tcl`) on a new layout of 2.0 that carries 833 spare cells (`flow/spares.tcl`, `flow/grade_spare.mk`); the bench, model and cases of a patched copy (`eco/grade_1ghz_eco1_tests.patch`) | `make ge1-views` or `make signoff`, views in `build/grade_1ghz_eco1/final/` | R29 of 87db03d with the revised bench (first: R28 with the bench of its own commit), `signoff/vouzela_fw_1ghz_eco1.toml` |
 | 2.0 | e542417 | 1 GHz speed grade: the 1.1 RTL with `clk` at 1 ns (`eco/grade_1ghz.patch`), laid out again from synthesis with RVT, LVT and SLVT cells in 1.0's outline, pins, pin order and grid (`flow/grade.mk`, `flow/grade_1ghz.tcl`). Its layout is that of 95f0d05; e542417 adds the bench case `aging` timed for every core period | `make grade-final` or `make signoff`, views in `build/grade_1ghz/final/` | R29 of 87db03d with the revised bench (first: R27 with the bench of its own commit), `signoff/vouzela_fw_1ghz.toml` |
 | 1.1 | 6a93f86 | test bypass of both reset synchronizers drawn from kit cells, by ECO on the routed 1.0 database (`eco/eco1.patch`, `flow/eco1.tcl`) | `make signoff`, views in `build/eco1/final/` | R29 of 87db03d with the revised bench (first: R23 with the bench of its own commit), `signoff/vouzela_fw_eco1.toml` |
 | 1.0 | 865adef | first release | `make final` alone, or `make signoff`; views in `build/final/` | R29 of 87db03d with the revised bench (first: R21 with the bench of its own commit), `signoff/vouzela_fw.toml` |
+
+The release run R32 of 435a932 (`runs/`, section 37) built 1.0, 1.1, 2.0 and
+2.1 again from a clean checkout: their databases, DEFs, netlists, parasitics
+and views are SHA-256 equal to R29's and their GDS files differ in the date
+fields alone, and `make signoff` ended SIGNOFF PASS on each with the same
+figures. Their `--release` runs on R32's build are not all done: those of
+1.0 and 2.0 were running when this was written, and those of 1.1 and 2.1 are
+still to run, so R29 remains their signing run.
 
 Commit 87db03d revises the bench so that it fails on case files that it
 cannot read and on unknown APB responses, and adds seven planted bench
@@ -184,16 +192,17 @@ The map shows the 62 spare groups of 3.0 (red): 41 full groups on the grid
 and in the centre, and 21 smaller ones in the pin channels of the macro row,
 which 2.1 left out of reach.
 
-Release 3.0 is **not yet signed off**. Its first sign-off run (R31e, on the
-layout of R31d) passed 28 checks and failed two: the crossings check found
-the end of scan chain 5, a pclk register, driving `scan_out[5]` in
-functional mode, which commit b2a2675 lists, and the record check had no
-row of the new configuration, which a run with `--record` writes. The
-crossings check then passed alone on the same layout. The release run R32
-of 435a932, `make signoff` from a clean checkout with an empty build folder,
-is in progress. The table gives R31e's figures against 1.1's.
+Release 3.0 is **signed off**. From a clean checkout of 435a932 with an
+empty build folder, `make signoff` (run R32 in `runs/`) ends SIGNOFF PASS on
+all five releases with every own check passing, and `signoff run --release`
+on the same build ends SIGNOFF PASS on 3.0 (31 checks, 7 of 7 planted faults
+caught, the record at 20 of 20). R32 built 3.0 bit for bit as the
+development layout R31d, whose first sign-off run (R31e) had failed the
+crossings check on the end of scan chain 5, a pclk register that drives
+`scan_out[5]` in functional mode; commit b2a2675 lists that crossing. The
+table gives R32's figures, which equal R31e's, against 1.1's.
 
-| Target | Goal (3.0) | Measured (3.0, R31e) | Measured (1.1, R23) | Status (3.0) |
+| Target | Goal (3.0) | Measured (3.0, R32) | Measured (1.1, R23) | Status (3.0) |
 |---|---|---|---|---|
 | Die area | at most 35,422 um2 | 35,418 um2 (296.784 x 119.34 um, ratio 2.487) | 44,278 um2 | met |
 | Utilization | the project's own measure | 58.2% of the core at the final layout (`make compact-survey`), 56.1% at legalization (floorplan check, 58% within 3 points) | 45.9% (1.0 and 1.1) | --- |
@@ -211,7 +220,7 @@ is in progress. The table gives R31e's figures against 1.1's.
 | Scan chains | 16 within 10% of mean | 16 chains of 496 to 497 flops, all shift | the same | met |
 | Port register skew, clock slew | 40 ps of the mean, 60 ps | 16.4 ps, 29.7 ps | 14.8 ps, 25.0 ps | met |
 | DRC, LVS, routing | clean | clean, 0 router markers | clean | met |
-| Crossings | every one listed | the scan chain end found and listed in b2a2675 (passes alone) | --- | open until R32 |
+| Crossings | every one listed | 9 of 9 items, the scan chain end listed with its reason | every one listed | met |
 | Spare cells | under 2% of the cells | 886 of 52,803 (1.7%), every cell within 28.0 um of a group (`scripts/spare_reach.py`), every spare pin routable (`make compact-checks`) | --- | met |
 | Hand-off views | each checked | SDC read back in both modes at SS and FF, LEF and pin order checked, Liberty within 6.0 ps of flat timing | within 8.1 ps | met |
 | Power, workload, TT | --- | 101.0 mW | 100.5 mW | --- |
