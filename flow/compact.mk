@@ -11,7 +11,7 @@
 .PHONY: compact-src compact-synth compact-place compact-route-global compact-final compact-views \
         compact-floorplan-check compact-early compact-function compact-ci compact-checks \
         compact-paths compact-picture compact-survey compact-spare-access compact-spare-access-bad \
-        compact-spare-picture
+        compact-spare-picture compact-floorplan-check-bad
 
 COMPACT          := $(BUILD)/compact
 COMPACT_SRC      := $(COMPACT)/src
@@ -74,6 +74,28 @@ compact-views: compact-final
 
 compact-floorplan-check: compact-place
 	$(COMPACT_CHECK_FLOORPLAN)
+
+# A copy of the placed DEF with a stacked macro 1 um off its column, a stream
+# pin one track off the pitch and the north VDD stripe taken out, which must
+# fail on exactly those three items
+COMPACT_BAD_DEF := $(COMPACT)/checks/bad_floorplan.def
+
+compact-floorplan-check-bad: compact-place
+	@mkdir -p $(COMPACT)/checks
+	$(PYTHON) scripts/floorplan_bad_case.py --def $(COMPACT)/place_detail/$(TOP).def \
+		--macro 'u_lookup.g_policy_bank\[1\].u_policy_ram.g_macro.u_macro' --pin 's_axis_tdata[100]' \
+		--out $(COMPACT_BAD_DEF)
+	@$(PYTHON) scripts/check_floorplan.py --def $(COMPACT_BAD_DEF) --settings flow/settings.tcl \
+		--settings $(COMPACT_SETTINGS) --lef $(BUILD)/kit/tech.lef --kit $(KIT_OUT) > $(COMPACT)/checks/bad_floorplan.log; \
+	grep "FAIL" $(COMPACT)/checks/bad_floorplan.log; \
+	if grep -q "^check_floorplan: 3 failures" $(COMPACT)/checks/bad_floorplan.log \
+			&& grep -q "FAIL P1 .* below the macro above it" $(COMPACT)/checks/bad_floorplan.log \
+			&& grep -q "FAIL south pins at" $(COMPACT)/checks/bad_floorplan.log \
+			&& grep -q "FAIL VDD M6 stripes" $(COMPACT)/checks/bad_floorplan.log; then \
+		echo "check_floorplan: the broken copy fails on its three faults, as it must"; \
+	else \
+		echo "check_floorplan: the broken copy did not fail as it must"; exit 1; \
+	fi
 
 compact-early: compact-place
 	$(SIGNOFF) run $(COMPACT_CONFIG) --early $(COMPACT)/place/$(TOP).def --out $(BUILD)/signoff/compact_early
