@@ -292,9 +292,9 @@ rebuilt both bit for bit and signed them off again with the same figures.
 The build folder `build/` is made by the flow. Every result can be rebuilt
 from the committed files.
 
-`make ci` runs one target after the other. On a clone of this commit's
-flow it passed in 29.5 minutes while the release run R32 used the same
-machine (load about 25 on 15 cores). Before 3.0 it took 17 to 18.5 minutes
+`make ci` runs one target after the other. On clones of this release's
+flow it passed in 29.5 and 26.9 minutes while the release run R32 used the
+same machine (load 20 to 25 on 15 cores). Before 3.0 it took 17 to 18.5 minutes
 alone, and the compact outline's stages add about 3, so alone it is expected
 at about 21 minutes, over the 20 minutes wanted; it was not timed alone.
 Nothing is left out of it for that.
