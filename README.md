@@ -32,9 +32,11 @@ The release run R32 of 435a932 (`runs/`, section 37) built 1.0, 1.1, 2.0 and
 2.1 again from a clean checkout: their databases, DEFs, netlists, parasitics
 and views are SHA-256 equal to R29's and their GDS files differ in the date
 fields alone, and `make signoff` ended SIGNOFF PASS on each with the same
-figures. Their `--release` runs on R32's build are not all done: those of
-1.0 and 2.0 were running when this was written, and those of 1.1 and 2.1 are
-still to run, so R29 remains their signing run.
+figures. On the same build `signoff run --release` ended SIGNOFF PASS on
+1.0 (30 checks) and 2.0 (31), each with 7 of 7 faults and the record at 20 of
+20, and with the same figures as R29's release runs. The `--release` runs of
+1.1 and 2.1 on R32's build are still to run, so R29 remains their signing
+run.
 
 Commit 87db03d revises the bench so that it fails on case files that it
 cannot read and on unknown APB responses, and adds seven planted bench
