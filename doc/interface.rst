@@ -55,7 +55,8 @@ high it stays high, with its beat unchanged, until the beat transfers or
 
 Registers are 32 bits wide at word-aligned byte addresses. Fields not listed
 read as zero and ignore writes. An access to an unlisted address ends with
-``apb_pslverr``, reads zero and has no effect. Byte strobes are not used. The
+``apb_pslverr``, reads zero and has no effect. A write to an RO register ends
+without ``apb_pslverr`` and has no effect. Byte strobes are not used. The
 reset values apply after ``rst_n``.
 
 2.1 Register map
@@ -151,11 +152,11 @@ result is that of one order or the other, never a mix.
    * - Counter clear and increment in one cycle
      - The counter reads 1 afterwards.
    * - Profile or seed write during a frame's window
-     - Each written register is seen old or new by a frame in its window.
+     - Each written profile register is seen old or new by a frame in its window. The frame uses ``HASH_SEED`` as it is at the edge that registers its bucket and base (specification, section Hash).
    * - ``CTRL`` write during traffic
      - Applies to each frame whose verdict is formed after the write.
    * - ``rst_n`` during an APB access
-     - Performed before ``rst_n``: completes without error. Reaching the core in reset: ends with ``apb_pslverr``, no effect.
+     - Performed before ``rst_n``: completes without error. Reaching the core in reset: ends with ``apb_pslverr``, no effect. A table operation that the reset cuts before it is done ends with ``apb_pslverr`` and leaves the table word unchanged.
    * - ``rst_n`` during stream traffic
      - ``s_axis_tready`` and ``m_axis_tvalid`` fall at once and no transfer completes while ``rst_n`` is low. The egress frame in progress ends without ``tlast``. Frames inside are lost. A frame's state update is written only if its write-back edge comes before the edge at which the core enters reset (the third ``clk`` edge with ``rst_n`` low), so a frame whose write-back falls on that edge or later leaves its entry unchanged.
    * - ``presetn`` during an APB access
@@ -178,7 +179,9 @@ Each reset must stay asserted for the minimum given below, with both clocks
 running. An access may start in the first cycle after a reset ends. The
 handshake outputs stay low until the domain's internal reset has ended, two
 cycles after the port rises, so such an access waits and then completes
-normally.
+normally. An APB access whose access phase is sampled less than 3 ``clk`` plus
+4 ``pclk`` cycles after ``rst_n`` rises may end with ``apb_pslverr``, and then
+has no effect.
 
 =========== ================= ================================================
 Reset       Minimum length    Ports closed at once

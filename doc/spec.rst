@@ -169,7 +169,8 @@ taken modulo 1024 and folded with rotations:
 ``rotl10(x, n)`` rotates a 10-bit value left by ``n``. ``S[31:20]`` is reserved
 and ignored. The additions make the hash depend on the seed in a way that an
 XOR would not, so the table compiler can try another seed when a bucket cannot
-be placed.
+be placed. A frame uses ``HASH_SEED`` as it is at the edge that registers its
+bucket and base (9).
 
 4.2 Entry index
 ---------------
@@ -263,7 +264,10 @@ behind ``NOW`` within 1,024 ticks of it, so windows and timeouts up to 1,023
 ticks are exact. An
 operation uses the ``NOW`` of the cycle in which it computes its new state,
 which ends at its write-back edge R + 2 (6.4). A tick lasts
-``TIME_PRESCALE`` + 1 core cycles. The reset value gives a tick of 1 us at
+``TIME_PRESCALE`` + 1 core cycles. After a core reset the first tick comes
+``TIME_PRESCALE`` + 1 cycles after the core leaves reset. A ``TIME_PRESCALE``
+written at or below the running count gives the next tick in the next cycle.
+The reset value gives a tick of 1 us at
 the release's core clock except on release 2.0, where software writes the
 clock in MHz less one before it enables the block (16.6):
 
@@ -305,7 +309,8 @@ the state unchanged.
 ---------
 
 The sweep visits entries 0 to 1,023 in turn, one in each aging operation, and
-runs whenever a slot is free. ``AGE_POINTER`` shows the next entry. The sweep
+runs whenever a slot is free. ``AGE_POINTER`` shows the next entry. After a
+core reset the sweep takes entry 0 in the first free slot. The sweep
 visits each entry within 2,048 cycles plus the cycles taken by APB state
 operations, so with ``TIME_PRESCALE`` of 3 or more each entry is visited at
 least once per 1,023 ticks.
@@ -329,7 +334,8 @@ The flow-state table is updated through one pipeline that carries four kinds
 of operation: frame, aging, APB read and APB write. Each operation reads its
 entry at its slot edge R and writes it back at R + 2, unchanged if nothing
 changes. A frame's R is fixed by its lookup (edge 10). Frames use at most every
-other slot. A slot without a frame goes to a pending APB operation, else to
+other slot. Every frame of two beats or more takes its slot, whatever its
+verdict. A slot without a frame goes to a pending APB operation, else to
 the sweep's aging operation.
 
 Two operations on one entry can therefore be one or two cycles apart. The
@@ -534,6 +540,8 @@ Clock       Mode       Period     Relation
 ``pclk``    ``func``   10 ns      asynchronous to ``clk``
 both        ``shift``  10 ns      from their own ports, timed together
 =========== ========== ========== ============================================
+
+``pclk`` may stop between APB accesses while neither reset is asserted.
 
 11.2 Resets
 -----------
