@@ -249,7 +249,8 @@ or up to 1,023 ticks behind ``NOW``. A field ahead of ``NOW`` reads as 1,024
 ticks old or more, so the next sweep visit pins it (6.3): its window counts as
 expired, and an open connection is closed at the first visit with
 ``CTRL.AGE_ENABLE`` set. A core reset restarts ``NOW`` at 0 while the table
-keeps its words, so their tick fields fare the same way after the reset.
+keeps its words, so it marks every entry as kept, and the tick fields of a
+kept entry count as 1,024 ticks old or more until its next write-back (6.3).
 
 6 Flow State
 ============
@@ -327,22 +328,35 @@ When ``CTRL.AGE_ENABLE`` is set, a visit also closes idle connections. An
 entry with ``OPEN`` set whose ``(NOW - SEEN) mod 2048`` is at least
 ``AGE_TIMEOUT`` gets ``OPEN`` cleared, and the ``AGED`` counter is incremented.
 
+A core reset leaves the table's words in place while ``NOW`` restarts at 0,
+and their tick fields would then read as recent. The reset therefore sets a
+kept flag for each of the 1,024 entries, held in registers beside the table.
+An operation on a kept entry takes its ``WSTART`` and ``SEEN`` as 1,024 or more
+ticks old, so the window has expired and an open connection is idle past
+every timeout, for frames as for sweep visits. The entry's next write-back
+clears the flag and sets each tick field that the operation does not write
+itself to ``NOW - 1024``, as a visit pins an old field. A judged frame, an
+aging operation and an APB write write back (6.4). An APB read returns a kept
+word as it is stored, and a miss, a frame without a profile and a frame while
+the block is disabled leave the entry kept.
+
 6.4 State pipeline
 ------------------
 
 The flow-state table is updated through one pipeline that carries four kinds
 of operation: frame, aging, APB read and APB write. Each operation reads its
-entry at its slot edge R and writes it back at R + 2, unchanged if nothing
-changes. A frame's R is fixed by its lookup (edge 10). Frames use at most every
-other slot. Every frame of two beats or more takes its slot, whatever its
-verdict. A slot without a frame goes to a pending APB operation, else to
-the sweep's aging operation.
+entry at its slot edge R. A judged frame, an aging operation and an APB write
+write the entry back at R + 2, while an APB read and a frame that is not
+judged write nothing. A frame's R is fixed by its lookup (edge 10). Frames use
+at most every other slot. Every frame of two beats or more takes its slot,
+whatever its verdict. A slot without a frame goes to a pending APB operation,
+else to the sweep's aging operation.
 
 Two operations on one entry can therefore be one or two cycles apart. The
 register file has not yet been written for either of them, so the state is
-taken from a bypass that holds the last two written states with their
-indices, newest first. An operation whose index matches the newest takes it,
-else one matching the second takes that, else the read data. The update runs
+taken from a bypass that holds the states written at the last two edges with
+their indices, newest first. An operation whose index matches the newest takes
+it, else one matching the second takes that, else the read data. The update runs
 from the registered read data through the bypass to the write data and the
 bypass register in one cycle.
 
@@ -562,7 +576,8 @@ Reset       Minimum      Effect alone
                          and the delay line and verdict FIFO empty, so frames
                          inside are lost. An egress frame in progress ends with
                          ``m_axis_tvalid`` low and no ``tlast``, and the receiver
-                         discards it. The table macros keep their contents.
+                         discards it. The table macros keep their contents,
+                         and every flow-state entry is marked kept (6.3).
                          A state update is written only if its write-back edge
                          comes before the edge at which the core enters reset
                          (the third ``clk`` edge with ``rst_n`` low).

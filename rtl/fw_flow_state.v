@@ -6,6 +6,7 @@
 module fw_flow_state (
     input  wire        clk,
     input  wire        core_reset,
+    input  wire        scan_en,
 
     // Frame slot and lookup result
     input  wire        slot_frame,
@@ -125,7 +126,7 @@ module fw_flow_state (
     reg         apb_read_update;
     reg         apb_write_update;
     reg  [9:0]  index_update;
-    wire        op_update = res_valid | aging_update | apb_read_update | apb_write_update;
+    wire        op_write;
     wire [63:0] state_new;
     wire [63:0] bank_read [0:7];
 
@@ -141,12 +142,50 @@ module fw_flow_state (
                 .read_enable   (op_go & (op_index[9:7] == s)),
                 .read_address  (op_index[6:0]),
                 .read_data     (bank_read[s]),
-                .write_enable  (op_update & ~core_reset & (index_update[9:7] == s)),
+                .write_enable  (op_write & ~core_reset & (index_update[9:7] == s)),
                 .write_address (index_update[6:0]),
                 .write_data    (state_new)
             );
         end
     endgenerate
+
+    // ========================================================================
+    // Kept flags
+    // ========================================================================
+
+    // A core reset restarts NOW at 0 while the table keeps its words, so
+    // their tick fields would read as recent. Every entry is flagged at
+    // reset, counts as old until its next write-back, and that write-back
+    // pins the tick fields that the operation does not write itself.
+    reg [1023:0] kept;
+    reg          kept_read;
+
+    genvar g;
+    generate
+        for (g = 0; g < 64; g = g + 1) begin : g_kept
+            wire kept_clk;
+
+            fw_clock_gate u_kept_gate (
+                .clk         (clk),
+                .enable      (core_reset | (op_write & (index_update[9:4] == g))),
+                .test_enable (scan_en),
+                .gated_clk   (kept_clk)
+            );
+
+            always @(posedge kept_clk) begin
+                if (core_reset)
+                    kept[16*g +: 16] <= 16'hffff;
+                else
+                    kept[16*g +: 16] <= kept[16*g +: 16] & ~(16'd1 << index_update[3:0]);
+            end
+        end
+    endgenerate
+
+    // A flag cleared by the operation now in the update stage is read here
+    // as set, but that operation's word then comes from the bypass
+    always @(posedge clk) begin
+        kept_read <= kept[index_fetch];
+    end
 
     // ========================================================================
     // Update stage registers and bypass
@@ -166,7 +205,7 @@ module fw_flow_state (
     // write, so the two writes after this read come from the bypass. The
     // choice is made a cycle early, against the operation now in the update
     // stage and against the newest entry, which becomes the second.
-    wire match_newest = op_update & (index_fetch == index_update);
+    wire match_newest = op_write & (index_fetch == index_update);
     wire match_second = newest_valid & (index_fetch == newest_index);
 
     always @(posedge clk) begin
@@ -194,7 +233,7 @@ module fw_flow_state (
         if (core_reset)
             newest_valid <= 1'b0;
         else
-            newest_valid <= op_update;
+            newest_valid <= op_write;
     end
 
     always @(posedge clk) begin
@@ -220,6 +259,9 @@ module fw_flow_state (
     wire rate_zero = (policy_rate == 8'd0);
     wire hit       = ~res_no_profile & res_key_match & policy_valid & (policy_profile == res_profile);
     wire judged    = res_valid & ctrl_enable & hit;
+
+    // Only judged frames, aging and APB writes change a word
+    assign op_write = judged | aging_update | apb_write_update;
 
     // ========================================================================
     // Checks on each candidate state
@@ -247,6 +289,9 @@ module fw_flow_state (
             wire        last_valid = candidate[k][62];
             wire        open       = candidate[k][63];
 
+            // Bypass entries were written after the reset
+            wire        old_word   = (k == 0) ? kept_read : 1'b0;
+
             wire [10:0] window_age = now - wstart;
             wire [10:0] idle_age   = now - seen;
 
@@ -255,17 +300,17 @@ module fw_flow_state (
 
             wire closed     = policy_conn & ~open;
             wire refused    = closed & ~policy_opener;
-            wire expired    = (window_age >= {1'b0, policy_window});
+            wire expired    = (window_age >= {1'b0, policy_window}) | old_word;
             wire roll       = closed | expired;
             wire count_full = (count >= policy_rate);
             wire police     = policy_police & (roll ? rate_zero : count_full);
             wire newer      = (res_fresh != last) & ~fresh_back;
             wire replay     = policy_fresh & last_valid & ~closed & ~newer;
-            wire idle       = open & (idle_age >= {1'b0, age_timeout});
+            wire idle       = open & ((idle_age >= {1'b0, age_timeout}) | old_word);
 
             // Ages of half the tick range or more, which a sweep visit pins
-            wire window_old = window_age[10];
-            wire seen_old   = idle_age[10];
+            wire window_old = window_age[10] | old_word;
+            wire seen_old   = idle_age[10] | old_word;
 
             assign check[k] = {seen_old, window_old, idle, refused, replay, police, roll};
         end
@@ -310,9 +355,11 @@ module fw_flow_state (
     // A sweep visit sets a window start or last-seen tick that is 1,024 or
     // more ticks old to NOW - 1024, so that it never wraps back into range:
     // the window stays expired and the idle time stays past every timeout.
+    // The first write-back of a kept word pins both fields in the same way.
     wire [10:0] now_back   = {~now[10], now[9:0]};
-    wire        pin_window = aging_update & taken_window;
-    wire        pin_seen   = aging_update & taken_seen;
+    wire        kept_taken = take_read & kept_read;
+    wire        pin_window = (aging_update | kept_taken) & taken_window;
+    wire        pin_seen   = (aging_update | kept_taken) & taken_seen;
 
     wire [7:0] count_step  = (old_count == 8'hff) ? 8'hff : old_count + 8'd1;
     wire [7:0] count_pass  = taken_roll ? 8'd1 : count_step;

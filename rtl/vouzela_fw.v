@@ -279,6 +279,7 @@ module vouzela_fw #(
     fw_flow_state u_flow_state (
         .clk             (clk),
         .core_reset      (core_reset),
+        .scan_en         (scan_en),
         .slot_frame      (slot_frame),
         .slot_index      (slot_index),
         .res_valid       (res_valid),
