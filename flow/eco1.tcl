@@ -110,9 +110,18 @@ foreach {sync port} $syncs {
     }
     set sync_net [[$stage findITerm QN] getNet]
 
-    # The bypass gate reads the second stage and test_mode
+    # The bypass gate reads test_mode and the second stage, either directly
+    # or through an inverter that synthesis put on the stage's output
     set gates {}
-    foreach inst [lsort -unique [loads $sync_net]] {
+    set stage_inverters {}
+    set readers [loads $sync_net]
+    foreach inst [loads $sync_net] {
+        if {[string match INV* [[$inst getMaster] getName]]} {
+            lappend stage_inverters $inst
+            lappend readers {*}[loads [output_net $inst]]
+        }
+    }
+    foreach inst [lsort -unique $readers] {
         if {[lsearch -exact [input_nets $inst] $test_net] >= 0} {
             lappend gates $inst
         }
@@ -132,6 +141,14 @@ foreach {sync port} $syncs {
     dict set plan $sync [dict create gate_name [$gate getName] sync_net $sync_net port_net $port_net reset_net [output_net $gate]]
     lappend removed $gate
     puts "eco1: $sync bypass gate [$gate getName] ([[$gate getMaster] getName]) drives [[output_net $gate] getName]"
+
+    # An inverter of the second stage that only the gate reads goes with it
+    foreach inst $stage_inverters {
+        if {[lsort -unique [loads [output_net $inst]]] eq [list $gate]} {
+            lappend removed $inst
+            puts "eco1: $sync stage inverter [$inst getName] serves only the bypass gate"
+        }
+    }
 }
 
 # An inverter of test_mode that serves only the removed gates goes with them
@@ -188,6 +205,59 @@ proc filler_right_of {span} {
         }
     }
     return NULL
+}
+
+# The filler that abuts a span on its left, or NULL
+proc filler_left_of {span} {
+    lassign $span y x0 x1
+    foreach inst [[ord::get_db_block] getInsts] {
+        set box [$inst getBBox]
+        if {[$box yMin] == $y && [$box xMax] == $x0 && [is_filler $inst]} {
+            return $inst
+        }
+    }
+    return NULL
+}
+
+# Fillers of the nearest run of abutting fillers that is at least width
+# wide, as a span, with the fillers; the row of (x, y) and those near it
+proc filler_run_near {x y width} {
+    set rows {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![is_filler $inst]} {
+            continue
+        }
+        set box [$inst getBBox]
+        if {abs([$box yMin] - $y) <= 20 * [$box dy]} {
+            dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
+        }
+    }
+    set best {}
+    set best_distance -1
+    dict for {row fillers} $rows {
+        set run {}
+        set run_x0 0
+        set run_x1 -1
+        foreach filler [lsort -integer -index 0 $fillers] {
+            lassign $filler x0 x1 inst
+            if {$x0 != $run_x1} {
+                set run {}
+                set run_x0 $x0
+            }
+            lappend run $inst
+            set run_x1 $x1
+            if {$run_x1 - $run_x0 >= $width} {
+                set distance [expr {abs($row - $y) + abs($run_x0 - $x)}]
+                if {$best_distance < 0 || $distance < $best_distance} {
+                    set best_distance $distance
+                    set best [list $row $run_x0 $run_x1 [[lindex $run 0] getOrient] $run]
+                }
+                set run [lrange $run 1 end]
+                set run_x0 [[[lindex $run 0] getBBox] xMin]
+            }
+        }
+    }
+    return $best
 }
 
 # ============================================================================
@@ -252,7 +322,8 @@ foreach {sync port} $syncs {
 
 # Each new cell takes the span of its own synchronizer's gate if it fits
 # there, else another freed span, nearest first. Where none is long enough,
-# the fillers that abut its own gate's span on the right give way, one by one.
+# the fillers that abut its own gate's span give way one by one, those on the
+# right first.
 proc span_width {span} {
     expr {[lindex $span 2] - [lindex $span 1]}
 }
@@ -289,14 +360,33 @@ foreach {sync port} $syncs {
         if {$chosen < 0} {
             while {[span_width [lindex $spans $own_index]] < $width} {
                 set filler [filler_right_of [lindex $spans $own_index]]
-                if {$filler eq "NULL"} {
-                    fail "no room for [$inst getName] beside $own"
+                if {$filler ne "NULL"} {
+                    lset spans $own_index 2 [[$filler getBBox] xMax]
+                } else {
+                    set filler [filler_left_of [lindex $spans $own_index]]
+                    if {$filler eq "NULL"} {
+                        break
+                    }
+                    lset spans $own_index 1 [[$filler getBBox] xMin]
                 }
                 lappend removed_names "[$filler getName] ([[$filler getMaster] getName])"
-                lset spans $own_index 2 [[$filler getBBox] xMax]
                 odb::dbInst_destroy $filler
             }
             set chosen $own_index
+        }
+
+        # Boxed in by cells: the nearest run of fillers that is wide enough
+        if {[span_width [lindex $spans $chosen]] < $width} {
+            set run [filler_run_near $own_x $own_y $width]
+            if {![llength $run]} {
+                fail "no room for [$inst getName] near $own"
+            }
+            foreach filler [lindex $run 4] {
+                lappend removed_names "[$filler getName] ([[$filler getMaster] getName])"
+                odb::dbInst_destroy $filler
+            }
+            lappend spans [lrange $run 0 3]
+            set chosen [expr {[llength $spans] - 1}]
         }
         lassign [lindex $spans $chosen] y x0 x1 orient
         $inst setOrient $orient
