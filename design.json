@@ -64,7 +64,8 @@
       "+test=short",
       "+test=walk",
       "+test=mixed_b",
-      "+test=gaps_b"
+      "+test=gaps_b",
+      "+test=kept_state"
     ]
   },
   "spec": "doc/spec.rst",

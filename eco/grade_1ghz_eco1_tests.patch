@@ -1,6 +1,6 @@
 --- a/tb/README.rst
 +++ b/tb/README.rst
-@@ -149,7 +149,7 @@
+@@ -152,7 +152,7 @@
                     open, aged out, refused and reopened beside full-rate
                     traffic, policing windows that roll and do not, ``AGED``,
                     ``AGE_POINTER``, ``TIME_NOW`` and the tick rate of
@@ -20,7 +20,7 @@
      localparam int  TICK_START    = 3;
      localparam int  INGRESS_DEPTH = 65536;
      localparam int  APB_DEPTH     = 16384;
-@@ -522,7 +522,7 @@
+@@ -528,7 +528,7 @@
  
          configure();
          random_state = random_state ^ 64'(seed) * 64'h2545F4914F6CDD1D;
@@ -40,8 +40,8 @@
  TICK_HALF          = 1024
  
  REG_ID             = 0x0000
-@@ -279,7 +279,7 @@
-     def reset_core(self):
+@@ -303,7 +303,7 @@
+                 self.state[index].kept = True
          self.ctrl = 0
          self.seed = 0
 -        self.prescale = 849
@@ -51,7 +51,7 @@
          self.staging = [0, 0, 0, 0]
 --- a/model/gen_cases.py
 +++ b/model/gen_cases.py
-@@ -884,7 +884,7 @@
+@@ -885,7 +885,7 @@
      # 1.176 ns), so aging goes off at 13 + 760 (9 to spare by the schedule
      # check, 118 at 1.176 ns). The write takes effect some two pclk periods
      # and four core cycles into its access, by 13 + 794 at 1.0 ns, before
@@ -60,7 +60,7 @@
      # for the timeout of 3 and must stay open until the long prescale below.
      case.apb_at(13, 760)
      case.write(REG_CTRL, CTRL_ENABLE | CTRL_MONITOR)
-@@ -913,7 +913,7 @@
+@@ -914,7 +914,7 @@
      for name in ("at_timeout", "below_timeout"):
          case.table_check(TABLE_STATE, entry[name].index, comment=name)
      case.read(REG_TIME_NOW, 14, flags=F_TICK_LOW, comment="NOW held")
@@ -69,7 +69,7 @@
      case.timed = False
      case.apb_after_stream()
      for name in ("fresh", "refused", "held", "window", "every"):
-@@ -922,7 +922,7 @@
+@@ -923,7 +923,7 @@
  
      # Tick lengths, measured between two tick marks, which count core cycles
      # at every core period. The stream takes a new tick base two ticks ahead,
@@ -78,7 +78,7 @@
      # two pclk periods and three or four core cycles after its access starts,
      # which is at most one pclk period after its mark, so the cycles between
      # the two samples are those between the marks within 11 at 1.0 ns (10 at
-@@ -951,7 +951,7 @@
+@@ -952,7 +952,7 @@
      case.read(REG_TIME_PRESCALE, comment="prescale of the 1 GHz grade")
      case.apb_at(1, 200 + GRADE_TICKS * grade_tick)
      case.apb_op(A_COMPARE, F_DELTA, addr=REG_TIME_NOW, mask=0x7FF, aux=2, data=GRADE_TICKS, extra=1)
@@ -87,7 +87,7 @@
      case.timed = False
  
      aging_beside_key_reads(case, rng, traffic)
-@@ -1105,7 +1105,7 @@
+@@ -1106,7 +1106,7 @@
      # With slow ticks again, a whole sweep pins both entries within a tick
      # or two of the base read.
      case.apb_op(A_IDLE, data=600)
@@ -96,7 +96,7 @@
      case.apb_op(A_IDLE, data=150)
      case.now_base()
      for flow in (police, conn):
-@@ -1414,7 +1414,7 @@
+@@ -1415,7 +1415,7 @@
  # ============================================================================
  
  RESET_VALUES = ((REG_ID, ID_VALUE), (REG_TIME_NOW, 0), (REG_CTRL, 0), (REG_HASH_SEED, 0),
@@ -105,7 +105,7 @@
  
  
  def resets():
-@@ -1649,7 +1649,7 @@
+@@ -1643,7 +1643,7 @@
  
      # The sweep visits entry 0 in cycle 0 of tick 0 and steps in every free
      # cycle. A beat placed at cycle o of tick t transfers at the end of the

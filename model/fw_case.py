@@ -335,17 +335,19 @@ class Case:
         self.write(REG_TABLE_CMD, table_cmd(table, index, True), race=race, comment=comment)
         if table == TABLE_STATE:
             self.model.state[index] = state.copy()
+            self.model.state[index].kept = False
 
-    def table_check(self, table, index, alternatives=None, race=False, comment=None):
+    def table_check(self, table, index, alternatives=None, race=False, comment=None, halves=None):
         """Table word read back through the staging registers. Alternatives
-        are (State or int, group, phase_b) for order-free outcomes."""
+        are (State or int, group, phase_b) for order-free outcomes. halves
+        limits the staging registers read to those given."""
         self.write(REG_TABLE_CMD, table_cmd(table, index, False), race=race, comment=comment)
         if alternatives is None:
             word = self.model.table_word(table, index)
             assert word is not None, "table %d entry %d unknown" % (table, index)
             alternatives = [(word, 0, False)]
         count = 4 if table == TABLE_KEY else 2
-        for half in range(count):
+        for half in range(count) if halves is None else halves:
             options = []
             for word, group, phase_b in alternatives:
                 flags = 0
@@ -478,13 +480,16 @@ class Case:
             self.ingress.append(line)
         return number
 
-    def send(self, frame, gaps=None, now=None, note="", race=False):
-        """Frame judged by the model now. Returns the verdict."""
+    def send(self, frame, gaps=None, now=None, note="", race=False, now_rel=None):
+        """Frame judged by the model now. Returns the verdict. now_rel False
+        takes now as a tick of the block's own count, not of the tick base."""
         if self.apb_ahead and not race and not self.timed:
             raise RuntimeError("frame not ordered after the APB accesses before it")
         self.stream_ahead = True
         now = self.now if now is None else now
-        verdict = self.model.judge(frame, now, now_rel=now is not None)
+        if now_rel is None:
+            now_rel = now is not None
+        verdict = self.model.judge(frame, now, now_rel=now_rel)
         comment = "%s index %d tag %d%s%s" % (
             CODE_NAMES[verdict.code], verdict.index, verdict.tag,
             " forwarded" if verdict.forward else "", (" " + note) if note else "")

@@ -113,10 +113,13 @@ class Policy:
 class State:
     """Flow-state word. WSTART and SEEN are ticks, counted from the run's
     tick base where the rel flags are set, and not wrapped, so that they
-    may lie before the base. None is a tick the model does not know."""
+    may lie before the base. None is a tick the model does not know. A kept
+    word is one that a core reset left in the table: it reads back as
+    stored, while an operation that writes it back takes both ticks as
+    1,024 ticks old, whatever NOW is."""
 
     def __init__(self, last=0, count=0, wstart=0, seen=0, last_valid=0,
-                 open=0, wstart_rel=False, seen_rel=False):
+                 open=0, wstart_rel=False, seen_rel=False, kept=False):
         self.last = last
         self.count = count
         self.wstart = wstart
@@ -125,9 +128,25 @@ class State:
         self.open = open
         self.wstart_rel = wstart_rel
         self.seen_rel = seen_rel
+        self.kept = kept
 
     def copy(self):
         return copy.copy(self)
+
+    def age(self, field, now, now_rel):
+        """Ticks since WSTART or SEEN as tick_difference counts them, and
+        TICK_HALF for a kept word."""
+        if self.kept:
+            return TICK_HALF
+        return tick_difference(now, getattr(self, field), now_rel, getattr(self, field + "_rel"))
+
+    def pin(self, now, now_rel):
+        """A kept word as its first write-back leaves it: both ticks at
+        NOW - 1024, for the operation to overwrite those it writes."""
+        for field in ("wstart", "seen"):
+            setattr(self, field, None if now is None else now - TICK_HALF)
+            setattr(self, field + "_rel", now_rel)
+        self.kept = False
 
     def word(self):
         """Word with unknown ticks as zero, its mask of known bits, and the
@@ -277,6 +296,11 @@ class Model:
         self.reset_core()
 
     def reset_core(self):
+        # The table keeps its words, flagged as kept
+        for index, state in enumerate(self.state):
+            if state is not None:
+                self.state[index] = state.copy()
+                self.state[index].kept = True
         self.ctrl = 0
         self.seed = 0
         self.prescale = 849
@@ -452,11 +476,18 @@ class Model:
         state = self.state[index]
         if state is None:
             raise ValueError("entry %d is hit before its state is written" % index)
+        # A kept word's window rolls, and the ticks that the frame leaves
+        # stay pinned
         state = state.copy()
+        age = state.age("wstart", now, now_rel)
+        kept = state.kept
+        if kept:
+            state.pin(now, now_rel)
         closed = policy.conn and not state.open
         if closed and not policy.opener:
+            if kept:
+                self.state[index] = state
             return CLOSED
-        age = tick_difference(now, state.wstart, now_rel, state.wstart_rel)
         if closed or policy.window == 0:
             roll = True
         elif age is None:
@@ -491,23 +522,25 @@ class Model:
 
     def visit(self, index, now, now_rel=True, close=None):
         """One sweep visit of an entry. A WSTART or SEEN that is 1,024 or
-        more ticks old becomes NOW - 1024, and with AGE_ENABLE an idle open
-        entry is closed. close overrides AGE_ENABLE, for visits made while
-        it was set. Returns True when the visit closed the entry."""
+        more ticks old, or of a kept word, becomes NOW - 1024, and with
+        AGE_ENABLE an idle open entry is closed. close overrides AGE_ENABLE,
+        for visits made while it was set. Returns True when the visit
+        closed the entry."""
         if close is None:
             close = bool(self.ctrl & CTRL_AGE_ENABLE)
         state = self.state[index]
         if state is None:
             return False
         state = state.copy()
+        idle = state.age("seen", now, now_rel)
+        if state.kept:
+            state.pin(now, now_rel)
         for field in ("wstart", "seen"):
-            age = tick_difference(now, getattr(state, field), now_rel,
-                                  getattr(state, field + "_rel"))
+            age = state.age(field, now, now_rel)
             if age is not None and age >= TICK_HALF:
                 setattr(state, field, now - TICK_HALF)
         closing = False
         if close and state.open:
-            idle = tick_difference(now, state.seen, now_rel, state.seen_rel)
             if idle is None and self.age_timeout != 0:
                 raise ValueError("entry %d aged without a known SEEN" % index)
             closing = self.age_timeout == 0 or idle >= self.age_timeout

@@ -5,6 +5,7 @@
 
 import argparse
 import filecmp
+import math
 import os
 import random
 import sys
@@ -13,16 +14,16 @@ import tempfile
 sys.dont_write_bytecode = True
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
-from fw_case import (A_ARM, A_CAPTURE, A_COMPARE, A_IDLE, A_RESYNC, A_WAIT_RESET,
+from fw_case import (A_ARM, A_CAPTURE, A_COMPARE, A_IDLE, A_RESYNC, A_WAIT_RESET, ACCESS_PCLK,
                      ALL_ONES, CORE_PERIODS_NS, F_ANY_ERROR, F_DELTA, F_DIFFER, F_TICK_LOW, INJECT_APB, INJECT_CORE,
-                     S_IDLE, S_MEASURE, S_RANDOM_RESET, S_READY_RANDOM, S_RESYNC,
-                     S_STALL, S_STRICT_READY, Alternative, Case, replay_schedule)
-from fw_compiler import Flow, compile_tables
+                     MARK_PCLK, PCLK_NS, S_DRAIN, S_IDLE, S_MEASURE, S_RANDOM_RESET, S_READY_RANDOM, S_RESYNC,
+                     S_STALL, S_STRICT_READY, Alternative, Case, mark_cycle, replay_schedule)
+from fw_compiler import Flow, Tables, compile_tables
 from fw_model import (CTRL_AGE_ENABLE, CTRL_ENABLE, CTRL_MONITOR, ID_VALUE, REG_AGED,
                       REG_AGE_POINTER, REG_AGE_TIMEOUT, REG_CTRL, REG_TIME_NOW,
                       REG_HASH_SEED, REG_ID, REG_STAGE, REG_TABLE_CMD,
                       REG_TIME_PRESCALE, TABLE_DISP, TABLE_KEY, TABLE_POLICY, TABLE_STATE,
-                      CLOSED, ENTRIES, MISS, PASS, RATE, TICK_CYCLES, TICK_HALF,
+                      CLOSED, DISABLED, ENTRIES, MISS, PASS, RATE, REPLAY, TICK_CYCLES, TICK_HALF,
                       PARSE_WINDOW_BYTES, WINDOW_BEATS,
                       Frame, Policy, Profile, State, hash_key, parse, reg_count, reg_match,
                       reg_sel, table_cmd)
@@ -1044,11 +1045,11 @@ def keyed_frame(traffic, ethertype, body):
     return traffic.finish(frame)
 
 
-def pinned_states(state):
+def pinned_states(state, visits=range(-2, 2)):
     """The state with WSTART and SEEN pinned at a visit one tick after the
-    tick base read, or up to two ticks before it."""
+    tick base read, or up to two ticks before it, or at the given ticks."""
     options = []
-    for visit in range(-2, 2):
+    for visit in visits:
         pinned = state.copy()
         pinned.wstart = pinned.seen = visit - TICK_HALF
         pinned.wstart_rel = pinned.seen_rel = True
@@ -1518,6 +1519,10 @@ def resets():
     case.apb_after_stream()
     case.sweep_read(0, from_reset=True, comment="sweep restarted by rst_n")
     case.table_check(TABLE_POLICY, test.index, comment="unchanged by the access in reset")
+
+    # The sweep's first operation after rst_n pins both ticks of the kept
+    # word at NOW 0, and its next visit of entry 0 comes after this read
+    case.model.visit(0, 0, now_rel=False)
     case.table_check(TABLE_STATE, 0, comment="kept through rst_n")
     reinit()
     case.stream_after_apb()
@@ -1620,17 +1625,6 @@ RESET_EDGES      = 3
 RESET_EDGE_TICK  = 4
 
 
-def restarted(state):
-    """State with absolute ticks after the first sweep visit behind a core
-    reset. NOW restarts at 0, so a tick field 1 to 1,024 ticks ahead reads
-    as 1,024 or more ticks old and is pinned to NOW - 1024."""
-    state = state.copy()
-    for field in ("wstart", "seen"):
-        if 1 <= getattr(state, field) <= TICK_HALF:
-            setattr(state, field, 2048 - TICK_HALF)
-    return state
-
-
 def reset_edge_updates(case, rng, traffic, profiles, tables, reinit):
     """A frame on entry 0 whose state write-back falls on the edge at which
     the core enters reset leaves the entry unchanged, and one written back
@@ -1675,15 +1669,407 @@ def reset_edge_updates(case, rng, traffic, profiles, tables, reinit):
         case.stream_op(S_IDLE, reset_edge - RESET_EDGES - PAIR_LAST_EDGE)
         trial = case.model.copy()
         assert trial.judge(first, RESET_EDGE_TICK).code == PASS
+        if kept:
+            case.model.state[0] = trial.state[0]
         case.core_reset(note="entered at edge %d of the pair" % reset_edge)
 
-        # Entry 0 after the first sweep visit
-        case.model.state[0] = restarted(trial.state[0] if kept else stored)
+        # Entry 0 after the first sweep visit, at NOW 0
+        case.model.visit(0, 0, now_rel=False)
         case.apb_after_stream()
         case.table_check(TABLE_STATE, 0, comment="frame update " + ("kept" if kept else "lost"))
 
     case.timed = False
     case.now = None
+
+
+# ============================================================================
+# kept_state
+# ============================================================================
+
+KEPT_ETHERTYPE = 0x9C00
+KEPT_TIMEOUT   = 10
+KEPT_MARK      = 60
+KEPT_TICK      = 4
+KEPT_OFFSET    = 100
+PRESET_NOW     = (20, 200)
+HELD_PRESCALE  = 0xFFFF
+DISABLED_AT    = 570
+ENABLE_AT      = 600
+FRAMES_AT      = 750
+RAW_READ_AT    = 790
+SWEEP_SLACK    = 64
+WRITTEN_TICK   = 3
+READ_BACK_TICK = 2
+
+
+def kept_profiles():
+    """Profile 0 alone, with two key bytes and a freshness byte behind the
+    EtherType, so that every window size holds them."""
+    selectors = [(14, 0, 0xFF), (15, 0, 0xFF)] + [(0, 0, 0)] * 17 + [(16, 0, 0xFF)]
+    return [Profile(KEPT_ETHERTYPE, 1, selectors)] + [Profile() for _ in range(7)]
+
+
+def kept_frame(traffic, key, fresh=0):
+    frame = traffic.body(64)
+    traffic.header(frame, KEPT_ETHERTYPE, None)
+    frame[14:16] = key.to_bytes(2, "little")
+    frame[16] = fresh
+    return traffic.finish(frame)
+
+
+def placed_tables(flows, rng):
+    """Tables with every flow at the entry that its index names. Each flow
+    takes a bucket of its own, whose displacement moves its base there."""
+    for _ in range(1000):
+        seed = rng.getrandbits(20)
+        hashed = [hash_key(flow.key, seed) for flow in flows]
+        if len(set(bucket for bucket, _ in hashed)) < len(flows):
+            continue
+        displacements = [0] * ENTRIES
+        for flow, (bucket, base) in zip(flows, hashed):
+            flow.bucket = bucket
+            displacements[bucket] = base ^ flow.index
+        return Tables(seed, displacements, flows)
+    raise RuntimeError("no seed gives every flow a bucket of its own")
+
+
+def performed_by(mark, accesses):
+    """Latest core cycle, at the fastest core clock, by which the last of
+    the given number of accesses after an APB tick mark is performed. The
+    first one starts within a pclk period of the mark, and each is performed
+    two pclk periods after its start, with up to eight core cycles for the
+    handshake and a state slot."""
+    per_pclk = PCLK_NS / min(CORE_PERIODS_NS)
+    return mark + math.ceil((MARK_PCLK + ACCESS_PCLK * (accesses - 1) + 2) * per_pclk) + 8
+
+
+def first_visit(index):
+    """Earliest core cycle of an entry's first visit after a core reset: the
+    sweep starts at entry 0 in cycle 0 of tick 0 and steps once a cycle at
+    most."""
+    return mark_cycle(0, index)
+
+
+def frame_slot(mark, position):
+    """State slot of the frame at the given position of a burst of two-beat
+    frames from a stream tick point."""
+    return mark + 1 + PAIR_SLOT_EDGE + 2 * position
+
+
+def now_past_twenty(case):
+    """The two prescale writes take effect 16 pclk periods apart within four
+    core cycles, so NOW moves on by 33 to 42 ticks at a tick every four
+    cycles. With what passed before, it lies within PRESET_NOW until the
+    next core reset."""
+    prescale = case.model.prescale
+    case.write(REG_TIME_PRESCALE, 3)
+    case.apb_op(A_IDLE, data=10)
+    case.write(REG_TIME_PRESCALE, prescale)
+
+
+def send_between(case, frame, low, high):
+    """Frame whose NOW is known to lie from low to high ticks, in the
+    block's own count. The model judges it at both, which must agree."""
+    late = case.model.copy()
+    late_verdict = late.judge(frame, high)
+    verdict = case.send(frame, now=low, now_rel=False)
+    assert (verdict.code, verdict.tuser) == (late_verdict.code, late_verdict.tuser), verdict
+    assert late.state[verdict.index].word() == case.model.state[verdict.index].word()
+    return verdict
+
+
+def restart(case, note):
+    """rst_n once the stream has drained, with the tick base at its end."""
+    case.stream_op(S_DRAIN)
+    case.core_reset(note=note)
+    case.apb_after_stream()
+    case.tick_base(0)
+
+
+def sweep_model(case, now):
+    for index, state in enumerate(case.model.state):
+        if state is not None:
+            case.model.visit(index, now)
+
+
+def group_states(taken):
+    """A state word in every group of 16 kept flags, at a low index nibble
+    that steps by 7 from one group to the next, so that each nibble comes up
+    in four groups. Both ticks lie 1 to 570 ticks before tick 0, behind NOW
+    when they are written and still recent at NOW 0 after a core reset."""
+    states = {}
+    for group in range(ENTRIES // 16):
+        index = 16 * group + (7 * group + 8) % 16
+        assert index not in taken, index
+        states[index] = State(last=0x6E000000 | index, count=group, last_valid=group & 1,
+                              wstart=-1 - 8 * group, seen=-3 - 9 * group)
+    return states
+
+
+def kept_state():
+    """State words kept across a core reset: their ticks count as 1,024
+    ticks old at their first write-back, while reads return them as
+    stored."""
+    case = Case("kept_state")
+    rng = random.Random(1111)
+    traffic = Traffic(rng)
+    profiles = kept_profiles()
+
+    # The first two resets keep window_one, connection and window_zero,
+    # which the sweep first visits late in its first pass, once NOW may have
+    # come up to their ticks again. The third keeps raw, pair, replay and
+    # adjacent, which a frame or read reaches before the sweep, and a word in
+    # every group of kept flags, and written is written again after it.
+    # Written and the word of group 56 are the first entries of their groups,
+    # which the sweep reaches before the rest of the group. The APB write on
+    # written must clear its own flag, and the frame on replay, in group 56,
+    # must leave the flag of that word set. Further resets check reads of
+    # kept words in each state bank and writes of the first entries of more
+    # groups, before the sweep reaches them.
+    specs = (("window_one",  1005, plain_policy(0xA1, police=1, rate=2, window=500)),
+             ("connection",  974,  plain_policy(0xB1, conn=1)),
+             ("window_zero", 932,  plain_policy(0xC1, police=1, rate=2, window=500)),
+             ("raw",         1000, plain_policy(0xD1)),
+             ("pair",        940,  plain_policy(0xD2, police=1, rate=1)),
+             ("replay",      900,  plain_policy(0xD3, police=1, rate=1, fresh=1)),
+             ("written",     672,  plain_policy(0xD4, conn=1, police=1, rate=2, window=500)),
+             ("adjacent",    880,  plain_policy(0xD5, conn=1)))
+    keys = rng.sample(range(1 << 16), len(specs))
+    flows = []
+    for (name, index, policy), key in zip(specs, keys):
+        flow = Flow(name, key, policy, State())
+        flow.index = index
+        flows.append(flow)
+    tables = placed_tables(flows, rng)
+    entry = {flow.name: flow for flow in flows}
+
+    # A key of no flow that lands on the entry of raw
+    raw = entry["raw"]
+    for miss_key in rng.sample(range(1 << 16), 1 << 16):
+        bucket, base = hash_key(miss_key, tables.seed)
+        if miss_key not in keys and base ^ tables.displacements[bucket] == raw.index:
+            break
+    else:
+        raise RuntimeError("no key lands on entry %d" % raw.index)
+
+    # Close whatever the state table holds before the run
+    case.write(REG_AGE_TIMEOUT, 0)
+    case.write(REG_CTRL, CTRL_AGE_ENABLE)
+    case.apb_op(A_IDLE, data=150)
+    case.write(REG_CTRL, 0)
+    case.write(REG_AGED, 0)
+    program_profiles(case, profiles)
+    load_tables(case, tables, [kept_frame(traffic, miss_key)], states=False)
+
+    # ------------------------------------------------------------------------
+    # First two resets, with and without monitor
+    # ------------------------------------------------------------------------
+
+    trio = [entry[name] for name in ("window_one", "connection", "window_zero")]
+    for ctrl in (CTRL_ENABLE | CTRL_MONITOR | CTRL_AGE_ENABLE, CTRL_ENABLE | CTRL_AGE_ENABLE):
+
+        # Aging stays off before the reset, so that the connection is open
+        # when it comes
+        case.write(REG_AGE_TIMEOUT, KEPT_TIMEOUT)
+        case.write(REG_CTRL, CTRL_ENABLE | CTRL_MONITOR)
+        now_past_twenty(case)
+        trio[0].state = State(count=2, wstart=1, seen=1)
+        trio[1].state = State(open=1, wstart=1, seen=1)
+        trio[2].state = State(count=2)
+        load_states(case, trio)
+        case.stream_after_apb()
+        verdict = send_between(case, kept_frame(traffic, trio[0].key), *PRESET_NOW)
+        assert verdict.code == RATE, verdict
+        restart(case, "with the three words kept")
+
+        # Registers again. The sweep must visit the connection first with
+        # AGE_ENABLE set, and all three before the frames.
+        case.apb_at(0, KEPT_MARK)
+        first = len(case.apb)
+        program_profiles(case, profiles)
+        case.write(REG_HASH_SEED, tables.seed)
+        case.write(REG_AGE_TIMEOUT, KEPT_TIMEOUT)
+        case.write(REG_CTRL, ctrl)
+        enabled = performed_by(mark_cycle(0, KEPT_MARK), len(case.apb) - first)
+        assert first_visit(trio[1].index) > enabled
+        assert mark_cycle(KEPT_TICK, KEPT_OFFSET) >= max(3000, enabled + 2100)
+
+        # Both windows expired and the connection closed
+        case.stream_at(KEPT_TICK, KEPT_OFFSET)
+        sweep_model(case, KEPT_TICK)
+        codes = [case.send(kept_frame(traffic, flow.key), note=flow.name).code for flow in trio]
+        assert codes == [PASS, CLOSED, PASS], codes
+
+        # The connection's ticks follow the NOW of its last visit, at most
+        # two ticks before that of the frames
+        case.apb_after_stream()
+        state = case.model.state[trio[1].index]
+        case.table_check(TABLE_STATE, trio[1].index,
+                         alternatives=pinned_states(state, range(KEPT_TICK - 2, KEPT_TICK + 1)),
+                         comment="connection closed by the sweep")
+        for flow in (trio[0], trio[2]):
+            case.table_check(TABLE_STATE, flow.index, comment="window of %s rolled" % flow.name)
+        case.check_counters()
+        case.timed = False
+        case.now = None
+
+    # ------------------------------------------------------------------------
+    # Third reset: frames and reads before the sweep
+    # ------------------------------------------------------------------------
+
+    # Aging off again up to the reset
+    pair, replay, written, adjacent = (entry[name] for name in ("pair", "replay", "written", "adjacent"))
+    case.write(REG_CTRL, CTRL_ENABLE | CTRL_MONITOR)
+    raw.state = State(last=0x0BADC0DE, count=3)
+    pair.state = State(count=1)
+    replay.state = State(last=0x40, last_valid=1, count=1)
+    adjacent.state = State(open=1, count=5)
+    load_states(case, [raw, pair, replay, adjacent])
+
+    # One word in each flag group
+    spread = group_states([flow.index for flow in flows])
+    for index, state in spread.items():
+        case.table_write(TABLE_STATE, index, state, comment="group %d" % (index // 16))
+    case.stream_after_apb()
+    restart(case, "with raw, pair, replay, adjacent and a word in each group kept")
+    sent = case.frames
+
+    # NOW is held at 0 by the longest prescale, so that every pinned tick
+    # reads 1,024. The state write must come before the sweep visits entry
+    # written.
+    mark = mark_cycle(0, KEPT_MARK)
+    case.apb_at(0, KEPT_MARK)
+    first = len(case.apb)
+    case.write(REG_TIME_PRESCALE, HELD_PRESCALE)
+    written.state = State(open=1, count=2, wstart=0, wstart_rel=True, seen=0, seen_rel=True)
+    case.table_write(TABLE_STATE, written.index, written.state, comment="written after the reset")
+    assert performed_by(mark, len(case.apb) - first) < first_visit(written.index)
+    program_profiles(case, profiles)
+    case.write(REG_HASH_SEED, tables.seed)
+
+    # A frame while disabled and a miss leave raw kept
+    case.stream_at(0, DISABLED_AT)
+    assert case.send(kept_frame(traffic, raw.key), now=0, note="raw").code == DISABLED
+    assert frame_slot(mark_cycle(0, DISABLED_AT), 0) < mark_cycle(0, ENABLE_AT)
+    case.apb_at(0, ENABLE_AT)
+    first = len(case.apb)
+    case.write(REG_AGE_TIMEOUT, KEPT_TIMEOUT)
+    case.write(REG_CTRL, CTRL_ENABLE | CTRL_MONITOR | CTRL_AGE_ENABLE)
+    enabled = performed_by(mark_cycle(0, ENABLE_AT), len(case.apb) - first)
+
+    # The replayed value drops its frame after the window rolls, which
+    # leaves SEEN pinned. The second frame of the pair takes its state from
+    # the bypass and is dropped on the count that the first one renewed.
+    burst = [(kept_frame(traffic, miss_key), MISS, "miss on raw"),
+             (kept_frame(traffic, replay.key, fresh=0x40), REPLAY, "replay"),
+             (kept_frame(traffic, pair.key), PASS, "pair"),
+             (kept_frame(traffic, pair.key), RATE, "pair")]
+    case.stream_at(0, FRAMES_AT)
+    for frame, code, note in burst:
+        assert case.send(frame, now=0, note=note).code == code
+    last_slot = frame_slot(mark_cycle(0, FRAMES_AT), len(burst) - 1)
+    assert last_slot < min(first_visit(replay.index), first_visit(pair.index))
+    assert last_slot < mark_cycle(0, RAW_READ_AT)
+
+    case.apb_at(0, RAW_READ_AT)
+    case.table_check(TABLE_STATE, raw.index, comment="kept word as stored")
+    assert performed_by(mark_cycle(0, RAW_READ_AT), 1) < first_visit(raw.index)
+
+    # A frame in the slot just before the sweep visits its kept entry. The
+    # visit still reads the flag as set but takes the word from the bypass,
+    # so it must find the connection active. Every frame and state access
+    # since the reset has taken one step from the sweep, which visits entry
+    # 0 in cycle 0 of tick 0.
+    taken = case.frames - sent + 2
+    offset = adjacent.index + taken - 1 - PAIR_SLOT_EDGE
+    assert performed_by(mark_cycle(0, RAW_READ_AT), 1) < frame_slot(mark_cycle(0, offset), 0)
+    case.stream_at(0, offset)
+    assert case.send(kept_frame(traffic, adjacent.key), now=0, note="adjacent").code == PASS
+
+    # The frame on written follows a visit with AGE_ENABLE set
+    sweep_model(case, 0)
+    assert enabled < first_visit(written.index + ENTRIES)
+    assert first_visit(written.index + ENTRIES + SWEEP_SLACK) < mark_cycle(WRITTEN_TICK, 0)
+    case.stream_at(WRITTEN_TICK, 0)
+    assert case.send(kept_frame(traffic, written.key), now=0, note="written").code == RATE
+
+    case.apb_after_stream()
+    for flow in (raw, replay, pair, written, adjacent):
+        case.table_check(TABLE_STATE, flow.index, comment="state of " + flow.name)
+
+    # Both ticks of every group's word pinned at its first visit
+    for index, state in spread.items():
+        pinned = case.model.state[index]
+        assert (pinned.wstart, pinned.seen) == (-TICK_HALF, -TICK_HALF)
+        assert TICK_HALF not in (state.wstart & 0x7FF, state.seen & 0x7FF)
+        case.table_check(TABLE_STATE, index, comment="group %d pinned" % (index // 16))
+    case.read(REG_TIME_NOW, 0, comment="NOW held")
+    case.check_counters()
+    case.timed = False
+    case.now = None
+
+    # ------------------------------------------------------------------------
+    # Further resets: kept words read twice before the sweep
+    # ------------------------------------------------------------------------
+
+    # A read writes nothing back, so a second read must still return the
+    # word as stored. Each read pair goes to the last free entry of the
+    # next state bank that the sweep reaches after it, and the banks left
+    # over take another reset. Bank 0 is swept before any pair can end.
+    taken = set(flow.index for flow in flows) | set(spread)
+    mark = mark_cycle(0, KEPT_MARK)
+    banks = range(ENTRIES // 128)
+    while True:
+        twice = {}
+        for bank in banks:
+            index = max(set(range(128 * bank, 128 * bank + 128)) - taken)
+            if performed_by(mark, 3 * len(twice) + 2) < first_visit(index):
+                twice[index] = State(last=0x7E000000 | index, count=bank, wstart=0, seen=0)
+        if not twice:
+            break
+        banks = [bank for bank in banks if bank not in [index // 128 for index in twice]]
+
+        for index, state in twice.items():
+            case.table_write(TABLE_STATE, index, state, comment="bank %d" % (index // 128))
+        case.stream_after_apb()
+        restart(case, "with words kept in banks " + ", ".join(str(index // 128) for index in twice))
+
+        case.apb_at(0, KEPT_MARK)
+        first = len(case.apb)
+        for index in twice:
+            case.write(REG_TABLE_CMD, table_cmd(TABLE_STATE, index, False), comment="first read")
+            case.table_check(TABLE_STATE, index, halves=(1,), comment="bank %d read again" % (index // 128))
+            assert performed_by(mark, len(case.apb) - first - 1) < first_visit(index)
+        sweep_model(case, None)
+        case.stream_after_apb()
+    assert banks == [0], banks
+
+    # ------------------------------------------------------------------------
+    # Last reset: first entries of groups written before the sweep
+    # ------------------------------------------------------------------------
+
+    # Each write goes to the first entry of the lowest group that the sweep
+    # reaches after it. Its own write-back must clear its flag, so the sweep
+    # leaves the recent ticks alone.
+    restart(case, "before the first entries are written")
+    case.apb_at(0, KEPT_MARK)
+    first = len(case.apb)
+    opened = State(open=1, count=7, wstart=0, wstart_rel=True, seen=0, seen_rel=True)
+    firsts = []
+    for group in range(ENTRIES // 16):
+        staging = 0 if firsts else 1
+        if performed_by(mark, len(case.apb) - first + staging + 1) < first_visit(16 * group):
+            case.table_write(TABLE_STATE, 16 * group, opened, comment="first entry of group %d" % group)
+            assert performed_by(mark, len(case.apb) - first) < first_visit(16 * group)
+            firsts.append(16 * group)
+
+    case.apb_at(READ_BACK_TICK, 0)
+    assert first_visit(firsts[-1]) + SWEEP_SLACK < mark_cycle(READ_BACK_TICK, 0)
+    sweep_model(case, None)
+    for index in firsts:
+        case.table_check(TABLE_STATE, index, comment="group %d not pinned" % (index // 16))
+    case.timed = False
+    return case
 
 
 # ============================================================================
@@ -1702,6 +2088,7 @@ RUNS = {
     "resets": resets,
     "mixed_b": mixed_b,
     "gaps_b": gaps_b,
+    "kept_state": kept_state,
 }
 
 
