@@ -304,7 +304,8 @@ is ``T`` with the changes named.
 Policing counts passed frames only. Opening a closed connection discards its
 old freshness value, so a peer that restarted its counter is accepted again.
 A miss, a frame without a profile and a frame while the block is disabled leave
-the state unchanged.
+the state unchanged. After a core reset the tick fields of the entry are
+those of 6.3.
 
 6.3 Aging
 ---------
@@ -331,14 +332,18 @@ entry with ``OPEN`` set whose ``(NOW - SEEN) mod 2048`` is at least
 A core reset leaves the table's words in place while ``NOW`` restarts at 0,
 and their tick fields would then read as recent. The reset therefore sets a
 kept flag for each of the 1,024 entries, held in registers beside the table.
-An operation on a kept entry takes its ``WSTART`` and ``SEEN`` as 1,024 or more
-ticks old, so the window has expired and an open connection is idle past
-every timeout, for frames as for sweep visits. The entry's next write-back
-clears the flag and sets each tick field that the operation does not write
-itself to ``NOW - 1024``, as a visit pins an old field. A judged frame, an
-aging operation and an APB write write back (6.4). An APB read returns a kept
-word as it is stored, and a miss, a frame without a profile and a frame while
-the block is disabled leave the entry kept.
+An operation that takes a kept entry's word from the register file reads
+both tick fields as ``NOW - 1024``. Its window has therefore expired, since
+``P.WINDOW`` is at most 1,023, and a sweep visit finds an open entry idle,
+since ``AGE_TIMEOUT`` is at most 1,023. Frames make no idle test (6.2). The
+entry's next write-back clears the flag and writes each tick field that the
+operation does not set itself as ``NOW - 1024``, as a visit pins an old field.
+A judged frame, an aging operation and an APB write write back (6.4). An APB
+read returns a kept word with both tick fields as ``NOW - 1024`` and its other
+fields as stored, and a read, a miss, a frame without a profile and a frame
+while the block is disabled leave the entry kept. The flag is read with the
+register file's data, and a state taken from the bypass is never kept, since
+the write-back that put it there cleared the flag.
 
 6.4 State pipeline
 ------------------
@@ -349,14 +354,16 @@ entry at its slot edge R. A judged frame, an aging operation and an APB write
 write the entry back at R + 2, while an APB read and a frame that is not
 judged write nothing. A frame's R is fixed by its lookup (edge 10). Frames use
 at most every other slot. Every frame of two beats or more takes its slot,
-whatever its verdict. A slot without a frame goes to a pending APB operation,
-else to the sweep's aging operation.
+whatever its verdict, and a one-beat frame takes none (7.2). A slot without
+a frame goes to a pending APB operation, else to the sweep's aging operation.
 
 Two operations on one entry can therefore be one or two cycles apart. The
 register file has not yet been written for either of them, so the state is
 taken from a bypass that holds the states written at the last two edges with
-their indices, newest first. An operation whose index matches the newest takes
-it, else one matching the second takes that, else the read data. The update runs
+their indices, newest first. Each bypass stage is valid only after a
+write-back, and a core reset clears both. An operation whose index matches the
+valid newest takes it, else one matching the valid second takes that, else the
+read data. The update runs
 from the registered read data through the bypass to the write data and the
 bypass register in one cycle.
 
@@ -748,10 +755,12 @@ spacing rule.
 14.2 Budget
 -----------
 
-The drop is judged at the typical corner, where the limit is 3% of 0.7 V,
-21 mV per rail, with the power of the testbench's workload. Each macro draws
-its Liberty power plus the requirements' figure for its kind (3, 2, 1.5 and
-1 mW), which the sign-off limits add to it. The workload then draws 101 mW,
+The drop is judged at the slow corner, where the limit is 3% of 0.63 V,
+18.9 mV per rail, with the power of the testbench's workload at that corner.
+The macros have typical views only, so each draws its typical Liberty power
+plus the requirements' figure for its kind (3, 2, 1.5 and 1 mW), which the
+sign-off limits add to it, at 0.63 V. The grid was derived at the typical
+corner, 0.7 V, where the workload draws 101 mW,
 144 mA per rail, of which the macros take 84.4 mW: 40.0 mW in the seven
 delay-line slices (5.7 mW each on 6.1 x 16.8 um, since they are clocked in
 every cycle of traffic), 17.7 mW in the eight state register files and
@@ -850,13 +859,12 @@ tracks and gained less than the wider M6, so the M7 tracks stay free for the
 buses. The standard cells give 2 to 3.5 mV at the worst point, so the logic
 centre keeps its density.
 
-The slow corner (0.63 V) has no drop analysis of its own, since the macros'
-views are typical only. Its dynamic current scales with the supply, which
-keeps the drop near the same fraction of it. As a bound, if every milliwatt of
-the typical workload were drawn at 0.63 V, the current would rise by 11% and
-the worst point of the study would reach 18.8 mV, within 3% of 0.63 V
-(18.9 mV). The drop that the sign-off check measures on the final layout is
-in the run table.
+The cells draw less at the slow corner, since their dynamic current scales
+with the supply, while the macros draw their fixed figures at 0.63 V, so the
+slow-corner drop lies between the typical drop and the typical drop times
+1.11 (all of the typical power drawn at 0.63 V). The sign-off check measures
+it at the slow corner on the final layout, and its figures are in the run
+table.
 
 15 Clocking and Timing Budgets
 ==============================
@@ -1440,10 +1448,9 @@ the ratio, so it stays at about 15.5 mV for the same current. With the edge
 stripes at both edges as in 1.0, the slices and the state register files keep
 their places against the north and south edges, so the largest change is
 the feed region, where each of 25 pairs carries 12% more current than each of
-28 did: about 0.6 mV at the worst point. The drop is expected at about
-17.5 mV (2.5%) at TT, against 16.9 mV in 1.1 and the 21 mV limit. The bound of
-section 14.4 for the slow corner then gives 17.5 x 1.11 = 19.4 mV, 0.5 mV
-above 3% of 0.63 V, so it holds only if the measured drop is 17.0 mV or less.
+28 did: about 0.6 mV at the worst point. The drop was expected at about
+17.5 mV (2.5%) at TT, against 16.9 mV in 1.1, and at most 1.11 times that at
+the slow corner (section 14.4), where the limit is 18.9 mV.
 
 18.7 Clock Tree
 ---------------

@@ -384,6 +384,12 @@ module fw_flow_state (
     assign state_new[62]    = pass_fresh | last_valid_other;
     assign state_new[63]    = (pass & policy_conn) | open_other;
 
+    // An APB read of a kept word returns its ticks as the pinned ones that
+    // every other operation takes, so that software never reads back a window
+    // start or last-seen tick of the time base before the reset
+    wire [63:0] state_read_view = kept_taken ? {state_old[63:62], now_back, now_back, state_old[39:0]}
+                                             : state_old;
+
     // ========================================================================
     // Verdict
     // ========================================================================
@@ -430,7 +436,7 @@ module fw_flow_state (
         verdict_index   <= (res_no_profile | ~ctrl_enable) ? 10'd0 : res_index;
         verdict_tag     <= judged ? policy_tag : 8'd0;
         verdict_forward <= ctrl_enable & (pass | ctrl_monitor);
-        tbl_state_rdata <= state_old;
+        tbl_state_rdata <= state_read_view;
     end
 
     // Code 6 is counted at the ingress and never formed here
