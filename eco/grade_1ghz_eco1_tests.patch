@@ -40,7 +40,7 @@
  TICK_HALF          = 1024
  
  REG_ID             = 0x0000
-@@ -303,7 +303,7 @@
+@@ -311,7 +311,7 @@
                  self.state[index].kept = True
          self.ctrl = 0
          self.seed = 0

@@ -262,13 +262,14 @@ class Case:
     # ------------------------------------------------------------------------
 
     def write(self, address, data, expect_error=None, flags=0, inject=None,
-              resolve=0, update=True, race=False, comment=None):
+              resolve=0, update=True, race=False, comment=None, now=None, now_rel=True):
         """Register write. update applies it to the model; expect_error
-        defaults to what the register map says."""
+        defaults to what the register map says. now is the tick of the slot
+        of a state read, where the run knows it."""
         self.ordered(race)
         performed = True
         if update:
-            performed = self.model.write_register(address, data)
+            performed = self.model.write_register(address, data, now, now_rel)
             if address in REG_STAGE:
                 self.staging[REG_STAGE.index(address)] = (data, flags)
             if address == REG_TABLE_CMD and not data >> 31:
@@ -337,15 +338,30 @@ class Case:
             self.model.state[index] = state.copy()
             self.model.state[index].kept = False
 
-    def table_check(self, table, index, alternatives=None, race=False, comment=None, halves=None):
+    def table_check(self, table, index, alternatives=None, race=False, comment=None, halves=None,
+                    now=None, now_rel=True):
         """Table word read back through the staging registers. Alternatives
         are (State or int, group, phase_b) for order-free outcomes. halves
-        limits the staging registers read to those given."""
-        self.write(REG_TABLE_CMD, table_cmd(table, index, False), race=race, comment=comment)
+        limits the staging registers read to those given. now is the tick
+        of the read's slot, or a list of the ticks it may take, which a kept
+        state word needs."""
+        nows = now if isinstance(now, (list, tuple, range)) else [now]
+        self.write(REG_TABLE_CMD, table_cmd(table, index, False), race=race, comment=comment,
+                   now=nows[0] if len(nows) == 1 else None, now_rel=now_rel)
         if alternatives is None:
             word = self.model.table_word(table, index)
             assert word is not None, "table %d entry %d unknown" % (table, index)
             alternatives = [(word, 0, False)]
+
+        # A kept word reads with both ticks at NOW - 1024
+        views = []
+        for word, group, phase_b in alternatives:
+            if isinstance(word, State) and word.kept:
+                assert None not in nows, "kept entry %d read without the tick of its slot" % index
+                views += [(word.view(tick, now_rel), group, phase_b) for tick in nows]
+            else:
+                views.append((word, group, phase_b))
+        alternatives = views
         count = 4 if table == TABLE_KEY else 2
         for half in range(count) if halves is None else halves:
             options = []

@@ -114,9 +114,9 @@ class State:
     """Flow-state word. WSTART and SEEN are ticks, counted from the run's
     tick base where the rel flags are set, and not wrapped, so that they
     may lie before the base. None is a tick the model does not know. A kept
-    word is one that a core reset left in the table: it reads back as
-    stored, while an operation that writes it back takes both ticks as
-    1,024 ticks old, whatever NOW is."""
+    word is one that a core reset left in the table: an operation takes
+    both its ticks as 1,024 ticks old, whatever NOW is, and an APB read
+    returns them as NOW - 1024."""
 
     def __init__(self, last=0, count=0, wstart=0, seen=0, last_valid=0,
                  open=0, wstart_rel=False, seen_rel=False, kept=False):
@@ -147,6 +147,14 @@ class State:
             setattr(self, field, None if now is None else now - TICK_HALF)
             setattr(self, field + "_rel", now_rel)
         self.kept = False
+
+    def view(self, now, now_rel):
+        """The word as an APB read in a slot at NOW returns it: a kept word
+        with both ticks at NOW - 1024 and the other fields as stored."""
+        seen = self.copy()
+        if self.kept:
+            seen.pin(now, now_rel)
+        return seen
 
     def word(self):
         """Word with unknown ticks as zero, its mask of known bits, and the
@@ -316,9 +324,10 @@ class Model:
 
     # Registers
 
-    def write_register(self, address, data):
+    def write_register(self, address, data, now=None, now_rel=False):
         """Register write as the block performs it; returns False for an
-        address that is not in the map."""
+        address that is not in the map. now is the tick of the slot of a
+        state read, None where the run does not know it."""
         if address == REG_CTRL:
             self.ctrl = data & 0x7
         elif address == REG_HASH_SEED:
@@ -331,7 +340,7 @@ class Model:
             pass
         elif address == REG_TABLE_CMD:
             self.table_cmd = data & 0x800303FF
-            self.table_operation(self.table_cmd)
+            self.table_operation(self.table_cmd, now, now_rel)
         elif address in REG_STAGE:
             self.staging[REG_STAGE.index(address)] = data & 0xFFFFFFFF
         elif 0x0100 <= address < 0x0500 and (address - 0x0100) % 0x80 < 0x54:
@@ -388,7 +397,7 @@ class Model:
             return sum(self.staging[i] << (32 * i) for i in range(4))
         return self.staging[0] | (self.staging[1] << 32)
 
-    def table_operation(self, command):
+    def table_operation(self, command, now=None, now_rel=False):
         index = command & 0x3FF
         table = (command >> 16) & 3
         if command >> 31:
@@ -408,10 +417,12 @@ class Model:
         if word is None:
             self.staging[:count] = [None] * count
             return
+        known = (1 << 64) - 1
         if table == TABLE_STATE and isinstance(word, State):
-            word = word.word()[0]
+            word, known, _ = word.view(now, now_rel).word()
         for i in range(count):
-            self.staging[i] = (word >> (32 * i)) & 0xFFFFFFFF
+            half = (word >> (32 * i)) & 0xFFFFFFFF
+            self.staging[i] = half if (known >> (32 * i)) & 0xFFFFFFFF == 0xFFFFFFFF else None
 
     def table_word(self, table, index):
         if table == TABLE_DISP:

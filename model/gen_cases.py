@@ -1631,15 +1631,15 @@ def reset_edge_updates(case, rng, traffic, profiles, tables, reinit):
     an edge earlier is kept. In the lost case the sweep visits entry 0 in
     the slot after the frame and a second frame on it takes the next slot,
     so that the update stage and the bypass hold entry 0 alone as the reset
-    ends."""
-    fields, key, bucket = same_index_key(traffic, rng, profiles, tables, 0)
-    if case.model.disp[bucket // 4] is None:
-        case.table_write(TABLE_DISP, bucket // 4, tables.displacement_words()[bucket // 4])
+    ends. The lost case is repeated on an entry of every other state bank,
+    because a read or an unjudged frame writes back nothing that a read can
+    tell from the stored word, so this edge alone shows a bank written
+    outside its operations."""
     policy = plain_policy(0x3E, conn=1, opener=1, fresh=1)
     policy.profile = 0
-    case.table_write(TABLE_KEY, 0, key)
-    case.table_write(TABLE_POLICY, 0, policy.word())
     stored = State(last=0x100, count=7, last_valid=1)
+    used = set(flow.index for flow in tables.flows)
+    banks = [min(set(range(128 * bank + 64, 128 * bank + 128)) - used) for bank in range(1, 8)]
 
     # The sweep visits entry 0 in cycle 0 of tick 0 and steps in every free
     # cycle. A beat placed at cycle o of tick t transfers at the end of the
@@ -1648,8 +1648,16 @@ def reset_edge_updates(case, rng, traffic, profiles, tables, reinit):
     offset = -(TICK_CYCLES * RESET_EDGE_TICK + 1 + PAIR_SLOT_EDGE) % ENTRIES
     assert offset + PAIR_SLOT_EDGE + WRITE_BACK_EDGES < TICK_CYCLES
 
-    for kept in (True, False):
-        case.table_write(TABLE_STATE, 0, stored)
+    fields = entry_zero = None
+    for index, kept in [(0, True), (0, False)] + [(index, False) for index in banks]:
+        if fields is None or index:
+            fields, key, bucket = same_index_key(traffic, rng, profiles, tables, index)
+            entry_zero = entry_zero or fields
+            if case.model.disp[bucket // 4] is None:
+                case.table_write(TABLE_DISP, bucket // 4, tables.displacement_words()[bucket // 4])
+            case.table_write(TABLE_KEY, index, key)
+            case.table_write(TABLE_POLICY, index, policy.word())
+        case.table_write(TABLE_STATE, index, stored)
         case.stream_after_apb()
         case.core_reset(note="to restart the sweep and the ticks")
         case.apb_after_stream()
@@ -1657,9 +1665,12 @@ def reset_edge_updates(case, rng, traffic, profiles, tables, reinit):
         reinit()
         case.stream_after_apb()
 
-        # Pair on entry 0 and the reset
+        # Pair and the reset. On another entry the second frame goes to entry
+        # 0, because its slot in the reset would read the old word and, with
+        # the bank written outside its operations, write it over the first
+        # frame's update.
         first = traffic.ipv4(fields, sequence=0x200)
-        second = traffic.ipv4(fields, sequence=0x300)
+        second = traffic.ipv4(entry_zero, sequence=0x300)
         write_back = PAIR_SLOT_EDGE + WRITE_BACK_EDGES
         reset_edge = write_back + (1 if kept else 0)
         place = "before the reset" if kept else "as the core enters reset"
@@ -1670,13 +1681,16 @@ def reset_edge_updates(case, rng, traffic, profiles, tables, reinit):
         trial = case.model.copy()
         assert trial.judge(first, RESET_EDGE_TICK).code == PASS
         if kept:
-            case.model.state[0] = trial.state[0]
+            case.model.state[index] = trial.state[index]
         case.core_reset(note="entered at edge %d of the pair" % reset_edge)
 
-        # Entry 0 after the first sweep visit, at NOW 0
-        case.model.visit(0, 0, now_rel=False)
+        # Entry 0 after the first sweep visit, at NOW 0. Another entry reads
+        # the same whether the sweep has visited it or not.
+        if index == 0:
+            case.model.visit(0, 0, now_rel=False)
         case.apb_after_stream()
-        case.table_check(TABLE_STATE, 0, comment="frame update " + ("kept" if kept else "lost"))
+        case.table_check(TABLE_STATE, index, now=0, now_rel=False,
+                         comment="frame update %s on entry %d" % ("kept" if kept else "lost", index))
 
     case.timed = False
     case.now = None
@@ -1808,8 +1822,8 @@ def group_states(taken):
 
 def kept_state():
     """State words kept across a core reset: their ticks count as 1,024
-    ticks old at their first write-back, while reads return them as
-    stored."""
+    ticks old at their first write-back, and reads return them as NOW -
+    1024."""
     case = Case("kept_state")
     rng = random.Random(1111)
     traffic = Traffic(rng)
@@ -1833,7 +1847,8 @@ def kept_state():
              ("pair",        940,  plain_policy(0xD2, police=1, rate=1)),
              ("replay",      900,  plain_policy(0xD3, police=1, rate=1, fresh=1)),
              ("written",     672,  plain_policy(0xD4, conn=1, police=1, rate=2, window=500)),
-             ("adjacent",    880,  plain_policy(0xD5, conn=1)))
+             ("adjacent",    880,  plain_policy(0xD5, conn=1)),
+             ("review",      1020, plain_policy(0xD6, police=1, rate=1, window=500, fresh=1)))
     keys = rng.sample(range(1 << 16), len(specs))
     flows = []
     for (name, index, policy), key in zip(specs, keys):
@@ -1971,8 +1986,9 @@ def kept_state():
     assert last_slot < min(first_visit(replay.index), first_visit(pair.index))
     assert last_slot < mark_cycle(0, RAW_READ_AT)
 
+    # LAST and COUNT as stored, ticks as the pinned ones of NOW 0
     case.apb_at(0, RAW_READ_AT)
-    case.table_check(TABLE_STATE, raw.index, comment="kept word as stored")
+    case.table_check(TABLE_STATE, raw.index, now=0, comment="kept word in its read view")
     assert performed_by(mark_cycle(0, RAW_READ_AT), 1) < first_visit(raw.index)
 
     # A frame in the slot just before the sweep visits its kept entry. The
@@ -2013,7 +2029,7 @@ def kept_state():
     # ------------------------------------------------------------------------
 
     # A read writes nothing back, so a second read must still return the
-    # word as stored. Each read pair goes to the last free entry of the
+    # kept word's view. Each read pair goes to the last free entry of the
     # next state bank that the sweep reaches after it, and the banks left
     # over take another reset. Bank 0 is swept before any pair can end.
     taken = set(flow.index for flow in flows) | set(spread)
@@ -2038,8 +2054,10 @@ def kept_state():
         first = len(case.apb)
         for index in twice:
             case.write(REG_TABLE_CMD, table_cmd(TABLE_STATE, index, False), comment="first read")
-            case.table_check(TABLE_STATE, index, halves=(1,), comment="bank %d read again" % (index // 128))
-            assert performed_by(mark, len(case.apb) - first - 1) < first_visit(index)
+            late = performed_by(mark, len(case.apb) - first + 1)
+            case.table_check(TABLE_STATE, index, halves=(1,), now=[0, 1] if late >= TICK_CYCLES else 0,
+                             comment="bank %d read again" % (index // 128))
+            assert late < first_visit(index)
         sweep_model(case, None)
         case.stream_after_apb()
     assert banks == [0], banks
@@ -2068,6 +2086,43 @@ def kept_state():
     sweep_model(case, None)
     for index in firsts:
         case.table_check(TABLE_STATE, index, comment="group %d not pinned" % (index // 16))
+    case.stream_after_apb()
+
+    # ------------------------------------------------------------------------
+    # Kept word read, LAST_VALID cleared and written back
+    # ------------------------------------------------------------------------
+
+    # A policed flow whose window holds its one frame at tick 0 of the block's
+    # own count. Software writes back the read view, so the window of its
+    # next frame rolls. The word as stored would have kept the window
+    # current and dropped that frame on the rate.
+    review = entry["review"]
+    review.state = State(last=0x5A, last_valid=1, count=1)
+    load_states(case, [review])
+    case.stream_after_apb()
+    restart(case, "with review kept")
+    case.apb_at(0, KEPT_MARK)
+    first = len(case.apb)
+    case.write(REG_TIME_PRESCALE, HELD_PRESCALE)
+    case.table_check(TABLE_STATE, review.index, now=0, comment="review in its read view")
+    cleared = case.model.state[review.index].view(0, True)
+    cleared.last_valid = 0
+    case.table_write(TABLE_STATE, review.index, cleared, comment="review written back")
+    assert performed_by(mark, len(case.apb) - first) < first_visit(review.index)
+    program_profiles(case, profiles)
+    case.write(REG_HASH_SEED, tables.seed)
+    case.write(REG_CTRL, CTRL_ENABLE | CTRL_MONITOR)
+
+    stored = case.model.copy()
+    stored.state[review.index] = State(last=0x5A, count=1, wstart=0, seen=0, wstart_rel=True, seen_rel=True)
+    assert stored.judge(kept_frame(traffic, review.key, fresh=0x5A), 0, True).code == RATE
+    sweep_model(case, 0)
+    case.stream_after_apb()
+    case.stream_at(WRITTEN_TICK, 0)
+    assert case.send(kept_frame(traffic, review.key, fresh=0x5A), now=0, note="review").code == PASS
+    case.apb_after_stream()
+    case.table_check(TABLE_STATE, review.index, comment="state of review")
+    case.check_counters()
     case.timed = False
     return case
 
