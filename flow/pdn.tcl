@@ -30,11 +30,17 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 
 # M5 runs in parallel with M7 to add vertical conductance
-add_pdn_stripe -grid core -layer M5 -width $m5_strap_width -pitch $m5_strap_pitch -offset 0.300 \
-    -spacing [expr {$m5_strap_pitch / 2.0 - $m5_strap_width}] -starts_with POWER
+if {![info exists m5_core_width]} {
+    set m5_core_width $m5_strap_width
+}
+add_pdn_stripe -grid core -layer M5 -width $m5_core_width -pitch $m5_strap_pitch -offset 0.300 \
+    -spacing [expr {$m5_strap_pitch / 2.0 - $m5_core_width}] -starts_with POWER
 
 # M6 ties M5 to M7 and stays well under a fifth of the M6 tracks
-add_pdn_stripe -grid core -layer M6 -width $m6_strap_width -pitch $m6_strap_pitch -offset 0.513 \
+if {![info exists m6_offset]} {
+    set m6_offset 0.513
+}
+add_pdn_stripe -grid core -layer M6 -width $m6_strap_width -pitch $m6_strap_pitch -offset $m6_offset \
     -spacing [expr {$m6_strap_pitch / 2.0 - $m6_strap_width}] -starts_with POWER
 
 # VDD centred at 12k + 5.4 um and VSS at 12k + 6.6 um from the west die edge.
@@ -51,33 +57,62 @@ add_pdn_stripe -grid core -layer M7 -width $m7_strap_width -pitch $supply_pitch 
 add_pdn_stripe -grid core -layer M7 -width $m7_strap_width -pitch $supply_pitch \
     -offset [expr {$m7_offset + $supply_pitch / 2.0}] -spacing $m7_spacing -starts_with POWER
 
+# More inner pairs, 6 um apart from the given VDD strap, where a variant
+# needs them
+if {[info exists m7_column_pairs]} {
+    foreach first_vdd $m7_column_pairs {
+        add_pdn_stripe -grid core -layer M7 -width $m7_strap_width -pitch [expr {$supply_pitch / 2.0}] \
+            -offset [expr {$first_vdd - $core_left}] -spacing $m7_spacing -number_of_straps $m7_column_count \
+            -starts_with POWER
+    }
+}
+
 # The M6 pattern puts VDD 0.5 um inside both core edges, but VSS 5.9 um
 # inside the south edge and 7.3 um inside the north edge, so every amp of VSS
 # ran that far along its M7 strap ends before it met the mesh. One more VSS
 # stripe near each edge, 0.64 um inside the outermost VDD stripe, ties the
-# mesh to the strap ends.
+# mesh to the strap ends. A variant may list its edge stripes instead.
 set core_dy    [dbu_um [[$block getCoreArea] dy]]
-set vdd_last   [expr {0.513 + $m6_strap_pitch * floor(($core_dy - 0.513) / $m6_strap_pitch)}]
-set edge_gap   0.639
+if {![info exists m6_edge_stripes]} {
+    set vdd_last   [expr {$m6_offset + $m6_strap_pitch * floor(($core_dy - $m6_offset) / $m6_strap_pitch)}]
+    set edge_gap   0.639
 
-# A core that holds no whole number of pitches ends the pattern far inside
-# its north edge, and the north strap ends then run alone down to it. One
-# more VDD stripe 0.513 um inside that edge mirrors the south edge's.
-if {$core_dy - 0.513 - $vdd_last > $m6_edge_gap_max} {
-    set vdd_last [expr {$core_dy - 0.513}]
+    # A core that holds no whole number of pitches ends the pattern far inside
+    # its north edge, and the north strap ends then run alone down to it. One
+    # more VDD stripe 0.513 um inside that edge mirrors the south edge's.
+    if {$core_dy - $m6_offset - $vdd_last > $m6_edge_gap_max} {
+        set vdd_last [expr {$core_dy - $m6_offset}]
+        add_pdn_stripe -grid core -layer M6 -width $m6_strap_width -pitch $supply_pitch -number_of_straps 1 \
+            -offset $vdd_last -nets VDD
+    }
     add_pdn_stripe -grid core -layer M6 -width $m6_strap_width -pitch $supply_pitch -number_of_straps 1 \
-        -offset $vdd_last -nets VDD
+        -offset [expr {$m6_offset + $edge_gap}] -nets VSS
+    add_pdn_stripe -grid core -layer M6 -width $m6_strap_width -pitch $supply_pitch -number_of_straps 1 \
+        -offset [expr {$vdd_last - $edge_gap}] -nets VSS
+} else {
+    # Listed edge stripes: edge, inset of the centre from that core edge, and
+    # rail. pdngen refuses a lone stripe whose offset and width together pass
+    # the core top, so such a north stripe is made the second of two, the
+    # first lying on its rail's last pattern stripe.
+    foreach {edge inset net} $m6_edge_stripes {
+        set offset [expr {$edge eq "south" ? $inset : $core_dy - $inset}]
+        if {$offset + $m6_strap_width <= $core_dy} {
+            add_pdn_stripe -grid core -layer M6 -width $m6_strap_width -pitch $supply_pitch -number_of_straps 1 \
+                -offset $offset -nets $net
+            continue
+        }
+        set start [expr {$m6_offset + ($net eq "VDD" ? 0.0 : $m6_strap_pitch / 2.0)}]
+        set last  [expr {$start + $m6_strap_pitch * floor(($core_dy - $start) / $m6_strap_pitch)}]
+        add_pdn_stripe -grid core -layer M6 -width $m6_strap_width -pitch [expr {$offset - $last}] \
+            -number_of_straps 2 -offset $last -nets $net
+    }
 }
-add_pdn_stripe -grid core -layer M6 -width $m6_strap_width -pitch $supply_pitch -number_of_straps 1 \
-    -offset [expr {0.513 + $edge_gap}] -nets VSS
-add_pdn_stripe -grid core -layer M6 -width $m6_strap_width -pitch $supply_pitch -number_of_straps 1 \
-    -offset [expr {$vdd_last - $edge_gap}] -nets VSS
 
 # Stream band: the delay-line slices draw 8 mA each from 6 x 17 um. M6 at a
 # fifth of the core pitch spreads that current over several M7 pairs and
 # puts it on M7 close to the south strap ends.
 set band_count [expr {int(floor($m6_band_height / $m6_band_pitch))}]
-add_pdn_stripe -grid core -layer M6 -width $m6_band_width -pitch $m6_band_pitch -offset 0.513 \
+add_pdn_stripe -grid core -layer M6 -width $m6_band_width -pitch $m6_band_pitch -offset $m6_offset \
     -spacing [expr {$m6_band_pitch / 2.0 - $m6_band_width}] -number_of_straps $band_count -starts_with POWER
 
 add_pdn_connect -grid core -layers {M1 M2}
