@@ -11,8 +11,12 @@
 # ============================================================================
 
 # The workload's traffic window, as the bench prints it. Each rail is fed at
-# its block pins, the M7 strap ends on the north and south edges.
+# its block pins, the M7 strap ends on the north and south edges. Power and
+# drop are taken at the slow corner, 0.63 V, where the requirements set the
+# 3% limit; the macros draw their typical Liberty power plus the limits'
+# figures there.
 [power]
+corner  = "SS"
 from_ns = "traffic_start_ns"
 to_ns   = "traffic_end_ns"
 
