@@ -41,6 +41,15 @@ new strap count, the spare reach and the scan chains, and stopped with four
 serious findings. Findings C-1 to C-4 are the serious ones, C-5 to C-9 the
 minor ones.
 
+The kept flags of the flow-state unit (specification, sections Flow-state
+word, Aging and State pipeline) were reviewed after their first RTL by one
+reader with the requirements and those sections alone, who worked operations
+on a kept entry at each slot distance from another on the same entry, the
+edges around a core reset, reads and writes of kept words, frames that are
+not judged, refused, replayed and policed, ``NOW`` wrapping and the sweep's
+first pass with and without ``AGE_ENABLE``. Findings K-1 and K-2 are serious,
+K-3 to K-7 minor.
+
 1 Findings
 ==========
 
@@ -290,4 +299,38 @@ The table lists each finding with its severity.
      - low
      - The derivation states the flow's rule as it is (the core edge less 5.4 um at each end), which gives the same 0.432 um pitch.
      - floorplan check: south pin pitch
-
+   * - K-1
+     - The plan did not say when an operation reads the kept flag. With the flag taken at the slot edge, a frame that passes and a sweep visit one slot later on the same entry close the connection that the frame has just renewed, and two frames two slots apart roll the window twice.
+     - high
+     - The flag is read with the register file's data, and a state taken from the bypass is never kept, since its write-back cleared the flag. The RTL already read it so; the specification now says it.
+     - run ``kept_state``: a pair of frames two slots apart on a kept word, and a frame in the slot before the sweep's visit of its kept connection
+   * - K-2
+     - A read of a kept word returned its pre-reset ticks. Software that reads it and writes it back with ``LAST_VALID`` cleared installs a window start that reads as 88 ticks old, and the flow is dropped with code 3 for the rest of its window.
+     - high
+     - A read of a kept word returns both tick fields as ``NOW - 1024``, the view that every other operation takes, and leaves the entry kept.
+     - run ``kept_state``: a kept word read, written back with ``LAST_VALID`` clear, and its frame passed with code 0
+   * - K-3
+     - The bypass was said to hold the states written at the last two edges, without saying what a stage holds after an edge with no write-back or after a reset. Read as loaded every slot and reset to index 0, the sweep's first visit of entry 0 takes an all-zero state.
+     - low
+     - Each bypass stage is valid only after a write-back, and a core reset clears both.
+     - run ``resets``: entry 0 after a reset, and the reset edge on one entry of each bank
+   * - K-4
+     - "Idle past every timeout, for frames as for sweep visits" could be read as a frame treating a kept open entry as closed.
+     - low
+     - The window has expired for every operation, only a sweep visit tests idleness, and frames make no idle test.
+     - run ``kept_state``: a frame on a kept open connection in the slot before its visit, which leaves it open, and frames after the first visit, refused with code 5
+   * - K-5
+     - "1,024 or more ticks old" gave no value, so a timeout above 1,024 could be read two ways.
+     - low
+     - The tick fields read as ``NOW - 1024``, and ``P.WINDOW`` and ``AGE_TIMEOUT`` are at most 1,023.
+     - no test needed: both fields are 10 bits wide
+   * - K-6
+     - The frame update says a refused frame leaves the state unchanged, while the kept word's write-back pins its ticks.
+     - low
+     - The frame update refers to the kept words of the aging section.
+     - no test of a refused frame on a kept word; the pinned write-back is checked after passed and replayed frames in run ``kept_state``
+   * - K-7
+     - The state slots were given for frames of two beats or more, leaving a one-beat frame open.
+     - low
+     - A one-beat frame takes no state slot, as the one-beat frames section says.
+     - run ``short``
