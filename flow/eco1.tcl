@@ -88,6 +88,17 @@ proc loads {net} {
     return $insts
 }
 
+# The input net of the inverter that drives net, or NULL
+proc inverter_input {net} {
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isOutputSignal] && [string match INV* [[$inst getMaster] getName]]} {
+            return [lindex [input_nets $inst] 0]
+        }
+    }
+    return NULL
+}
+
 proc find_net {name} {
     set net [[ord::get_db_block] findNet $name]
     if {$net eq "NULL"} {
@@ -131,24 +142,36 @@ foreach {sync port} $syncs {
     }
     set gate [lindex $gates 0]
 
-    # The port enters through one input buffer, whose output the gate reads
+    # The port enters through one input buffer, whose output the gate reads,
+    # directly or through an inverter
     set port_loads [loads [find_net $port]]
     if {[llength $port_loads] != 1 || ![string match BUF* [[[lindex $port_loads 0] getMaster] getName]]} {
         fail "$port does not enter through one input buffer"
     }
     set port_net [output_net [lindex $port_loads 0]]
 
-    dict set plan $sync [dict create gate_name [$gate getName] sync_net $sync_net port_net $port_net reset_net [output_net $gate]]
-    lappend removed $gate
-    puts "eco1: $sync bypass gate [$gate getName] ([[$gate getMaster] getName]) drives [[output_net $gate] getName]"
-
-    # An inverter of the second stage that only the gate reads goes with it
-    foreach inst $stage_inverters {
-        if {[lsort -unique [loads [output_net $inst]]] eq [list $gate]} {
-            lappend removed $inst
-            puts "eco1: $sync stage inverter [$inst getName] serves only the bypass gate"
+    # The gate selects its port side with test_mode high and its stage side
+    # with it low. The new select takes the same two nets, so that the reset
+    # net keeps the polarity that synthesis gave it.
+    set stage_outputs [concat [list $sync_net] [lmap inst $stage_inverters {output_net $inst}]]
+    set port_side  NULL
+    set stage_side NULL
+    foreach net [lsort -unique [input_nets $gate]] {
+        if {[lsearch -exact $stage_outputs $net] >= 0} {
+            set stage_side $net
+        } elseif {$net eq $port_net || [inverter_input $net] eq $port_net} {
+            set port_side $net
+        } elseif {$net ne $test_net && [inverter_input $net] ne $test_net} {
+            fail "$sync: gate [$gate getName] reads [$net getName], neither side of the select"
         }
     }
+    if {$port_side eq "NULL" || $stage_side eq "NULL"} {
+        fail "$sync: gate [$gate getName] lacks its port or stage side"
+    }
+
+    dict set plan $sync [dict create gate_name [$gate getName] stage_side $stage_side port_side $port_side reset_net [output_net $gate]]
+    lappend removed $gate
+    puts "eco1: $sync bypass gate [$gate getName] ([[$gate getMaster] getName]) selects [$port_side getName] or [$stage_side getName] onto [[output_net $gate] getName]"
 }
 
 # An inverter of test_mode that serves only the removed gates goes with them
@@ -304,9 +327,9 @@ foreach {sync port} $syncs {
             $inv A  $test_net \
             $inv Y  $test_mode_n \
             $sel A1 $test_net \
-            $sel A2 [dict get $wiring port_net] \
+            $sel A2 [dict get $wiring port_side] \
             $sel B1 $test_mode_n \
-            $sel B2 [dict get $wiring sync_net] \
+            $sel B2 [dict get $wiring stage_side] \
             $sel Y  [dict get $wiring reset_net]] {
         [$inst findITerm $pin] connect $net
         touch $net

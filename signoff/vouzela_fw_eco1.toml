@@ -63,23 +63,22 @@ reason = "the core reset enters through its two-flop reset synchronizer; the byp
 [frozen]
 start  = "build/final/vouzela_fw.def"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["_40960_", "_40961_", "_40962_", "_68741_"]
-reason = "ECO 1 removes the two bypass gates that synthesis had made from the reset synchronizers' select (_40962_ in the core, _68741_ in the APB domain), the inverter of the core's second stage that only its gate reads (_40961_) and the test_mode inverter that only the gates read (_40960_); the INVx1 and AO22x1 of fw_reset_bypass take their places in each synchronizer"
+except = ["_40960_", "_40962_", "_68741_"]
+reason = "ECO 1 removes the two bypass gates that synthesis had made from the reset synchronizers' select (_40962_ in the core, _68741_ in the APB domain) and the test_mode inverter that only they read (_40960_); the INVx1 and AO22x1 of fw_reset_bypass take their places in each synchronizer"
 
 # ============================================================================
 # The ECO's own targets
 # ============================================================================
 
 # No more cells than the patch needs: two INVx1 and two AO22x1 in, the two
-# bypass gates, the second stage's inverter and the test_mode inverter out;
-# and no cell of the start moved
+# bypass gates and their inverter out; and no cell of the start moved
 [[goal]]
 figure = "cells_added"
 max    = 4
 
 [[goal]]
 figure = "cells_removed"
-max    = 4
+max    = 3
 
 [[goal]]
 figure = "cells_moved"
