@@ -62,7 +62,7 @@ reason = "the core reset enters through its two-flop reset synchronizer; the byp
 # shift mode, where both clocks run in phase.
 [[crossing]]
 scheme = "other"
-from   = ["u_apb_if.req_wdata[3]"]
+from   = ["u_apb_if.ready"]
 to     = ["scan_out"]
 modes  = ["func"]
 reason = "scan_out[5] follows the last flop of chain 5, a pclk register, and is read only in shift mode; in functional mode the top level leaves the scan outputs unread"
