@@ -70,74 +70,90 @@ puts [format "eco: before, setup %.1f ps at SS, hold %.1f ps, %d limit violation
 # ============================================================================
 
 # Only a miss opens the routed block. New and resized cells are the only ones
-# that move, and the nets whose pins changed are routed again.
+# that move, and the nets whose pins changed are routed again. A variant may
+# allow more rounds, each on the wires of the one before, while limit
+# violations are left.
+set rounds [expr {[info exists eco_rounds] ? $eco_rounds : 1}]
+set round  1
 if {$setup_slack < 0 || $hold_slack < 0 || $limits > 0} {
-    remove_fillers
-    set inst_count_before [llength [$block getInsts]]
-    set masters_before {}
-    foreach inst [$block getInsts] {
-        dict set masters_before [$inst getName] [[$inst getMaster] getName]
-    }
-
-    global_route -start_incremental
-    if {$scan_en_switching} {
-        unset_case_analysis [get_ports scan_en]
-    }
-    repair_design
-    if {$scan_en_switching} {
-        set_case_analysis 0 [get_ports scan_en]
-    }
-    repair_timing -setup -setup_margin 5
-    repair_timing -hold -hold_margin 5
-
-    foreach inst [$block getInsts] {
-        if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters_before [$inst getName]] \
-                && [dict get $masters_before [$inst getName]] eq [[$inst getMaster] getName]} {
-            $inst setPlacementStatus LOCKED
+    while 1 {
+        remove_fillers
+        set inst_count_before [llength [$block getInsts]]
+        set masters_before {}
+        foreach inst [$block getInsts] {
+            dict set masters_before [$inst getName] [[$inst getMaster] getName]
         }
-    }
-    detailed_placement
-    foreach inst [$block getInsts] {
-        if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
-            $inst setPlacementStatus PLACED
-        }
-    }
 
-    # Nets on new or resized cells lose their wires, so the router takes them
-    # anew from the incremental guides.
-    set touched {}
-    foreach inst [$block getInsts] {
-        set name [$inst getName]
-        if {![dict exists $masters_before $name] || [dict get $masters_before $name] ne [[$inst getMaster] getName]} {
-            foreach iterm [$inst getITerms] {
-                set net [$iterm getNet]
-                if {$net ne "NULL" && ![$net isSpecial]} {
-                    dict set touched [$net getName] $net
+        global_route -start_incremental
+        if {$scan_en_switching} {
+            unset_case_analysis [get_ports scan_en]
+        }
+        repair_design
+        if {$scan_en_switching} {
+            set_case_analysis 0 [get_ports scan_en]
+        }
+        repair_timing -setup -setup_margin 5
+        repair_timing -hold -hold_margin 5
+
+        foreach inst [$block getInsts] {
+            if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters_before [$inst getName]] \
+                    && [dict get $masters_before [$inst getName]] eq [[$inst getMaster] getName]} {
+                $inst setPlacementStatus LOCKED
+            }
+        }
+        detailed_placement
+        foreach inst [$block getInsts] {
+            if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
+                $inst setPlacementStatus PLACED
+            }
+        }
+
+        # Nets on new or resized cells lose their wires, so the router takes them
+        # anew from the incremental guides.
+        set touched {}
+        foreach inst [$block getInsts] {
+            set name [$inst getName]
+            if {![dict exists $masters_before $name] || [dict get $masters_before $name] ne [[$inst getMaster] getName]} {
+                foreach iterm [$inst getITerms] {
+                    set net [$iterm getNet]
+                    if {$net ne "NULL" && ![$net isSpecial]} {
+                        dict set touched [$net getName] $net
+                    }
                 }
             }
         }
-    }
-    dict for {name net} $touched {
-        set wire [$net getWire]
-        if {$wire ne "NULL"} {
-            odb::dbWire_destroy $wire
+        dict for {name net} $touched {
+            set wire [$net getWire]
+            if {$wire ne "NULL"} {
+                odb::dbWire_destroy $wire
+            }
         }
+        puts "eco: [expr {[llength [$block getInsts]] - $inst_count_before}] cells added, [dict size $touched] nets routed again"
+
+        global_route -end_incremental
+        detailed_route \
+            -output_drc           $build_dir/eco/drc.rpt \
+            -bottom_routing_layer $min_routing_layer \
+            -top_routing_layer    $max_routing_layer \
+            -verbose              1
+        filler_placement $fill_cells
+        global_connect
+
+        extract_and_report after
+        puts [format "eco: after, setup %.1f ps at SS, hold %.1f ps, %d limit violations, %d on the scan enable's tree" \
+            [worst_slack -max -scene SS] [tcl::mathfunc::min {*}[lmap scene {SS FF shift_SS shift_FF} {worst_slack -min -scene $scene}]] \
+            [limit_violations $build_dir/eco/after_limits.rpt] [scan_en_slew $build_dir/eco/after_scan_en_slew.rpt]]
+        if {$round >= $rounds} {
+            break
+        }
+        set left [expr {[limit_violations $build_dir/eco/after_limits.rpt] \
+            + [scan_en_slew $build_dir/eco/after_scan_en_slew.rpt]}]
+        if {$left == 0} {
+            break
+        }
+        incr round
+        puts "eco: round $round for $left limit violations"
     }
-    puts "eco: [expr {[llength [$block getInsts]] - $inst_count_before}] cells added, [dict size $touched] nets routed again"
-
-    global_route -end_incremental
-    detailed_route \
-        -output_drc           $build_dir/eco/drc.rpt \
-        -bottom_routing_layer $min_routing_layer \
-        -top_routing_layer    $max_routing_layer \
-        -verbose              1
-    filler_placement $fill_cells
-    global_connect
-
-    extract_and_report after
-    puts [format "eco: after, setup %.1f ps at SS, hold %.1f ps, %d limit violations, %d on the scan enable's tree" \
-        [worst_slack -max -scene SS] [tcl::mathfunc::min {*}[lmap scene {SS FF shift_SS shift_FF} {worst_slack -min -scene $scene}]] \
-        [limit_violations $build_dir/eco/after_limits.rpt] [scan_en_slew $build_dir/eco/after_scan_en_slew.rpt]]
 } else {
     puts "eco: nothing to repair, the routed block passes through"
 }
