@@ -104,6 +104,7 @@ set spare_channel_group {
 
 # Sign-off's slew limit, also on the scan enable's tree, as on the 2.1 base.
 # The buffers that the first round adds to that tree can land far from their
-# loads in this outline, so a second round repairs on the routed wires.
+# loads in this outline, so up to four more rounds repair on the routed
+# wires.
 set eco_max_slew      320
-set eco_rounds        2
+set eco_rounds        5
