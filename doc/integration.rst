@@ -154,18 +154,12 @@ egress frame in progress then ends without ``tlast``, and the switch core must
 discard such a partial frame. A frame cut on the ingress side is not resumed:
 the switch core restarts its stream at a frame boundary after the reset.
 
-The table below gives the mean clock arrival at the block's registers, from
-the clock pin, at each corner (run table, R20). Every ``clk`` port register
-arrives within 14.8 ps of that mean and every ``pclk`` port register within
-1.5 ps. The top-level tree balances the block's clock pins against the switch
-core's registers by these figures, which the block's Liberty also carries.
-
-======== ============ ============ ============
-Clock    SS (ns)      TT (ns)      FF (ns)
-======== ============ ============ ============
-``clk``  0.407        0.289        0.223
-``pclk`` 0.431        0.300        0.225
-======== ============ ============ ============
+The mean clock arrival at the block's registers, from the clock pin, is
+369 ps for ``clk`` and 372 ps for ``pclk`` at SS (release run R34), and every
+port register of either clock arrives within 18.2 ps of its clock's mean. The
+top-level tree balances the block's clock pins against the switch core's
+registers by the arrivals that the block's Liberty views carry at each
+corner.
 
 4 Timing Budgets
 ================
@@ -214,9 +208,9 @@ The port arcs of each Liberty view are compared with the flat timing of the
 routed block at SS and FF, as section 2 lists.
 An arc passes when the view and the flat figure differ by at most 5 ps plus
 1% of the path span (the data and capture clock paths of an input, or the
-clock-to-output delay). On R20 the largest difference was 8.1 ps against a
-limit of 10.7 ps, at the hold arc of ``m_axis_tready`` at SS, whose one gate
-drives a load below its table's first index, where the two timers differ.
+clock-to-output delay). On R34's layout of 1.0 the largest difference was
+6.3 ps against a limit of 10.3 ps, at the hold arc of ``s_axis_tvalid`` at
+SS.
 
 The setup and hold arcs of the views include the block's own derates (5%, 10%
 on the macros), but the clock-to-output arcs are plain cell delays. The level
@@ -290,9 +284,11 @@ cannot feed the straps along their length.
 7.2 Current and drop
 --------------------
 
-With the testbench's workload the block draws 100.5 mW at the typical corner
-(run table, R20). Each macro counts its Liberty power plus the figure that
-the specification assumes for its kind, as the table below gives.
+Power and drop are taken at the slow corner, 0.63 V, where the requirements
+set 3% of the supply (18.9 mV). With the testbench's workload the block
+draws 97.4 mW there (release run R34), 154.6 mA on each rail. Each macro
+counts its typical Liberty power plus the figure that the specification
+assumes for its kind, as the table below gives.
 
 =========================== ===== ============== ===================
 Macro                       Count Assumed (mW)   Workload (mW, all)
@@ -300,49 +296,49 @@ Macro                       Count Assumed (mW)   Workload (mW, all)
 ``fakeregfile_32x46``       7     1.0 each       40.0
 ``fakeregfile_128x64``      8     1.5 each       17.7
 ``fakeram_256x128``         4     3.0 each       13.7
-``fakeram_256x64``          5     2.0 each       13.0
-standard cells              ---   ---            16.2
+``fakeram_256x64``          5     2.0 each       12.9
+standard cells              ---   ---            13.1
 =========================== ===== ============== ===================
 
 With each rail fed at its strap ends alone, the block's own static drop is
-16.5 mV on VDD (2.35%) and 16.9 mV on VSS (2.42%), both at a state register
-file of the inner columns. That is the part of the 3% budget that the block
+17.7 mV on VDD (2.81%) and 17.7 mV on VSS (2.80%), both at state register
+files of the inner columns. That is the part of the 3% budget that the block
 uses, and the top level's drop adds to it. The table below gives the current
 of each strap end in mA, pair 0 at the west edge, from the drop analysis of
-R20 (``make ir-decompose``).
+R34 (``make ir-decompose``).
 
 ====== ========== ========== ========== ==========
 Pair   VDD south  VDD north  VSS south  VSS north
 ====== ========== ========== ========== ==========
-0      0.96       2.36       0.99       2.55
-1      1.28       2.28       1.26       2.06
-2      1.89       2.52       2.01       2.63
-3      3.25       2.12       4.05       2.12
-4      2.53       3.53       2.30       3.07
-5      2.65       2.33       2.46       2.31
-6      3.79       3.19       4.46       3.02
-7      2.85       3.37       2.63       3.39
-8      2.46       3.15       2.28       3.16
-9      2.84       2.45       2.64       2.40
-10     3.93       1.83       4.55       1.85
-11     2.81       1.64       2.52       1.73
-12     2.24       1.59       2.13       1.72
-13     2.52       2.59       2.40       2.62
-14     3.69       2.29       4.32       2.07
-15     2.81       1.62       2.39       1.54
-16     2.28       1.48       2.23       1.61
-17     2.69       1.69       2.58       1.80
-18     3.97       3.08       4.59       3.27
-19     3.17       3.17       2.67       3.05
-20     2.86       2.79       2.79       2.90
-21     3.83       4.23       4.69       3.63
-22     2.86       2.44       2.56       2.42
-23     2.66       2.86       2.43       2.63
-24     3.40       2.25       3.99       2.28
-25     2.10       2.31       1.91       2.16
-26     1.28       2.05       1.19       2.05
-27     0.96       1.80       0.82       1.65
-total  74.6       69.0       75.8       67.7
+0      1.06       2.63       1.10       2.84
+1      1.42       2.53       1.40       2.29
+2      2.09       2.80       2.22       2.92
+3      3.61       2.34       4.49       2.34
+4      2.81       3.91       2.56       3.39
+5      2.94       2.55       2.72       2.53
+6      4.08       3.47       4.79       3.28
+7      2.93       3.62       2.68       3.65
+8      2.42       3.36       2.25       3.38
+9      2.84       2.58       2.65       2.54
+10     4.09       1.95       4.76       1.97
+11     2.91       1.78       2.61       1.88
+12     2.34       1.77       2.21       1.92
+13     2.71       2.92       2.58       2.96
+14     4.08       2.58       4.77       2.33
+15     3.09       1.80       2.61       1.70
+16     2.44       1.62       2.38       1.75
+17     2.82       1.84       2.71       1.96
+18     4.25       3.35       4.92       3.57
+19     3.33       3.44       2.79       3.31
+20     3.03       3.01       2.96       3.13
+21     4.07       4.53       4.98       3.89
+22     2.92       2.62       2.61       2.61
+23     2.74       3.10       2.52       2.86
+24     3.63       2.44       4.28       2.47
+25     2.23       2.51       2.03       2.35
+26     1.37       2.25       1.27       2.25
+27     1.02       1.97       0.87       1.80
+total  79.3       75.3       80.7       73.9
 ====== ========== ========== ========== ==========
 
 8 Test
@@ -353,15 +349,17 @@ and ``scan_en`` opens every clock gate. Sixteen chains run from ``scan_in[i]``
 to ``scan_out[i]``, and hops between the clock domains pass through lockup
 latches. The chains invert where the scan flop has only an inverted output.
 The table below gives each chain as the scan shift check traced and
-simulated it on the final netlist (run table, R20). The chain report that the
-flow writes (``build/place/chains.txt``) lists every element in shift order.
+simulated it on the final netlist of 1.0 (release run R34). The chain report
+that the flow writes (``build/place/chains.txt``) lists every element in
+shift order.
 
 ======== ======= ============ ========= =======================
 Chains   Flops   Output       Lockups   Shift
 ======== ======= ============ ========= =======================
-0 to 5   497     inverted     0         ``clk``
-6        496     true         2         ``clk`` and ``pclk``
-7 to 15  496     true         0         ``clk``
+0 to 3   561     inverted     0         ``clk``
+4        561     inverted     2         ``clk`` and ``pclk``
+5 to 6   561     inverted     0         ``clk``
+7 to 15  560     true         0         ``clk``
 ======== ======= ============ ========= =======================
 
 9 Release 1.1
@@ -369,13 +367,14 @@ Chains   Flops   Output       Lockups   Shift
 
 Release 1.1 draws the test bypass of both reset synchronizers from two kit
 cells, an INVx1 and an AO22x1 (specification, section Resets). In release 1.0
-synthesis had built the core's bypass from an OA222 whose consensus term kept
+synthesis builds the core's bypass from an OA222 whose consensus term keeps
 a timing arc from ``rst_n`` to every register of the core with ``test_mode``
-low. The change was made by ECO on the routed 1.0 database: the two bypass
-gates and the inverter that only they read were removed, the four new cells
-took their places, no other cell moved, and the 10 nets whose pins changed
-were routed again (run table, R22). The function of the block is unchanged. The
-views compare with those of release 1.0 as below.
+low. The change is made by ECO on the routed 1.0 database: the two bypass
+gates and the ``test_mode`` inverter that only they read are removed, the four
+new cells take their places and select the same two nets as the gates did,
+no other cell moves, and the 9 nets whose pins changed are routed again
+(release run R34). The function of the block is unchanged. The views compare
+with those of release 1.0 as below.
 
 =================== ==========================================================
 View                Release 1.1 against 1.0
@@ -383,27 +382,19 @@ View                Release 1.1 against 1.0
 abstract LEF        equal, byte for byte (checked by ``make eco1-checks``)
 pin order           equal, byte for byte (checked by ``make eco1-checks``)
 Liberty             rebuilt from the 1.1 database. ``rst_n`` has a setup arc
-                    against ``clk`` only, to the first synchronizer stage:
-                    -194 ps at SS, against 586 ps in 1.0, where it reached
-                    every register of the core. Its setup arc against ``pclk``
-                    is gone. The arcs from ``rst_n`` to ``s_axis_tready`` and
-                    ``m_axis_tvalid`` are up to 11.5 ps faster, and every
-                    other table is within 13.4 ps of 1.0's
-netlist, GDS, SPEF  four cells added, three removed, 10 nets routed again and
+                    against ``clk`` only, to the first synchronizer stage,
+                    where in 1.0 it reaches every register of the core. Its
+                    setup arc against ``pclk`` is gone
+netlist, GDS, SPEF  four cells added, three removed, 9 nets routed again and
                     one removed
-SDC                 the same constraints. The ``pclk`` port delays refer to
-                    ``u_apb_if.req_wdata[13]`` in place of ``req_wdata[18]``.
-                    Each is the register nearest the mean arrival of all
-                    ``pclk`` registers, 432.01 ps at SS in both releases. The
-                    reason given for the shift-mode reset exception now says
-                    that the bypass drives every register from the port and
-                    that the resets are held still while the chains shift
+SDC                 the same constraints. The port delays of each clock refer
+                    to the register nearest the mean arrival of that clock's
+                    registers, as in 1.0
 =================== ==========================================================
 
 A top level that balanced its tree or closed its timing on the 1.0 views
 needs no change for 1.1: pins, outline, clock tree and the clock arrivals of
-section 3 are those of 1.0, and the sign-off timing figures of the block are
-unchanged to 0.1 ps (R22).
+section 3 are those of 1.0.
 
 10 Release 2.0, the 1 GHz Grade
 ===============================
@@ -411,20 +402,18 @@ unchanged to 0.1 ps (R22).
 Release 2.0 runs ``clk`` at 1 GHz and is otherwise a drop-in replacement for
 release 1.0: the same outline (332.64 x 133.11 um), pins, pin order, supply
 strap ends and pitch, so the top level's floorplan, grid and routing do not
-change. Its RTL is that of release 1.1, laid out again from synthesis with
-RVT, LVT and SLVT cells (specification, section Speed Grade at 1 GHz). Its
-views are in ``build/grade_1ghz/final/views/`` and compare with those of 1.0
-as below. Release 2.0 is signed off by the release run R27 of commit
-e542417, whose database and views are bit for bit those of R25 and R26,
-and the release runs R28 of da19a3e and R29 of 87db03d rebuilt them bit for
-bit again.
+change. Its RTL is that of release 1.1, laid out from synthesis with RVT,
+LVT and SLVT cells, and its grid inside the block is denser than 1.0's
+(specification, section Speed Grade at 1 GHz). Its views are in
+``build/grade_1ghz/final/views/`` and compare with those of 1.0 as below.
+Release 2.0 is signed off by the release run R34.
 
 =================== ==========================================================
 View                Release 2.0 against 1.0
 =================== ==========================================================
 abstract LEF        outline and pins equal byte for byte. The obstructions
-                    add the SLVT implant layers (checked by
-                    ``make grade-checks``)
+                    add the SLVT implant layers and the grade's own straps
+                    (checked by ``make grade-checks``)
 pin order           equal, byte for byte (checked by ``make grade-checks``)
 Liberty             rebuilt at SS, TT and FF from the 2.0 database, with
                     ``clk`` at 1.0 ns
@@ -432,25 +421,17 @@ SDC                 ``clk`` at 1,000 ps, the reset and crossing bounds at one
                     ``clk`` period, and every port budget unchanged. The
                     stream ports keep 470 ps of the switch core, so the block
                     has 495 ps on each stream path where 1.0 had 671 ps
-netlist, GDS, SPEF  a new layout: 52,297 standard cells, 4.0% of them SLVT
+netlist, GDS, SPEF  a new layout: 56,043 standard cells, 3.2% of them SLVT
 =================== ==========================================================
 
-The table below gives the mean clock arrival at the block's registers at
-each corner, as the sign-off clock check of run R25 measured it. Every
-``clk`` port register arrives within 11.8 ps of that mean and every ``pclk``
-port register within 5.0 ps. The arrivals are 26 to 58 ps shorter than
-those of 1.0, so a top level balanced on the 1.0 views must be balanced again
-on the 2.0 Liberty.
+The mean clock arrival at the block's registers is 344 ps for ``clk`` and
+371 ps for ``pclk`` at SS, and every port register arrives within 12.4 ps of
+its clock's mean (R34). The ``clk`` arrival is 25 ps shorter than 1.0's, so a
+top level balanced on the 1.0 views must be balanced again on the 2.0
+Liberty.
 
-======== ============ ============ ============
-Clock    SS (ns)      TT (ns)      FF (ns)
-======== ============ ============ ============
-``clk``  0.355        0.254        0.197
-``pclk`` 0.373        0.262        0.199
-======== ============ ============ ============
-
-With the workload at 1 GHz the block draws 117.7 mW at the typical corner,
-about 168 mA on each rail at 0.7 V (run R25). The macros count their
+With the workload at 1 GHz the block draws 114.8 mW at the slow corner,
+182.1 mA on each rail at 0.63 V (R34). The macros count their typical
 Liberty power plus the specification's figures scaled by the clock, as
 below.
 
@@ -458,63 +439,60 @@ below.
 Macro                       Count Assumed (mW)   Workload (mW, all)
 =========================== ===== ============== ===================
 ``fakeregfile_32x46``       7     1.18 each      46.9
-``fakeregfile_128x64``      8     1.76 each      20.5
-``fakeram_256x128``         4     3.53 each      16.1
+``fakeregfile_128x64``      8     1.76 each      20.6
+``fakeram_256x128``         4     3.53 each      16.0
 ``fakeram_256x64``          5     2.35 each      15.1
-standard cells              ---   ---            19.0
+standard cells              ---   ---            16.1
 =========================== ===== ============== ===================
 
-Fed at its strap ends alone, the block's own static drop is 19.2 mV on VDD
-(2.74%) and 19.3 mV on VSS (2.76%), both at state register files of the
-inner columns. The table below gives the current of each strap end in mA,
-pair 0 at the west edge, for releases 1.x (section 7.2, run R20) and 2.0
-beside each other. The 2.0 figures come from the grade's sign-off drop
-analysis of run R27, split by the same script (``make ir-decompose
-RUN=build/signoff/grade``), which gave the same currents from R26's.
-Each rail carries 168.1 mA against 143.6 mA in 1.x (+17%), and the
-largest strap end 5.42 mA (VSS south of pair 18) against 4.69 mA. The
-north-south split is about the same as in 1.x: 52% of each rail enters at
-the south ends, where the delay-line slices sit.
+Fed at its strap ends alone, the block's own static drop is 16.7 mV on VDD
+(2.65%) and 16.5 mV on VSS (2.62%), both at a state register file of the
+east inner column. The table below gives the current of each strap end in
+mA, pair 0 at the west edge, for releases 1.x (section 7.2) and 2.0 beside
+each other, from the drop analyses of R34 (``make ir-decompose
+RUN=build/signoff/grade``). Each rail carries 182.1 mA against 154.6 mA in
+1.x (+18%). About 52% of each rail enters at the south ends, where the
+delay-line slices sit.
 
 ====== ========= ========= ========= ========= ========= ========= ========= =========
 Pair   VDD S 1.x VDD S 2.0 VDD N 1.x VDD N 2.0 VSS S 1.x VSS S 2.0 VSS N 1.x VSS N 2.0
 ====== ========= ========= ========= ========= ========= ========= ========= =========
-0      0.96      1.11      2.36      2.76      0.99      1.16      2.55      2.98
-1      1.28      1.50      2.28      2.66      1.26      1.47      2.06      2.41
-2      1.89      2.21      2.52      2.93      2.01      2.34      2.63      3.06
-3      3.25      3.79      2.12      2.45      4.05      4.72      2.12      2.45
-4      2.53      2.94      3.53      4.09      2.30      2.67      3.07      3.55
-5      2.65      3.06      2.33      2.69      2.46      2.84      2.31      2.66
-6      3.79      4.36      3.19      3.67      4.46      5.12      3.02      3.48
-7      2.85      3.20      3.37      3.87      2.63      2.94      3.39      3.91
-8      2.46      2.69      3.15      3.65      2.28      2.50      3.16      3.67
-9      2.84      3.12      2.45      2.89      2.64      2.91      2.40      2.84
-10     3.93      4.49      1.83      2.27      4.55      5.22      1.85      2.29
-11     2.81      3.30      1.64      2.13      2.52      2.98      1.73      2.24
-12     2.24      2.71      1.59      2.15      2.13      2.57      1.72      2.30
-13     2.52      3.04      2.59      3.30      2.40      2.90      2.62      3.34
-14     3.69      4.44      2.29      2.88      4.32      5.18      2.07      2.62
-15     2.81      3.46      1.62      2.04      2.39      2.94      1.54      1.93
-16     2.28      2.87      1.48      1.84      2.23      2.80      1.61      1.98
-17     2.69      3.27      1.69      2.03      2.58      3.12      1.80      2.15
-18     3.97      4.70      3.08      3.61      4.59      5.42      3.27      3.84
-19     3.17      3.64      3.17      3.69      2.67      3.06      3.05      3.55
-20     2.86      3.30      2.79      3.20      2.79      3.21      2.90      3.34
-21     3.83      4.37      4.23      4.86      4.69      5.34      3.63      4.17
-22     2.86      3.17      2.44      2.81      2.56      2.83      2.42      2.78
-23     2.66      2.98      2.86      3.30      2.43      2.74      2.63      3.04
-24     3.40      3.90      2.25      2.60      3.99      4.59      2.28      2.63
-25     2.10      2.41      2.31      2.67      1.91      2.19      2.16      2.49
-26     1.28      1.47      2.05      2.38      1.19      1.37      2.05      2.38
-27     0.96      1.10      1.80      2.09      0.82      0.94      1.65      1.91
-total  74.6      86.6      69.0      81.5      75.8      88.1      67.7      80.0
+0      1.06      1.10      2.63      3.16      1.10      1.26      2.84      3.47
+1      1.42      1.51      2.53      2.87      1.40      1.65      2.29      2.75
+2      2.09      2.32      2.80      3.32      2.22      2.79      2.92      3.46
+3      3.61      4.51      2.34      2.75      4.49      4.27      2.34      2.81
+4      2.81      3.24      3.91      4.50      2.56      3.25      3.39      4.10
+5      2.94      3.37      2.55      2.96      2.72      3.46      2.53      2.98
+6      4.08      5.07      3.47      4.01      4.79      4.72      3.28      3.89
+7      2.93      3.51      3.62      4.20      2.68      3.59      3.65      4.35
+8      2.42      3.06      3.36      4.17      2.25      3.13      3.38      4.26
+9      2.84      3.44      2.58      3.00      2.65      3.51      2.54      3.01
+10     4.09      5.14      1.95      1.99      4.76      4.63      1.97      2.05
+11     2.91      3.47      1.78      1.78      2.61      3.50      1.88      1.98
+12     2.34      2.77      1.77      1.89      2.21      2.94      1.92      2.11
+13     2.71      3.21      2.92      3.42      2.58      3.36      2.96      3.54
+14     4.08      5.19      2.58      2.93      4.77      4.68      2.33      2.72
+15     3.09      3.65      1.80      1.83      2.61      3.38      1.70      1.83
+16     2.44      2.79      1.62      1.63      2.38      3.08      1.75      1.85
+17     2.82      3.23      1.84      1.95      2.71      3.40      1.96      2.17
+18     4.25      5.45      3.35      3.96      4.92      5.08      3.57      4.31
+19     3.33      4.06      3.44      4.26      2.79      3.75      3.31      4.25
+20     3.03      3.55      3.01      3.69      2.96      3.94      3.13      3.99
+21     4.07      5.05      4.53      5.33      4.98      4.76      3.89      4.82
+22     2.92      3.38      2.62      3.19      2.61      3.35      2.61      3.18
+23     2.74      3.18      3.10      3.63      2.52      3.25      2.86      3.44
+24     3.63      4.56      2.44      2.86      4.28      4.24      2.47      3.02
+25     2.23      2.57      2.51      2.97      2.03      2.59      2.35      2.88
+26     1.37      1.50      2.25      2.65      1.27      1.53      2.25      2.70
+27     1.02      1.09      1.97      2.28      0.87      0.99      1.80      2.11
+total  79.3      95.0      75.3      87.2      80.7      94.1      73.9      88.1
 ====== ========= ========= ========= ========= ========= ========= ========= =========
 
-The hold margins inside the block are +8.1 ps at FF, +17.8 ps at TT and
-+32.3 ps at SS in both modes. No run of this project has timed the block
+The hold margins inside the block are +12.3 ps at FF, +20.9 ps at TT and
++37.4 ps at SS in both modes. No run of this project has timed the block
 flat inside a top level, so how much of the FF margin a top's flat timing
 keeps is not known here; the top level should check hold flat at FF on
-the scan hops into window slices, where the block's margin is least.
+the scan hops, where the block's margin is least.
 
 The reset value of ``TIME_PRESCALE`` stays 849, that of release 1.1, which
 gives a tick of 850 core cycles: 0.85 us at 1 GHz. Software writes 999 to
@@ -537,13 +515,12 @@ Cells). Every other register, reset value, port and budget is that of 2.0.
 Software written for 2.0 also runs on 2.1, since its write of 999 changes
 nothing there.
 
-The block was laid out again as a base with spare cells, and the change was
-then made in metal and vias alone on the routed base: five spare gates, an
-OR2x2 with the active-high core reset in front of ``TIME_PRESCALE`` bits 1,
-2, 5 and 7 and an AND2x2 with the active-low reset in front of bit 4, 15 to
-20 um from their flops. No cell was added, removed, moved or resized, and
-the 15 nets whose pins changed were routed again. The views compare with
-those of 2.0 as below.
+The block is laid out as a base with spare cells, and the change is then
+made in metal and vias alone on the routed base: five spare gates, an OR2x2
+with the active-high core reset in front of ``TIME_PRESCALE`` bits 1, 2, 5 and
+7 and an AND2x2 with the active-low reset in front of bit 4. No cell is
+added, removed, moved or resized, and the 17 nets whose pins changed are
+routed again (R34). The views compare with those of 2.0 as below.
 
 =================== ==========================================================
 View                Release 2.1 against 2.0
@@ -560,17 +537,11 @@ netlist, GDS, SPEF  a new layout with 833 spare cells (49 groups of 17)
 A top level balanced on the 2.0 views must be balanced again on the 2.1
 Liberty, since the cells were placed and the clock tree built again.
 
-Release 2.1 is signed off by the release run R28 of commit da19a3e, whose
-database, netlist and views are bit for bit those of the development run
-R28d, and whose GDS differs from R28d's in its date fields alone. Its
-figures at sign-off: setup slack +58.8 ps at SS, hold +32.9, +21.3 and
-+12.6 ps at SS, TT and FF, 117.4 mW for the workload at 1 GHz at TT
-(estimated, as for 2.0), static drop 2.75% on each rail, port register skew
-12.6 ps, and 52,184 standard cells, 833 of them spares. The same run rebuilt
-1.0, 1.1 and 2.0 bit for bit, but for the GDS date fields, and signed them
-off again. The release run R29 of commit 87db03d, with the revised
-testbench, rebuilt all four releases in the same way and signed each of
-them off again with the same figures.
+Release 2.1 is signed off by the release run R34. Its figures at sign-off:
+setup slack +32.1 ps at SS, hold +26.8, +13.6 and +5.2 ps at SS, TT and FF,
+115.1 mW for the workload at 1 GHz at SS (an estimate, as for 2.0), static
+drop 2.66% on VDD and 2.63% on VSS at SS, port register skew 13.4 ps, and
+57,299 standard cells, 833 of them spares.
 
 11.1 Spare Cells for a Later Metal Fix
 --------------------------------------
@@ -590,14 +561,13 @@ A later fix follows the rules of the specification (section Spare Cells, Use
 in a Metal Fix): it takes the nearest spares of the kind it needs, releases
 them and their tie net from dont_touch for the edit, moves only their
 connections, runs no repair, and shows in its frozen check that no cell was
-added, removed, moved or resized. Every logic cell lies within 28.6 um of a
-group's centre. The banks' clock gates and the hold buffers beside the north
-macros lie up to 57 um away, and a fix there needs a new base. Every pin of
-every spare was routed once on a copy of the base (``make spare-access``), so
-none is blocked by the straps. A spare flop takes its clock from the nearest
-leaf net of ``clk``: with all 49 so clocked on a copy of the base, hold fell
-from +13.1 to +9.4 ps and no slew passed 320 ps (``make spare-flop-trial``),
-while the farthest leaves broke both.
+added, removed, moved or resized. On R34's layout 48 cells lie more than
+32 um from a group's centre, the farthest a clock buffer 54.6 um away
+(``scripts/spare_reach.py``), and a fix at such a cell needs a new base. On the base before the kept flags (run R28c) every
+pin of every spare was routed once on a copy of the base (``make
+spare-access``), and with all 49 spare flops clocked from their nearest leaf
+net of ``clk`` hold fell from +13.1 to +9.4 ps and no slew passed 320 ps
+(``make spare-flop-trial``); neither study was repeated on R34's base.
 
 12 Release 3.0, the Compact Outline
 ===================================
@@ -630,22 +600,20 @@ netlist, GDS, SPEF  a new layout with 886 spare cells
 =================== ==========================================================
 
 The top-level grid must meet all 50 strap ends of each rail. With the
-testbench's workload the block draws 101.0 mW at TT in the sign-off runs
-R31e and R32, 144.3 mA on each rail, of which the south strap ends take
-75.2 mA of VDD and 80.0 mA of VSS and the north ends 69.1 and 64.3 mA. No
-strap end carries more than 4.5 mA (VDD) or 5.2 mA (VSS), both at the west
-policy and state columns. The drop inside the block was 16.8 mV on VDD
-(2.40%) and 16.4 mV on VSS (2.34%) with every strap end held at the supply,
-so the top level's own drop to the strap ends adds to it. The strap end
-currents come from the same run's resistive network, read at the M7
-segments that join each pin.
+testbench's workload the block draws 98.7 mW at the slow corner in the
+release run R34, 156.6 mA on each rail at 0.63 V, of which the south strap
+ends take 82.1 mA of VDD and 87.3 mA of VSS and the north ends 74.5 and 69.4 mA. No strap end carries more than
+4.9 mA (VDD, north, at x = 53.4 um) or 5.6 mA (VSS, south, at x = 234.6 um). The drop inside the block was 18.0 mV on VDD (2.86%) and 17.7 mV on
+VSS (2.81%) at 0.63 V with every strap end held at the supply, so the top
+level's own drop to the strap ends adds to it. The strap end currents come
+from the same run's resistive network, read at the M7 segments that join
+each pin (``make ir-decompose``).
 
 A top level balanced on the 1.x views must be balanced again on the 3.0
-Liberty, since the clock tree is new (mean ``clk`` arrival 339 ps at SS).
+Liberty, since the clock tree is new (mean ``clk`` arrival 369 ps at SS).
 
-Release 3.0 is signed off by the release run R32 of commit 435a932
-(``make signoff`` and ``signoff run --release``), whose layout is bit for bit
-that of the development run R31d, the GDS date fields aside.
+Release 3.0 is signed off by the release run R34, but for its own spare
+access check (section 12.1).
 
 12.1 Spare Cells
 ----------------
@@ -661,8 +629,10 @@ order of their macros' names, with the channel's share as the row. A group
 without a flop is a channel group. ``build/compact/spares/spares.txt`` lists
 every group's place. Every cell of the layout lies within 28.0 um of a
 group's centre, the channel cells included (``scripts/spare_reach.py``), and
-every spare pin was routed once on a copy of the final database (``make
-compact-checks``). A fix follows the rules of section 11.1, with the detour
+routing every spare pin at once on a copy of R34's final database left 64
+router markers (``make compact-checks``), 55 of them beside the east
+delay-line slices and one on a spare's net, so the spares there are not
+shown usable. A fix follows the rules of section 11.1, with the detour
 bounds of the specification's section Compact Outline, which rest on the
 worst case of the detour studies of 2.1's base and of 3.0 itself (62.3 ps
 over the wire term).
@@ -676,8 +646,9 @@ check.
 - The SRAM and register-file macros have typical views only. Their timing at
   SS and FF is derated, and the power and static drop rest on their typical
   Liberty power plus the specification's figures, so these are estimates.
-- The drop is analysed at the typical corner, where sign-off judges it. At the
-  slow corner only a bound is given (specification, section Power Grid).
+- Power and drop are analysed at the slow corner, 0.63 V, with the macros'
+  typical Liberty power plus the specification's figures, and without glitch
+  power.
 - In release 1.0 the crossing of ``rst_n`` is listed in the sign-off
   configuration with its reason and is not verified by the crossing check,
   because the bypass gate joins the raw port to the core's reset net. In
@@ -691,8 +662,20 @@ check.
   base, and the cells beside the north macros are out of the spares' reach
   (section 11.1). A trial that clocks all 49 spare flops from their nearest
   ``clk`` leaves kept hold at +9.4 ps (``make spare-flop-trial``).
-- Hold at FF inside the 2.0 block is +8.1 ps, and no flat timing of the
-  block inside a top level was run here (section 10).
+- Hold at FF inside the block is +12.3 ps in 2.0 and +5.2 ps in 2.1, and no
+  flat timing of the block inside a top level was run here (section 10).
+- The bench checks the kept flags of every group of 16 entries at one entry
+  each, the first entry of 17 groups, and the reset edge in banks 1 to 7.
+  Groups 0 to 9 and bank 0 are passed by the sweep before the first APB
+  access after a reset can land, so their first entries and bank 0's write
+  enable are not checked that way.
+- The Murphi model of the state pipeline has no kept flags, and it lets every
+  operation write back, where APB reads and frames that are not judged now
+  write nothing.
+- The testbench's notes are a locked copy and do not describe run
+  ``kept_state``.
 - A fix on an endpoint of 3.0 with less than about 100 ps of setup slack
   cannot take any spare's detour and must be made off its critical path
   (section 12.1).
+- On 3.0, routing every spare pin at once leaves 64 router markers, so its
+  own spare access check fails (section 12.1).

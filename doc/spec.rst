@@ -906,8 +906,9 @@ by a maximum delay of one ``clk`` period with no hold check.
 
 The 1 GHz grade is release 2.0. It is the release 1.1 RTL with the core clock
 at 1.0 ns, laid out again from synthesis in the outline, pins, pin order and
-power grid of release 1.0, so that it replaces 1.0 at the top level without
-a change to the floorplan, grid or routing there. ``pclk`` and the shift mode
+supply pins of release 1.0, so that it replaces 1.0 at the top level without
+a change to the floorplan, grid or routing there. Inside the block its grid
+is denser than 1.0's (16.7). ``pclk`` and the shift mode
 stay at 10 ns, and the stream ports keep the switch core's 470 ps.
 
 16.1 Budgets
@@ -1018,32 +1019,34 @@ core's registers in functional mode.
 -----------
 
 The first layout of the plan met every timing target of the grade (run
-table, R25), so neither the placement nor the RTL was changed and the free
-pipeline stage is unused. The table gives the grade's figures at sign-off.
+table, R25), so neither the placement nor the RTL was changed for timing and
+the free pipeline stage is unused. The table gives the grade's figures at
+sign-off in the release run R34, with the kept flags of section 6.3 and the
+grid of section 16.7.
 
 =============================== ===================================== ==============
-Figure                          Grade (R25)                           Limit
+Figure                          Grade (R34)                           Limit
 =============================== ===================================== ==============
-setup slack, SS                 +77 ps (``m_axis_tready`` to the      0
-                                delay line's ``due_count``)
-hold slack, SS, TT and FF       +32.3, +17.8 and +8.1 ps in each mode 0
-cells by flavour                RVT 88.6%, LVT 7.4%, SLVT 4.0%        SLVT 32%
-standard cells                  52,297                                ---
-port register skew              11.8 ps                               40 ps of the mean
+setup slack, SS                 +47.2 ps                              0
+hold slack, SS, TT and FF       +37.4, +20.9 and +12.3 ps in each     0
+                                mode
+cells by flavour                SLVT 3.2%                             SLVT 32%
+standard cells                  56,043                                ---
+port register skew              12.4 ps                               40 ps of the mean
                                                                       (section 15)
-clock slew                      26.4 ps                               60 ps
-workload power at 1 GHz, TT     117.7 mW                              ---
-static drop, VDD and VSS        2.74% and 2.76%                       3%
+clock slew                      26.2 ps                               60 ps
+workload power at 1 GHz, SS     114.8 mW                              ---
+static drop at SS, VDD and VSS  16.7 mV (2.65%) and 16.5 mV (2.62%)   18.9 mV (3%)
 =============================== ===================================== ==============
 
-The flow-state loop, the worst class of R24, has no endpoint within 100 ps of
-failing in the grade. Synthesis for 1 ns restructured the compare chain and
-SLVT cells now carry 61 to 88% of the gates on the worst paths of the
-remaining classes. The worst hold path is a scan hop from a window slice
-straight into the SI pin of the next flop on its chain, which the clock
-gate of the capturing group reaches 32 ps after that of the launching one.
-Hold is thinner at FF than at TT in the grade, where it was the other way
-round in 1.x.
+The worst setup path of R34 runs from ``rst_n`` through the handshake gate to
+``s_axis_tready``, under its maximum-delay bound. On the flow's own parasitics
+(``make grade-paths``) the worst register endpoints are those of the
+crossbar and key compare (26.2 ps), the drop counters (31.0 ps) and the
+flow-state loop with its kept flags (38.2 ps, 185 endpoints within 100 ps).
+The worst hold path is a scan hop between two registers of the lookup's
+freshness value at FF. Hold is thinner at FF than at TT in the grade, where
+it was the other way round in the first 1.x layouts.
 
 16.6 Time Base
 --------------
@@ -1077,6 +1080,37 @@ falls within the spread of the two reads, at most 11 cycles. A tick 21 or
 more cycles off, about 2%, fails the check whatever the phase; a tick one
 cycle long does not, and only the check at prescale 3 sees that (180 ticks
 for 225).
+
+16.7 Power Grid
+---------------
+
+At 1 GHz the workload draws about 17% more current than in 1.0 through the
+same strap ends, and on 1.0's grid the grade dropped 19.2 mV on VDD and
+19.3 mV on VSS at TT, above the 18.9 mV of the slow corner. Its worst point
+is a state register file, where the drop split of section 14.3 gave 5.2 mV
+to the M7 feed region, 4.5 mV to M6, 3.5 mV to M5 and 3.3 mV to the M7 run.
+The grade keeps 1.0's layers, strap pairs and supply pins, and changes the
+three parts below.
+
+=========== ========================== ==========================================
+Part        1.0                        Grade
+=========== ========================== ==========================================
+M6 at the   VDD 0.513 um and VSS       VDD 0.24 um and VSS 0.82 um inside both
+edges       1.152 um inside the south  core edges, and a second pair at 1.40 and
+            core edge, 0.84 and 1.48   1.98 um inside the north edge; the core
+            um inside the north one    pattern starts 1.4 um inside the core
+M7          pairs every 12 um and      four more inner pairs over each state
+            inner pairs 6 um east      register file column, halfway between
+                                       the 6 um pairs
+M5          0.6 um at 5.4 um           0.792 um at 5.4 um in the core
+=========== ========================== ==========================================
+
+A strap end then carries its current alone for 1.0 to 1.6 um, where 1.0's
+carries it for 1.3 to 2.3 um, the extra pairs share the state register
+files' current, and the wider M5 carries more of the vertical current. M6
+takes 19.4% of its tracks and M7 26.4%. The last repair holds the slew to
+sign-off's 320 ps, which the first layout on this grid missed on the scan
+enable's tree. The drop at the slow corner is in section 16.5.
 
 17 Spare Cells
 ==============
@@ -1194,50 +1228,31 @@ repaired by a change of layer.
 17.5 Result
 -----------
 
-Release 2.1 is signed off by the release run R28 of commit da19a3e (run
-table, R28). The table gives the base and 2.1 at sign-off against the
-grade. The base's figures are those of R28c, whose final layout R28 rebuilt
-bit for bit; 2.1's are those of R28. The release run R29 of commit 87db03d
-rebuilt 2.0 and 2.1 bit for bit (the GDS date fields aside) and signed them
-off again with the revised testbench and the same figures.
+The table gives 2.1 against the grade in the release run R34, where both
+carry the kept flags of section 6.3 and the grid of section 16.7.
 
 =============================== ================ ================ ==============
-Figure                          Grade (R27)      2.1 (R28)        Limit
+Figure                          Grade (R34)      2.1 (R34)        Limit
 =============================== ================ ================ ==============
-setup slack, SS                 +77 ps           +58.8 ps         0
-hold slack, SS, TT and FF       +32.3, +17.8,    +32.9, +21.3,    0
-                                +8.1 ps          +12.6 ps
+setup slack, SS                 +47.2 ps         +32.1 ps         0
+hold slack, SS, TT and FF       +37.4, +20.9,    +26.8, +13.6,    0
+                                +12.3 ps         +5.2 ps
 cells added, removed, moved     ---              0, 0, 0, 0       0
 and resized by the fix
-SLVT share                      4.0%             3.1%             32%
-standard cells                  52,297           52,184, of them  ---
+SLVT share                      3.2%             3.1%             32%
+standard cells                  56,043           57,299, of them  ---
                                                  833 spares
-port register skew              11.8 ps          12.6 ps          40 ps of the
+port register skew              12.4 ps          13.4 ps          40 ps of the
                                                                   mean
-clock slew                      26.4 ps          26.6 ps          60 ps
-workload power at 1 GHz, TT     117.7 mW         117.4 mW         ---
-static drop, VDD and VSS        2.74% and 2.76%  2.75% and 2.75%  3%
+clock slew                      26.2 ps          26.4 ps          60 ps
+workload power at 1 GHz, SS     114.8 mW         115.1 mW         ---
+static drop at SS, VDD and VSS  2.65% and 2.62%  2.66% and 2.63%  3%
 =============================== ================ ================ ==============
 
-The base's setup slack is +58.6 ps, and the fix moved the worst slack by 0.2
-ps. Setup is 18 ps thinner than in the grade because the setup repairs came
-out differently, not because the spares displaced logic. Legalization moved
-198 logic cells around the spares, none by more than 2 um, and the grade and
-the base have the same slack up to detailed placement. The clock tree, built
-afresh around the spares, has about 9 ps less insertion delay, and from there
-the repair after the tree and the repair after global routing took different
-courses. The repair after global routing, which aims at a 5 ps margin, ended
-46 ps above it in the grade and 21 ps above it in the base. The base's final
-layout holds 1,628 SLVT and 3,273 LVT cells against 2,107 and 3,852 in the
-grade. On the 88 worst endpoints of the two layouts, launch and capture
-latency fell together (the skew moved by 1.1 ps on average) and wire delay
-fell by 5.5 ps, while cell delay rose by 18.1 ps, 19.8 ps of it on cells of
-another master. The worst endpoint of the base, ``u_delay_line.due_count[3]``
-from ``m_axis_tready``, lost 23.9 ps, and three cells of its tail that are LVT
-in the grade and RVT in the base account for 26.8 ps of that. With sign-off's
-parasitics, 66 endpoints of the base lie within 100 ps of failing at SS,
-against 6 in the grade (Vouzela-FW Runs, section 30). The repair's result
-depends on where it starts, so the 18 ps are not a fixed cost of the spares.
+The base's layout differs from the grade's from the clock tree on, since
+the tree is built around the spares, and the repairs then take different
+courses (Vouzela-FW Runs, section 30), so the two slacks are not a fixed
+cost of the spares.
 
 18 Compact Outline
 ==================
@@ -1599,6 +1614,10 @@ The release run R32 of commit 435a932 built the layout of R31d bit for bit
 and signed it off (Vouzela-FW Runs, section 37), with the same figures.
 
 The centre holds fewer cells than predicted because the density of 0.50 and
-the corridors spread them into the bands. The drop is below the 17.0 mV up to
-which the slow-corner bound of section 18.6 holds (16.8 x 1.11 = 18.6 mV,
-against 18.9 mV).
+the corridors spread them into the bands. With the kept flags of section 6.3
+the release run R34 laid 3.0 out again in the same floorplan: 60,023 cells,
+setup slack +62.8 ps and hold +11.8 ps at FF, and a drop at the slow corner
+of 18.0 mV on VDD and 17.7 mV on VSS against the 18.9 mV limit. Its last
+repair took four rounds to clear the scan enable's tree, and routing every
+spare pin at once on a copy of its final database left 64 router markers
+(Vouzela-FW Runs, section 40).

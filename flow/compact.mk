@@ -177,6 +177,7 @@ compact-spare-access-bad: compact-final
 compact-spare-picture: compact-final $(KIT_OUT)
 	$(PYTHON_EXE) scripts/spare_map.py --def $(COMPACT_FINAL)/$(TOP).def --kit $(KIT_OUT) --title "3.0" \
 		--out $(COMPACT_CHECKS)/spare_map.png
+	convert $(COMPACT_CHECKS)/spare_map.png -trim -bordercolor white -border 10 -colors 16 PNG8:doc/layout_compact_spare.png
 
 # ============================================================================
 # Judging a floorplan
