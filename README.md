@@ -43,7 +43,7 @@ command that the stages of 1.0, 2.0 and 2.1 run, and those three were not
 built again at them. Each of the five ends SIGNOFF PASS, and every own check
 passes but one: on 3.0 the spare access test, which routes every spare pin
 at once on a copy of the final database, leaves 64 router markers, so 3.0 is
-**not signed off** on that check of its own (`signoff/pending`). `signoff run
+**not signed off** on that check of its own (`tb/pending`). `signoff run
 --release` was not run on R34's build. Figures that rest on the SRAM and
 register-file views (timing through them, power and drop) are estimates,
 since those views are typical only. The layouts before the kept flags were
@@ -208,7 +208,7 @@ which 2.1 left out of reach.
 | Port register skew, clock slew | 40 ps of the mean, 60 ps | 32.7 ps, 31.0 ps | met |
 | DRC, LVS, routing | clean | clean, 0 router markers | met |
 | Crossings | every one listed | 9 of 9 items, the scan chain end (`u_apb_if.ready` to `scan_out[5]`) listed with its reason | met |
-| Spare cells | under 2% of the cells | 886 of 60,023 (1.5%), every cell within 28.0 um of a group (`scripts/spare_reach.py`); **not met**: routing every spare pin at once on a copy of the final database leaves 64 router markers (`make compact-checks`, `signoff/pending`) | missed |
+| Spare cells | under 2% of the cells | 886 of 60,023 (1.5%), every cell within 28.0 um of a group (`scripts/spare_reach.py`); **not met**: routing every spare pin at once on a copy of the final database leaves 64 router markers (`make compact-checks`, `tb/pending`) | missed |
 | Hand-off views | each checked | SDC read back in both modes at SS and FF, LEF and pin order checked, Liberty within 7.0 ps of flat timing | met |
 | Power, workload, SS | --- | 98.7 mW | --- |
 | Cells | the design's own | 60,023 placed, 886 of them spares | --- |
@@ -258,8 +258,8 @@ it for the 20 minutes wanted.
   `signoff/vouzela_fw.common.toml`, with the locked limits in
   `signoff/vouzela_fw.limits.toml`, `signoff/vouzela_fw_1ghz.limits.toml`
   and `signoff/vouzela_fw_compact.limits.toml`.
-  Open items of every configuration stand in `tb/pending`, and those of the
-  project's own checks in `signoff/pending`. Only its SIGNOFF
+  Open items of every configuration, and those of the project's own checks,
+  stand in `tb/pending`. Only its SIGNOFF
   PASS signs the design off.
 - GNU patch, which applies the release patches to a copy of the sources.
 - OpenSTA (`sta`), which the reset reach check and the Liberty view check
