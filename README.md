@@ -244,7 +244,7 @@ which 2.1 left out of reach.
 The build folder `build/` is made by the flow. Every result can be rebuilt
 from the committed files.
 
-`make ci` runs one target after the other. On a clone of commit e36dc8c it passed in 22 minutes while R34's reruns of 1.1 and 3.0 used the same machine; it was not timed alone. Nothing is left out of
+`make ci` runs one target after the other. On a clone of commit 2d11a58 it passed in 18 minutes with the machine otherwise idle, and on one of e36dc8c in 22 minutes beside R34's reruns of 1.1 and 3.0. Nothing is left out of
 it for the 20 minutes wanted.
 
 ## Tools needed
