@@ -142,8 +142,8 @@ The table lists each finding with its severity.
    * - G-1
      - The requirements list the drop among the targets at SS, 0.63 V, where 3% is 18.9 mV. If the 101 mW of the workload were drawn at 0.63 V, the worst point of the grid study (17.9 mV at 0.7 V) would reach 19.9 mV.
      - high
-     - The locked limits judge the drop at the typical corner with that corner's workload power, and the macros have typical views only. The V6 cuts of G-4 took the worst point of the study to 16.9 mV, so even the bound of G-1 (all power drawn at 0.63 V) stays at 18.8 mV, within 18.9 mV. The specification states the bound.
-     - sign-off ``ir``; grid study of the final layout
+     - Sign-off computes the workload's power and the static drop at SS, 0.63 V, with each macro at its typical Liberty power plus the requirements' figure for its kind, against 18.9 mV per rail (specification, section Budget).
+     - sign-off ``power`` and ``ir`` at SS
    * - G-2
      - The requirements' macro figures sum to 41 mW, but the grid is sized for 84 mW of macro power, 5.7 mW per delay-line slice instead of 1 mW.
      - med.
@@ -257,7 +257,7 @@ The table lists each finding with its severity.
    * - C-1
      - The core M6 pattern counts from the south edge, so on 3.0's core its last VDD stripe lies 8.4 um inside the north edge and the north strap ends carry VDD alone that far, the fault that cost 11 mV in R15. A linear estimate from R15 and R17/R19 puts the state bank's VDD drop at about 23.5 mV against the 21 mV limit, and the plan's 17.5 mV left it out.
      - high
-     - The grid adds a VDD stripe 0.513 um inside the north core edge, with the extra VSS stripe 0.639 um below it, whenever the pattern ends more than 1.5 um short of that edge (not in 1.0, 0.84 um). The drop forecast is redone with the feed region at both edges, and the slow-corner bound of the specification is stated to hold only up to 17.0 mV.
+     - The grid adds a VDD stripe 0.513 um inside the north core edge, with the extra VSS stripe 0.639 um below it, whenever the pattern ends more than 1.5 um short of that edge (not in 1.0, 0.84 um). The drop forecast is redone with the feed region at both edges. Sign-off measures the drop at SS, 0.63 V (specification, section Budget).
      - floorplan check: each rail's outermost M6 stripe within 1.5 um of each core edge; sign-off's drop on the routed layout
    * - C-2
      - The bank buses cross the inner state columns through a corridor 16.8 um tall above the band (1.1: 30.6 um). 1.1's 1,656 crossings above 30 um at the east inner column meet about 1,665 tracks of router capacity in 3.0 (99%, against 70%), and M6 under the column is over 100%. The plan forecast overflow in the centre only.

@@ -672,8 +672,6 @@ check.
 - The Murphi model of the state pipeline has no kept flags, and it lets every
   operation write back, where APB reads and frames that are not judged now
   write nothing.
-- The testbench's notes are a locked copy and do not describe run
-  ``kept_state``.
 - A fix on an endpoint of 3.0 with less than about 100 ps of setup slack
   cannot take any spare's detour and must be made off its critical path
   (section 12.1).
