@@ -143,6 +143,7 @@ include flow/grade_spare.mk
 include flow/grade_eco1.mk
 include flow/compact.mk
 include flow/reset_tick.mk
+include flow/scan_tie.mk
 
 PLACED_DEF := $(BUILD)/place/$(TOP).def
 
@@ -282,10 +283,11 @@ model:
 # equivalence, the 1 GHz grade's function checks, placement, floorplan check
 # and early sign-off, the function checks of 2.1's patched RTL and tests, the
 # compact outline's flow through placement with its floorplan check and early
-# sign-off, the reset tick of every release's RTL, the bench in four states
-# and the planted faults' patches
+# sign-off, the reset tick of every release's RTL, the scan outputs of every
+# release's RTL with their bad inputs, the bench in four states and the
+# planted faults' patches
 ci: function eco1-function cases-check case-mutants checks-selftest xcheck-rtl ci-flow grade-ci ge1-function \
-	compact-ci reset-tick-rtl four-state fault-patches
+	compact-ci reset-tick-rtl scan-tie scan-tie-bad four-state fault-patches
 
 clean:
 	rm -rf $(BUILD)/kit $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/scan_swap $(BUILD)/pdn \

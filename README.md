@@ -217,7 +217,7 @@ which 2.1 left out of reach.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: function checks (lock, design, bench, coverage, mutants) of 1.0, lock, design and bench of the patched 1.1 RTL, the test cases regenerated and compared, run `aging` on the prescaler mutants, own-check self-tests, the four-state reset check on the RTL, and the flow through global placement with the floorplan check, strap shares, early sign-off and equivalence, for the 1 GHz grade lock, design and bench, its flow through global placement, the floorplan check and early sign-off, lock, design and bench of 2.1's patched copy, the compact outline's flow through placement with its floorplan check and early sign-off, the reset tick of every release's RTL, the bench in four states and the patches of the planted bench faults |
+| `make ci` | the test command: function checks (lock, design, bench, coverage, mutants) of 1.0, lock, design and bench of the patched 1.1 RTL, the test cases regenerated and compared, run `aging` on the prescaler mutants, own-check self-tests, the four-state reset check on the RTL, and the flow through global placement with the floorplan check, strap shares, early sign-off and equivalence, for the 1 GHz grade lock, design and bench, its flow through global placement, the floorplan check and early sign-off, lock, design and bench of 2.1's patched copy, the compact outline's flow through placement with its floorplan check and early sign-off, the reset tick of every release's RTL, the scan outputs of every release's RTL and their bad inputs, the bench in four states and the patches of the planted bench faults |
 | `make final` | the whole flow to GDS and the hand-off views (abstract LEF, Liberty for SS, TT and FF, netlist, SPEF per corner, plain SDC by mode, pin order, picture), with the checks of the SDC, LEF, pin order and Liberty views (`doc/integration.rst`) |
 | `make signoff` | builds 1.0, the ECO of release 1.1, the 1 GHz grade, the spare base and the ECO of release 2.1, and release 3.0, with their views, side by side (`flow/release.mk`), and runs the whole sign-off of each release with its own checks and planted bench faults as soon as its build is done, two sign-off runs at a time, then the reset tick of every release, the bench in four states on the 1.1, 2.1 and 3.0 netlists and the power-up reset runs; it prints a table of every step with its exit status and minutes |
 | `make release` | after `make signoff`, `signoff run --release` on all five configurations, two at a time, each into `build/signoff/release_NAME`; every one must end SIGNOFF PASS |
@@ -232,6 +232,7 @@ which 2.1 left out of reach.
 | `make spare-final` | the 2.1 base: the grade's flow with the spare stage in `build/grade_1ghz_spare` (`make spare-checks`, `spare-paths`, `spare-access` and `spare-flop-trial` for its own checks, endpoint classes, the routing of every spare pin and every spare flop clocked on a copy; `make spare-terms` splits the setup paths of 2.0 and the base into their delay terms, `runs/`, section 30) |
 | `make ge1-views` | release 2.1: the patched sources and tests under `build/grade_1ghz_eco1/src`, synthesis of the patched RTL, the ECO on the routed base, the final stage and the views with their checks (`make ge1-checks` adds the own checks) |
 | `make reset-tick` | the reset value of `TIME_PRESCALE` and the tick from reset on the RTL and both netlists of every release (`make reset-tick-bad` sees it fail on the 2.0 netlist with 2.1's values) |
+| `make scan-tie` | `scan_out` of every release's RTL held at 0000 at both edges of both clocks, in four states, through the resets, functional mode with traffic, shift and capture (`make scan-tie-bad` sees it fail on the 1.0 RTL with the tie removed and with `scan_in` passed through) |
 | `make four-state` | the bench in four states from a defined power-up state (`runs/`, section 26); `FOUR_STATE_ARGS='--design FILE RUN'` runs another release's RTL |
 | `make four-state-gates` | the same on the final netlists of 1.1 and 2.1, each at its own period (`runs/`, section 32) |
 | `make reset-rule` | the power-up reset lengths and orders of the integration notes, in two states from random starts (`runs/`, section 33) |
