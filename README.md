@@ -245,7 +245,7 @@ which 2.1 left out of reach.
 The build folder `build/` is made by the flow. Every result can be rebuilt
 from the committed files.
 
-`make ci` runs one target after the other. On a clone of commit 2d11a58 it passed in 18 minutes with the machine otherwise idle, and on one of e36dc8c in 22 minutes beside R34's reruns of 1.1 and 3.0. Nothing is left out of
+`make ci` runs one target after the other. On a clone of commit 6f3bd6b it passed in 21 minutes with the machine otherwise idle (the scan tie runs take under a minute of it; 18 minutes on one of 2d11a58), and on one of e36dc8c in 22 minutes beside R34's reruns of 1.1 and 3.0. Nothing is left out of
 it for the 20 minutes wanted.
 
 ## Tools needed
